@@ -417,7 +417,8 @@ STATUS bit that it sets. A STATUS bit stays set until software clears it.
 | due                            |                                              |               |
 +--------------------------------+----------------------------------------------+---------------+
 | Bad header                     | Its CTU takes its 768 sample beats and is    | HEADER, bit 2 |
-|                                | dropped when it completes.                   |               |
+|                                | dropped. Its decision can be presented       |               |
+|                                | before all of those beats have been taken.   |               |
 +--------------------------------+----------------------------------------------+---------------+
 
 A header followed directly by another header is a dropped CTU that sets

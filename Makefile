@@ -1,0 +1,102 @@
+# ============================================================================
+# Makefile  Build, test and sign-off targets of the SAO engine
+# ============================================================================
+
+SHELL     := /bin/bash
+PYTHON    ?= python3
+FLOW      := flow/run.sh
+RESULTS   := build/flow/results/asap7/sao_engine/base
+RTL       := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SIM_MODELS := sim/fakeram_256x128.v sim/fakeram7_128x64.v sim/asap7_cells.v
+RUNS      := workload framing edges links chroma commit regs core_reset fab_reset both_resets stall_recovery up_reset
+export TMPDIR := /tmp
+
+.PHONY: all ci test cases cases-check model-test lint sim window function mutants coverage \
+        synth floorplan place cts route final early floorplan-check check-tests signoff views clean
+
+all: final
+
+# ---------------------------------------------------------------- model and cases
+model-test:
+	$(PYTHON) -m pytest -q model
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+cases-check:
+	rm -rf build/cases-check && mkdir -p build/cases-check
+	cp -r model build/cases-check/ && mkdir -p build/cases-check/tests
+	cd build/cases-check && $(PYTHON) model/gen_cases.py
+	diff -r tests/cases build/cases-check/tests/cases
+
+# ---------------------------------------------------------------- simulation
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-LATCH --top-module sao_engine $(RTL) $(SIM_MODELS)
+
+build/sim/Vsao_engine_tb: $(RTL) $(SIM_MODELS) tb/sao_engine_tb.sv
+	mkdir -p build/sim
+	verilator --binary --timing -Wno-fatal -Itb --top-module sao_engine_tb -Mdir build/sim/obj \
+	  -o ../Vsao_engine_tb $(SIM_MODELS) $(RTL) tb/sao_engine_tb.sv >build/sim/build.log
+
+sim: build/sim/Vsao_engine_tb
+	@status=0; for run in $(RUNS); do \
+	  build/sim/Vsao_engine_tb +test=$$run +period_ns=0.941 >build/sim/$$run.log 2>&1; \
+	  verdict=$$(grep '^BENCH' build/sim/$$run.log | tail -n 1); \
+	  printf '%-16s %s\n' $$run "$$verdict"; \
+	  [[ $$verdict == 'BENCH PASS' ]] || status=1; \
+	done; grep -h '^FIGURE' build/sim/workload.log; exit $$status
+
+window:
+	mkdir -p build/window-bench
+	verilator --binary --timing -Wno-fatal --top-module sao_window_tb -Mdir build/window-bench/obj \
+	  -o ../Vsao_window_tb $(SIM_MODELS) $(RTL) tb/sao_window_tb.sv >build/window-bench/build.log
+	build/window-bench/Vsao_window_tb | tee build/window-bench/run.log | grep -E '^(FIGURE|BENCH)'
+	[[ $$(grep '^BENCH' build/window-bench/run.log | tail -n 1) == 'BENCH PASS' ]]
+
+function:
+	signoff run signoff/sao_engine.toml --only lock,design,bench --out build/signoff/function
+
+mutants:
+	signoff run signoff/sao_engine.toml --only mutants --out build/signoff/mutants
+
+coverage:
+	signoff run signoff/sao_engine.toml --only coverage --out build/signoff/coverage
+
+# ---------------------------------------------------------------- flow
+synth:
+	$(FLOW) synth
+
+floorplan: synth
+	$(FLOW) floorplan
+
+place: floorplan
+	$(FLOW) place
+
+cts: place
+	$(FLOW) cts
+
+route: cts
+	$(FLOW) route
+
+final: route
+	$(FLOW) final
+
+floorplan-check:
+	$(FLOW) ci
+
+early:
+	signoff run signoff/sao_engine.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
+
+check-tests:
+	scripts/test_checks.sh
+
+# ---------------------------------------------------------------- landing checks
+ci: model-test cases-check function window floorplan-check early
+	@echo "ci: 6 passed, 0 failed"
+
+# ---------------------------------------------------------------- sign-off
+signoff: final
+	signoff run signoff/sao_engine.toml --out build/signoff/sao_engine
+
+clean:
+	rm -rf build/*

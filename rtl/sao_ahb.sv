@@ -1,0 +1,141 @@
+// ============================================================================
+// sao_ahb.sv  AHB-Lite slave for the register file
+// ============================================================================
+
+module sao_ahb (
+  input  logic        fab_clk,
+  input  logic        fab_rst_n,
+  input  logic        core_reset_fab_n,
+  input  logic        scan_en,
+  input  logic        hsel,
+  input  logic [11:0] haddr,
+  input  logic [1:0]  htrans,
+  input  logic        hwrite,
+  input  logic [2:0]  hsize,
+  input  logic [31:0] hwdata,
+  input  logic        hready,
+  output logic [31:0] hrdata,
+  output logic        hreadyout,
+  output logic        hresp,
+  output logic        req,
+  output logic [5:0]  req_addr,
+  output logic        req_write,
+  output logic [31:0] req_wdata,
+  input  logic        ack,
+  input  logic [31:0] resp_rdata,
+  input  logic        resp_error
+);
+
+  logic        accept;
+  logic [11:0] addr_q;
+  logic [2:0]  size_q;
+  logic        write_q;
+  logic [1:0]  page;
+  logic [5:0]  word;
+  logic        mapped;
+  logic        read_only;
+  logic        bad;
+  logic        waiting;
+  logic        launched;
+  logic        ack_sync;
+  logic        idle;
+  logic        launch;
+  logic        refuse;
+  logic        abort;
+  logic        complete;
+  logic        okay_done;
+  logic        request_clk;
+  logic        read_clk;
+
+  // ---------------------------------------------------------------- address phase
+  assign accept = hsel & htrans[1] & hready;
+
+  always_ff @(posedge fab_clk) begin
+    if (accept && fab_rst_n) begin
+      addr_q  <= haddr;
+      size_q  <= hsize;
+      write_q <= hwrite;
+    end
+  end
+
+  // ---------------------------------------------------------------- decode
+  assign page = addr_q[9:8];
+  assign word = addr_q[7:2];
+
+  always_comb begin
+    case (page)
+      2'd0:    mapped = word <= 6'd5;
+      2'd1:    mapped = word <= 6'd9;
+      2'd2:    mapped = word <= 6'd9;
+      default: mapped = 1'b0;
+    endcase
+  end
+
+  assign read_only = page[1] | (page == 2'd0 & word[2]);
+  assign bad       = size_q != 3'd2 | addr_q[1:0] != 2'd0 | addr_q[11:10] != 2'd0 | !mapped | (write_q & read_only);
+
+  // ---------------------------------------------------------------- handshake
+  sao_sync u_ack_sync (
+    .clk (fab_clk),
+    .d   (ack),
+    .q   (ack_sync)
+  );
+
+  assign idle      = !req & !ack_sync;
+  assign launch    = core_reset_fab_n & waiting & !bad & idle;
+  assign refuse    = waiting & (!core_reset_fab_n | bad);
+  assign abort     = launched & !core_reset_fab_n;
+  assign complete  = launched & core_reset_fab_n & ack_sync;
+  assign okay_done = complete & !resp_error;
+
+  // A fabric reset leaves a raised request to finish its round trip, so the
+  // register file never sees it cut short. The core reset drops it at once.
+  always_ff @(posedge fab_clk) begin
+    if (!core_reset_fab_n)
+      req <= 1'b0;
+    else if (launch)
+      req <= 1'b1;
+    else if (ack_sync)
+      req <= 1'b0;
+  end
+
+  sao_clock_gate u_request_gate (
+    .clk       (fab_clk),
+    .enable    (launch),
+    .scan_en   (scan_en),
+    .gated_clk (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    req_addr  <= {page, word[3:0]};
+    req_write <= write_q;
+    req_wdata <= hwdata;
+  end
+
+  // ---------------------------------------------------------------- data phase
+  always_ff @(posedge fab_clk) begin
+    if (!fab_rst_n) begin
+      waiting   <= 1'b0;
+      launched  <= 1'b0;
+      hreadyout <= 1'b1;
+      hresp     <= 1'b0;
+    end
+    else begin
+      waiting   <= accept | (waiting & !refuse & !launch);
+      launched  <= launch | (launched & !complete & !abort);
+      hreadyout <= !(accept | waiting | (launched & !okay_done));
+      hresp     <= refuse | abort | (complete & resp_error) | (hresp & !hreadyout);
+    end
+  end
+
+  sao_clock_gate u_read_gate (
+    .clk       (fab_clk),
+    .enable    (complete & !req_write),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk)
+    hrdata <= resp_rdata;
+
+endmodule
