@@ -86,7 +86,7 @@ module sao_search
   logic                          rate_misc_shift;
 
   logic                          eval_enable;
-  logic [2:0]                    eval_select;
+  logic [2:0]                    eval_select_next;
   logic                          eval_load;
   logic                          eval_clear;
   logic                          eval_first;
@@ -163,10 +163,17 @@ module sao_search
     end
   end
 
+  // The evaluators register their bin select, so the select of the coming
+  // cycle fans out to them through flops and not into their adders.
+  always_comb begin
+    eval_select_next = '0;
+    if (rst_n && busy_next && tick_next >= 7'd6 && pass_cycle[6:5] != 2'd3)
+      eval_select_next[pass_cycle[6:5]] = 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       eval_enable  <= 1'b0;
-      eval_select  <= '0;
       eval_load    <= 1'b0;
       eval_clear   <= 1'b0;
       eval_first   <= 1'b0;
@@ -180,7 +187,6 @@ module sao_search
       decide       <= 1'b0;
     end else begin
       eval_enable  <= busy_next && tick_next >= 7'd6 && tick_next <= 7'd103;
-      eval_select  <= '0;
       eval_load    <= 1'b0;
       eval_clear   <= 1'b0;
       eval_first   <= 1'b0;
@@ -193,7 +199,6 @@ module sao_search
       edge_finish  <= busy && tick_next == 7'(LAST_CYCLE - 1);
       decide       <= busy && tick_next == 7'(LAST_CYCLE);
       if (busy_next && tick_next >= 7'd6 && pass_cycle[6:5] != 2'd3) begin
-        eval_select[pass_cycle[6:5]] <= 1'b1;
         eval_load  <= pass_cycle[4:0] == 5'd0;
         eval_clear <= pass_cycle[4:0] == 5'd1;
       end
@@ -281,7 +286,8 @@ module sao_search
       .EDGE_NEGATIVE (e % 4 >= 2)
     ) u_evaluator (
       .clk            (eval_clk),
-      .select         (eval_select),
+      .select_clk     (clk),
+      .select_next    (eval_select_next),
       .pass_count     ({hand_count[e], hand_count[BANDS+e], hand_count[EDGE_BINS+e]}),
       .pass_sum       ({hand_sum[e], hand_sum[BANDS+e], hand_sum[EDGE_BINS+e]}),
       .load           (eval_load),

@@ -8,9 +8,10 @@ module sao_search_evaluator
   parameter logic EDGE_NEGATIVE = 1'b0
 ) (
   input  logic                          clk,
+  input  logic                          select_clk,
 
   // Bins of the three passes
-  input  logic [2:0]                    select,
+  input  logic [2:0]                    select_next,
   input  logic [2:0][COUNT_WIDTH-1:0]   pass_count,
   input  logic [2:0][SUM_WIDTH-1:0]     pass_sum,
 
@@ -45,13 +46,23 @@ module sao_search_evaluator
   logic signed [COST_WIDTH-1:0]   cost_sum;
 
   // ---------------------------------------------------------------- bin select
+  logic [2:0]             select;
+  logic [COUNT_WIDTH-1:0] count_next;
+  logic [SUM_WIDTH-1:0]   sum_next;
+
   always_comb begin
-    count = '0;
-    sum   = '0;
+    count_next = '0;
+    sum_next   = '0;
     for (int p = 0; p < 3; p++) begin
-      count = count | (pass_count[p] & {COUNT_WIDTH{select[p]}});
-      sum   = sum | (pass_sum[p] & {SUM_WIDTH{select[p]}});
+      count_next = count_next | (pass_count[p] & {COUNT_WIDTH{select_next[p]}});
+      sum_next   = sum_next | (pass_sum[p] & {SUM_WIDTH{select_next[p]}});
     end
+  end
+
+  always_ff @(posedge select_clk) begin
+    select <= select_next;
+    count  <= count_next;
+    sum    <= sum_next;
   end
 
   // Edge categories 3 and 4 take negative offsets, band bins follow the sign of E

@@ -185,12 +185,18 @@ module sao_stats
   logic [BINS-1:0][COUNT_WIDTH-1:0]  count_acc;
   logic [BINS-1:0][SUM_WIDTH-1:0]    sum_acc;
 
+  // The restart selects after the adders, so its fan-out of 1,728 bits is
+  // buffered in parallel with the carry chains instead of ahead of them.
   for (genvar bin = 0; bin < BINS; bin++) begin : g_accumulate
-    assign count_next[bin] = (component_start ? '0 : count_acc[bin])
-                           + COUNT_WIDTH'(increment_count[bin]);
-    assign sum_next[bin]   = (component_start ? '0 : sum_acc[bin])
-                           + SUM_WIDTH'(increment_sum[bin])
-                           + SUM_WIDTH'(increment_carry[bin]);
+    logic [COUNT_WIDTH-1:0] count_fresh;
+    logic [SUM_WIDTH-1:0]   sum_fresh;
+
+    assign count_fresh     = COUNT_WIDTH'(increment_count[bin]);
+    assign sum_fresh       = SUM_WIDTH'(increment_sum[bin]) + SUM_WIDTH'(increment_carry[bin]);
+    assign count_next[bin] = component_start ? count_fresh : count_acc[bin] + count_fresh;
+    assign sum_next[bin]   = component_start ? sum_fresh
+                                             : sum_acc[bin] + SUM_WIDTH'(increment_sum[bin])
+                                                            + SUM_WIDTH'(increment_carry[bin]);
   end
 
   sao_clock_gate u_accumulate_gate (
