@@ -91,12 +91,30 @@ check-tests:
 	scripts/test_checks.sh
 
 # ---------------------------------------------------------------- landing checks
-ci: model-test cases-check function window floorplan-check early
-	@echo "ci: 6 passed, 0 failed"
+ci: model-test cases-check function mutants coverage window fourstate floorplan-check early
+	@echo "ci: 9 passed, 0 failed"
+
+test: ci
 
 # ---------------------------------------------------------------- sign-off
 signoff: final
 	signoff run signoff/sao_engine.toml --out build/signoff/sao_engine
+	$(MAKE) own-checks
 
 clean:
 	rm -rf build/*
+
+# ---------------------------------------------------------------- own checks
+fourstate:
+	scripts/fourstate.sh
+
+vt:
+	$(PYTHON) scripts/check_vt.py $(RESULTS)/6_final.odb
+
+scan:
+	scripts/scan_shift.sh $(RESULTS)/6_final.odb
+
+bus-table:
+	$(PYTHON) scripts/bus_table.py $(RESULTS)/6_final.odb
+
+own-checks: fourstate vt scan bus-table

@@ -1,0 +1,101 @@
+#!/usr/bin/env bash
+# =============================================================================
+# run.sh  Runs a stage of the sao_engine flow
+# =============================================================================
+#
+# flow/run.sh synth|floorplan|place|cts|route|final|ci [VAR=value ...]
+# flow/run.sh do-floorplan|do-place|do-cts|do-route|do-finish [VAR=value ...]
+# flow/run.sh script FILE [VAR=value ...]   openroad script in the flow's environment
+# flow/run.sh check FILE [VAR=value ...]    same, fails unless its report ends in PASS
+
+set -euo pipefail
+
+root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
+flow_home=${FLOW_HOME:-/opt/orfs/flow}
+work=${SAO_WORK:-$root/build/flow}
+reports=$work/reports/asap7/sao_engine/base
+stage=${1:?stage}
+shift
+
+# The platform sets DONT_USE_CELLS itself, so the list must come from the
+# command line. DFFHQx4 has no scan twin. SLVT is kept out of synthesis and
+# left to timing repair.
+dont_use='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
+synth_dont_use="$dont_use *_ASAP7_75t_SL"
+
+# The platform also sets MAKE_TRACKS after the design's configuration is
+# read, so the tracks with the M7 reservation are given here too.
+orfs() {
+    make --no-print-directory -C "$flow_home" \
+        DESIGN_CONFIG="$root/flow/config.mk" WORK_HOME="$work" NUM_CORES=8 \
+        MAKE_TRACKS="$root/flow/tracks.tcl" "$@"
+}
+
+# The flow's 'run' target pipes through tee and loses the exit status, so
+# every check writes a report whose last line is its verdict.
+script() {
+    local file=$1
+    shift
+    orfs DONT_USE_CELLS="$dont_use" RUN_SCRIPT="$(realpath "$file")" \
+        RUN_LOG_NAME_STEM="$(basename "$file" .tcl)" "$@" run
+}
+
+check() {
+    local file=$1 report=$2
+    shift 2
+    rm -f "$report"
+    script "$file" "$@"
+    if [[ ! -s $report || $(tail -n 1 "$report") != PASS ]]; then
+        echo "run.sh: $(basename "$file") did not pass, see $report" >&2
+        return 1
+    fi
+}
+
+mkdir -p "$work"
+export TMPDIR=/tmp
+
+case $stage in
+    synth)
+        orfs DONT_USE_CELLS="$synth_dont_use" "$@" synth
+        orfs DONT_USE_CELLS="$synth_dont_use" "$@" \
+            RUN_YOSYS_ARGS="-c $root/flow/unit_cells.tcl" run-yosys
+        ;;
+    floorplan|place|cts|route)
+        orfs DONT_USE_CELLS="$dont_use" "$@" "$stage"
+        ;;
+    final)
+        orfs DONT_USE_CELLS="$dont_use" "$@" finish
+        ;;
+    do-*)
+        # One stage again on the database already built, without remaking
+        # what it depends on
+        orfs DONT_USE_CELLS="$dont_use" "$@" "$stage"
+        ;;
+    ci)
+        orfs DONT_USE_CELLS="$synth_dont_use" "$@" synth
+        orfs DONT_USE_CELLS="$dont_use" "$@" floorplan
+        orfs DONT_USE_CELLS="$dont_use" "$@" 3_3_place_gp
+        status=0
+        CHECK_ODB=$work/results/asap7/sao_engine/base/2_floorplan.odb \
+        CHECK_REPORT=$reports/check_floorplan_2.txt \
+            check "$root/scripts/check_floorplan.tcl" "$reports/check_floorplan_2.txt" "$@" || status=1
+        check "$root/scripts/check_floorplan.tcl" "$reports/check_floorplan.txt" "$@" || status=1
+        for mode in flow func; do
+            check "$root/scripts/check_placed.tcl" "$reports/check_placed_$mode.txt" \
+                SDC_MODE=$mode "$@" || status=1
+        done
+        exit $status
+        ;;
+    script)
+        script "$@"
+        ;;
+    check)
+        file=$1
+        shift
+        check "$file" "$reports/$(basename "$file" .tcl).txt" "$@"
+        ;;
+    *)
+        echo "run.sh: unknown stage '$stage'" >&2
+        exit 2
+        ;;
+esac
