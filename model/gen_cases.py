@@ -12,7 +12,8 @@ from pathlib import Path
 
 from sao_model import (
     ADDR_BITCOST, ADDR_COMMIT, ADDR_CTRL, ADDR_SCALE, BITCOST_WORDS, CB, CLASS_NEIGHBOURS, CR, KIND_BAND,
-    KIND_EDGE, LUMA, OFF, WIDTH, Params, SaoEngine, choose_single, ctu_beats, edge_category, make_header,
+    KIND_EDGE, LUMA, OFF, PAIRS, WIDTH, Params, SaoEngine, best_offset, choose_single, ctu_beats, edge_category,
+    make_header, make_sample_beat,
 )
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -127,6 +128,7 @@ class Case:
         self.beats = []
         self.decisions = []
         self.ctrl_lines = []
+        self.register_lines = []
         self.headers = 0
         self.notes = []
         self.truths = {}
@@ -135,6 +137,11 @@ class Case:
     def push(self, beat):
         self.beats.append(beat)
         self.decisions += self.engine.push(beat)
+
+    def stray(self, count):
+        """Sample beats where a header is due, which the engine discards."""
+        for _ in range(count):
+            self.push(make_sample_beat([(512, 512)] * PAIRS))
 
     def header(self, col, row, lambda_value, valid_rows=64):
         self.push(make_header(col, row, valid_rows, lambda_value))
@@ -151,6 +158,17 @@ class Case:
         self.header(col, row, lambda_value, valid_rows)
         for beat in ctu_beats(deblocked, original)[:beats]:
             self.push(beat)
+
+    def write_before_stream(self, address, data):
+        """Register write that the testbench performs before the stream starts."""
+        assert not self.beats
+        self.register_lines.append(f"{address:03X} {data:08X}")
+        assert self.engine.write(address, data)
+
+    def commit_before_stream(self):
+        assert not self.beats
+        self.register_lines.append("COMMIT")
+        assert self.engine.write(ADDR_COMMIT, 1)
 
     def write_before_next(self, address, data):
         """Register write that the testbench performs between two headers."""
@@ -214,6 +232,8 @@ class Case:
         write_lines(folder / "expect_sf.hex", [f"{d.sf:032x}" for d in self.decisions])
         if self.ctrl_lines:
             write_lines(folder / "ctrl.txt", self.ctrl_lines)
+        if self.register_lines:
+            write_lines(folder / "regs.txt", self.register_lines)
 
         kinds, classes, positions = self.counts()
         info = [
@@ -233,6 +253,9 @@ class Case:
             info.append("ctrl_file      ctrl.txt lines 'before N AAA DDDDDDDD': write hex data DDDDDDDD to hex "
                         "byte address AAA after header N-1 has been accepted and before header N is sent "
                         "(headers counted from 0 in stream.hex order)")
+        if self.register_lines:
+            info.append("regs_file      regs.txt lines 'AAA DDDDDDDD' are register writes before the stream, "
+                        "and a last line COMMIT asks for 00000001 written to COMMIT after them")
         info += [f"note           {note}" for note in self.notes]
         info += self.ctu_lines()
         write_lines(folder / "info.txt", info)
@@ -440,6 +463,257 @@ def after_reset():
 
 
 # ============================================================================
+# Bin coverage at lambda 0
+# ============================================================================
+# With every rate at zero, each chosen bin shows its own E / N as its offset,
+# so a count or sum that is off in any bin changes the decision.
+
+BAND_START = {LUMA: 0, CB: 1, CR: 2}
+BAND_SMALL_COUNTS = {LUMA: (25, 9, 41), CB: (13, 40, 27), CR: (24, 11, 56)}
+COUNTED_BAND = 8
+POSITIVE_BAND = 28
+
+
+def band_window_planes(index, rng):
+    """Planes whose samples fall in four bands per component, each band with its own error."""
+    deblocked, original, truth = [], [], []
+    for component in (LUMA, CB, CR):
+        width = WIDTH[component]
+        position = (4 * index + BAND_START[component]) % 32
+        small = BAND_SMALL_COUNTS[component]
+        counts = [small[(i - index) % 4] if (i - index) % 4 < 3 else 0 for i in range(4)]
+        counts[counts.index(0)] = width * width - sum(counts)
+
+        samples = []
+        offsets = []
+        for i in range(4):
+            band_index = (position + i) % 32
+            error = rng.randint(2, 24) * (1 if (i + index) % 2 == 0 else -1)
+            if band_index == POSITIVE_BAND:
+                error = abs(error)
+            offsets.append(error)
+            for _ in range(counts[i]):
+                value = 32 * band_index + rng.randrange(32)
+                while not 0 <= value + error <= 1023:
+                    value = 32 * band_index + rng.randrange(32)
+                samples.append((value, error))
+            if component == LUMA and band_index == COUNTED_BAND:
+                assert counts[i] & 8 and counts[i] < 64
+        rng.shuffle(samples)
+
+        deblocked.append([[samples[width * y + x][0] for x in range(width)] for y in range(width)])
+        original.append([[sum(samples[width * y + x]) for x in range(width)] for y in range(width)])
+        truth.append(Params(KIND_BAND, position, tuple(offsets)))
+    return deblocked, original, tuple(truth)
+
+
+# Motif levels, all inside band 18 so that the band bins see a mean error
+# near zero: low < peak < background < pit < high
+MOTIF_BACKGROUND = 590
+MOTIF_LOW = 580
+MOTIF_PEAK = 585
+MOTIF_PIT = 595
+MOTIF_HIGH = 600
+MOTIF_LANE_ERRORS = (30, 10, 5, 27, 3, 28, 11, 2)
+NEIGHBOURS = ((-1, -1), (0, -1), (1, -1), (-1, 0), (1, 0), (-1, 1), (0, 1), (1, 1))
+
+
+def motif_planes(edge_class, peak):
+    """Luma with isolated peaks (or pits) that only one edge class sees as category 4 (or 1).
+
+    Motif centres sit in one lane per motif row, eight lanes over the rows,
+    and carry an error that depends on the lane. The other neighbours are
+    placed so that no sample but a centre enters that class's bin.
+    """
+    deblocked = uniform(MOTIF_BACKGROUND)
+    errors = [[[0] * WIDTH[c] for _ in range(WIDTH[c])] for c in range(3)]
+    pair = CLASS_NEIGHBOURS[edge_class]
+    centres = []
+    for motif_row in range(15):
+        y = 2 + 4 * motif_row
+        lane = motif_row % 8
+        for strip in range(8):
+            x = 8 * strip + lane
+            if x < 1 or x > 62:
+                continue
+            for dx, dy in NEIGHBOURS:
+                if (dx, dy) in pair:
+                    value = MOTIF_LOW if peak else MOTIF_HIGH
+                elif dx and dy and edge_class >= 2:
+                    value = MOTIF_BACKGROUND
+                else:
+                    value = MOTIF_HIGH if peak else MOTIF_LOW
+                deblocked[LUMA][y + dy][x + dx] = value
+            deblocked[LUMA][y][x] = MOTIF_PEAK if peak else MOTIF_PIT
+            error = -MOTIF_LANE_ERRORS[lane] if peak else MOTIF_LANE_ERRORS[lane]
+            errors[LUMA][y][x] = error
+            centres.append((lane, error))
+    original = [[[deblocked[c][y][x] + errors[c][y][x] for x in range(WIDTH[c])] for y in range(WIDTH[c])]
+                for c in range(3)]
+    return deblocked, original, centres
+
+
+def bins():
+    case = Case("bins")
+    rng = random.Random("bins")
+
+    # Eight CTUs cover the 32 bands in each component
+    for index in range(8):
+        deblocked, original, truth = band_window_planes(index, rng)
+        case.ctu(40 + index, 0, 0, planes=(deblocked, original))
+        assert case.decisions[-1].new == truth, (index, case.decisions[-1].new, truth)
+
+    # Peaks and pits for each edge class, with no left or up neighbour
+    column = 60
+    for edge_class in range(4):
+        for peak in (True, False):
+            deblocked, original, centres = motif_planes(edge_class, peak)
+            case.ctu(column, 0, 0, planes=(deblocked, original))
+            column += 2
+            decision = case.decisions[-1]
+            bin_index = 4 * edge_class + (3 if peak else 0)
+            count = decision.statistics[LUMA].count[bin_index]
+            total = decision.statistics[LUMA].total[bin_index]
+            assert count == len(centres) and total == sum(error for _, error in centres)
+            params = decision.new[LUMA]
+            assert params.kind == KIND_EDGE and params.position == edge_class
+            offset = params.offsets[bin_index % 4]
+            assert offset != 0 and decision.new[CB] == OFF
+
+            # Every lane's centres move the offset
+            for lane in range(8):
+                lane_count = sum(1 for centre_lane, _ in centres if centre_lane == lane)
+                lane_total = sum(error for centre_lane, error in centres if centre_lane == lane)
+                others = best_offset(count - lane_count, total - lane_total, bin_index, decision.rate)[0]
+                assert others != offset, (edge_class, peak, lane)
+
+    case.notes.append("every CTU has lambda 0, so each chosen bin shows E / N as its offset")
+    case.notes.append(f"in the band CTUs, luma band {COUNTED_BAND} holds a small count with bit 3 set "
+                      f"and band {POSITIVE_BAND} has positive errors")
+    case.notes.append("the motif CTUs give each lane its own error, so every lane moves the category 1 or 4 offset")
+    return case
+
+
+# ============================================================================
+# Column state
+# ============================================================================
+
+UP_RIGHT_ABOVE = 520
+UP_RIGHT_CENTRE = 600
+UP_RIGHT_ERROR = 20
+
+
+def up_right_planes():
+    """A CTU above and a flat CTU whose class 3 offset comes from the top row of lane 7.
+
+    The row above holds 520 at x = 8, 16, ... 56 (bit 8 clear) and 600
+    elsewhere. Lane 7 of each strip in row 0 sees 520 as its up-right
+    neighbour, category 3 with error -20, except x = 31, whose up-right
+    neighbour 600 leaves it in category 0 with error +20.
+    """
+    above = uniform(UP_RIGHT_CENTRE)
+    for x in range(8, 57, 8):
+        if x != 32:
+            above[LUMA][63][x] = UP_RIGHT_ABOVE
+    above[CB] = above[CR] = uniform(512)[CB]
+
+    below = uniform(UP_RIGHT_CENTRE)
+    below[CB] = below[CR] = uniform(512)[CB]
+    original = copy.deepcopy(below)
+    for x in range(7, 56, 8):
+        error = UP_RIGHT_ERROR if x == 31 else -UP_RIGHT_ERROR
+        original[LUMA][0][x] = UP_RIGHT_CENTRE + error
+    return above, below, original
+
+
+def columns():
+    case = Case("columns")
+
+    # Columns 1 and 33 differ only in bit 5 of the up-parameter address
+    pair = {1: (edge(1, EDGE_A), band(BAND_A), band(BAND_B)),
+            33: (band(BAND_C), edge(2, EDGE_C), edge(2, EDGE_B))}
+    planes = {col: case.planes(col, 0, truth) for col, truth in pair.items()}
+    for row in (0, 1):
+        for col in pair:
+            case.ctu(col, row, 300, planes=planes[col])
+    assert case.decisions[0].resolved != case.decisions[1].resolved
+    assert [d.choice for d in case.decisions[2:]] == ["up", "up"]
+
+    # Column 74 in rows 1 to 8. Every CTU after the first decides differently
+    # with and without an up neighbour. One stray beat before some headers
+    # moves them by a cycle against the column update before them.
+    above, below, original = up_right_planes()
+    layout = [
+        (1, 200, (above, above), 0, True),
+        (2, 200, (above, above), 0, True),
+        (3, 0, (below, original), 1, True),
+        (4, 100, (below, original), 0, False),
+        (5, 200, (below, original), 0, True),
+        (6, 200, (below, original), 0, True),
+        (7, 100, (below, original), 0, False),
+        (8, 200, (below, original), 1, True),
+    ]
+    sensitive = 0
+    for row, lambda_value, planes_74, strays, good in layout:
+        case.stray(strays)
+        trial = copy.deepcopy(case)
+        trial.engine.column_valid[74] = not trial.engine.column_valid[74]
+        valid_rows = 64 if good else 0
+        trial.ctu(74, row, lambda_value, planes=planes_74, valid_rows=valid_rows)
+        case.ctu(74, row, lambda_value, planes=planes_74, valid_rows=valid_rows)
+        if good and trial.decisions[-1].ec != case.decisions[-1].ec:
+            sensitive += 1
+    assert sensitive == 6
+
+    decisions = {d.descriptor.row: d for d in case.decisions if d.descriptor.col == 74}
+    assert [decisions[row].descriptor.up_avail for row in (1, 2, 3, 5, 6, 8)] == \
+        [False, True, True, False, True, False]
+    assert decisions[3].new[LUMA] == Params(KIND_EDGE, 3, (0, 0, -UP_RIGHT_ERROR, 0))
+
+    case.notes.append("(1,1) and (33,1) repeat the samples of (1,0) and (33,0) and merge up")
+    case.notes.append("(74,3) is flat with a class 3 offset from the up-right neighbours in the row above")
+    case.notes.append("(74,4) and (74,7) are bad headers that take away the up neighbour of (74,5) and (74,8), "
+                      "and a stray beat comes before (74,3) and (74,8)")
+    return case
+
+
+def commit_drop():
+    """A pending commit passes dropped CTUs and is taken by the next good one."""
+    def run(commit):
+        case = Case("commit_drop")
+        if commit:
+            for address, data in table_b_writes():
+                case.write_before_stream(address, data)
+            case.commit_before_stream()
+        case.ctu(9, 1, 400, (edge(0, EDGE_A), OFF, OFF), valid_rows=0)
+        case.ctu(5, 1, 420, (edge(1, EDGE_B), OFF, OFF), beats=200)
+        case.ctu(6, 1, 380, (band((2, 2, -1, -2)), edge(1, (2, 1, -1, -2)), edge(1, (1, 1, -1, -2))))
+        case.ctu(7, 1, 460, (edge(3, (2, 1, -1, -2)), edge(3, (2, 1, -1, -1)), edge(3, (1, 1, -1, -2))))
+        return case
+
+    case = run(True)
+    plain = run(False)
+    assert [d.choice for d in case.decisions[:2]] == ["dropped", "dropped"]
+    assert case.engine.read(ADDR_COMMIT) == (0, True)
+    assert case.decisions[2].ec != plain.decisions[2].ec
+
+    # Replay up to the header after the cut CTU: the commit is still pending
+    check = SaoEngine()
+    for address, data in table_b_writes():
+        check.write(address, data)
+    check.write(ADDR_COMMIT, 1)
+    headers = [i for i, beat in enumerate(case.beats) if (beat >> 175) & 1]
+    for beat in case.beats[:headers[2] + 1]:
+        check.push(beat)
+    assert check.read(ADDR_COMMIT) == (1, True)
+
+    case.notes.append("table B and COMMIT are written before the stream, the bad header (9,1) and (5,1), "
+                      "cut after 200 beats, leave the commit pending, and (6,1) is the first CTU priced "
+                      "with table B")
+    return case
+
+
+# ============================================================================
 # Main
 # ============================================================================
 
@@ -465,7 +739,7 @@ def write_commit(plain, variants):
 
 def main():
     results = {}
-    for build in (workload, framing, edges, chroma_split, extremes, after_reset):
+    for build in (workload, framing, edges, chroma_split, extremes, after_reset, bins, columns, commit_drop):
         case = build()
         results[case.name] = (case.headers, case.write())
     plain, variants = commit()

@@ -36,6 +36,11 @@ def flat_planes(value):
 
 def send_ctu(engine, col, row, deblocked, original, lambda_value=100, valid_rows=64):
     decisions = engine.push(make_header(col, row, valid_rows, lambda_value))
+    return decisions + send_ctu_beats(engine, deblocked, original)
+
+
+def send_ctu_beats(engine, deblocked, original):
+    decisions = []
     for beat in ctu_beats(deblocked, original):
         decisions += engine.push(beat)
     return decisions
@@ -381,6 +386,54 @@ def test_commit_waits_for_next_ctu():
     assert engine.read(ADDR_ACTIVE_SCALE) == (0x08, True)
     # ls = 160 * 8 >> 4 = 80, rate[1] = 80 * 2 >> 3 = 20
     assert decision.rate[1] == 20
+
+
+def test_commit_passes_dropped_ctus():
+    engine = SaoEngine()
+    assert engine.write(ADDR_SCALE, 0x08)
+    assert engine.write(ADDR_COMMIT, 1)
+    flat = flat_planes(512)
+
+    # Bad header with its beats, a CTU cut short and a header-only CTU
+    send_ctu(engine, 9, 1, flat, flat, valid_rows=0)
+    decisions = engine.push(make_header(5, 1, 64, 100))
+    for beat in ctu_beats(flat, flat)[:200]:
+        decisions += engine.push(beat)
+    decisions += engine.push(make_header(6, 1, 64, 100))
+    decisions += engine.push(make_header(7, 1, 64, 160))
+    assert [d.choice for d in decisions] == ["dropped", "dropped"]
+    assert engine.read(ADDR_COMMIT) == (1, True)
+    assert engine.read(ADDR_ACTIVE_SCALE) == (RESET_SCALE, True)
+
+    decision = send_ctu_beats(engine, flat, flat)[0]
+    assert engine.read(ADDR_COMMIT) == (0, True)
+    assert engine.read(ADDR_ACTIVE_SCALE) == (0x08, True)
+    # ls = 160 * 8 >> 4 = 80, rate[0] = 80 * 8 >> 3 = 80
+    assert decision.rate[0] == 80
+
+
+def test_bad_header_clears_its_column():
+    engine = SaoEngine()
+    flat = flat_planes(300)
+    send_ctu(engine, 74, 2, flat, flat)
+    assert send_ctu(engine, 74, 3, flat, flat)[0].descriptor.up_avail
+    assert send_ctu(engine, 74, 4, flat, flat, valid_rows=0)[0].dropped
+    assert not send_ctu(engine, 74, 5, flat, flat)[0].descriptor.up_avail
+
+    # Out of range, so no column is cleared
+    send_ctu(engine, 126, 6, flat, flat)
+    assert send_ctu(engine, 74, 6, flat, flat)[0].descriptor.up_avail
+
+
+def test_up_right_neighbour_of_lane_seven():
+    engine = SaoEngine()
+    above = flat_planes(600)
+    above[LUMA][63][32] = 520
+    below = flat_planes(600)
+    send_ctu(engine, 3, 0, above, above)
+    decision = send_ctu(engine, 3, 1, below, below)[0]
+    # Half maxima: (31,0) sees 520 up-right, (32,0) above and (33,0) up-left
+    assert edge_bins(decision.statistics[LUMA]) == {6: (1, 0), 10: (1, 0), 14: (1, 0)}
 
 
 def test_cost_limit_is_checked():
