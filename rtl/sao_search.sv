@@ -87,8 +87,8 @@ module sao_search
 
   logic                          eval_enable;
   logic [2:0]                    eval_select_next;
-  logic                          eval_load;
-  logic                          eval_clear;
+  logic                          eval_load_next;
+  logic                          eval_clear_next;
   logic                          eval_first;
   logic [4:0]                    eval_step;
   logic                          array_load;
@@ -163,19 +163,22 @@ module sao_search
     end
   end
 
-  // The evaluators register their bin select, so the select of the coming
-  // cycle fans out to them through flops and not into their adders.
+  // The evaluators register their bin select and step strobes, so the values
+  // of the coming cycle fan out to them through flops and not into their adders.
   always_comb begin
     eval_select_next = '0;
-    if (rst_n && busy_next && tick_next >= 7'd6 && pass_cycle[6:5] != 2'd3)
+    eval_load_next   = 1'b0;
+    eval_clear_next  = 1'b0;
+    if (rst_n && busy_next && tick_next >= 7'd6 && pass_cycle[6:5] != 2'd3) begin
       eval_select_next[pass_cycle[6:5]] = 1'b1;
+      eval_load_next  = pass_cycle[4:0] == 5'd0;
+      eval_clear_next = pass_cycle[4:0] == 5'd1;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       eval_enable  <= 1'b0;
-      eval_load    <= 1'b0;
-      eval_clear   <= 1'b0;
       eval_first   <= 1'b0;
       array_load   <= 1'b0;
       stream_valid <= 1'b0;
@@ -187,8 +190,6 @@ module sao_search
       decide       <= 1'b0;
     end else begin
       eval_enable  <= busy_next && tick_next >= 7'd6 && tick_next <= 7'd103;
-      eval_load    <= 1'b0;
-      eval_clear   <= 1'b0;
       eval_first   <= 1'b0;
       array_load   <= busy && (tick_next == 7'd40 || tick_next == 7'd72 || tick_next == 7'd104);
       stream_valid <= busy && tick_next >= 7'd57 && (drain_cycle <= 7'd34 || drain_cycle[6:4] == 3'd3);
@@ -198,10 +199,6 @@ module sao_search
       finish       <= '0;
       edge_finish  <= busy && tick_next == 7'(LAST_CYCLE - 1);
       decide       <= busy && tick_next == 7'(LAST_CYCLE);
-      if (busy_next && tick_next >= 7'd6 && pass_cycle[6:5] != 2'd3) begin
-        eval_load  <= pass_cycle[4:0] == 5'd0;
-        eval_clear <= pass_cycle[4:0] == 5'd1;
-      end
       if (busy && tick_next >= 7'd8 && compare_cycle[6:5] != 2'd3) begin
         eval_first <= compare_cycle[4:0] == 5'd0;
       end
@@ -290,8 +287,8 @@ module sao_search
       .select_next    (eval_select_next),
       .pass_count     ({hand_count[e], hand_count[BANDS+e], hand_count[EDGE_BINS+e]}),
       .pass_sum       ({hand_sum[e], hand_sum[BANDS+e], hand_sum[EDGE_BINS+e]}),
-      .load           (eval_load),
-      .clear          (eval_clear),
+      .load_next      (eval_load_next),
+      .clear_next     (eval_clear_next),
       .first          (eval_first),
       .compare_step   (eval_step),
       .rate_step      (rate_step),

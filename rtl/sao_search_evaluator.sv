@@ -16,8 +16,8 @@ module sao_search_evaluator
   input  logic [2:0][SUM_WIDTH-1:0]     pass_sum,
 
   // Step control
-  input  logic                          load,
-  input  logic                          clear,
+  input  logic                          load_next,
+  input  logic                          clear_next,
   input  logic                          first,
   input  logic [4:0]                    compare_step,
   input  logic signed [RATE_WIDTH+1:0]  rate_step,
@@ -59,7 +59,12 @@ module sao_search_evaluator
     end
   end
 
+  logic load;
+  logic clear;
+
   always_ff @(posedge select_clk) begin
+    load   <= load_next;
+    clear  <= clear_next;
     select <= select_next;
     count  <= count_next;
     sum    <= sum_next;
