@@ -6,10 +6,15 @@ include = "signoff/sao_engine.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The flow variant and stage under judgement; make signoff uses the defaults
+[vars]
+variant = "base"
+stage   = "6_final"
+
 [files]
-synth = "build/flow/results/asap7/sao_engine/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/sao_engine/base/6_final.odb"
-gds   = "build/flow/results/asap7/sao_engine/base/6_final.gds"
+synth = "build/flow/results/asap7/sao_engine/$variant/1_2_yosys.v"
+odb   = "build/flow/results/asap7/sao_engine/$variant/$stage.odb"
+gds   = "build/flow/results/asap7/sao_engine/$variant/$stage.gds"
 
 # ---------------------------------------------------------------- macros
 [[macro]]
@@ -118,3 +123,51 @@ load_ff  = 4
 name   = "scan_in*"
 modes  = ["func"]
 driver = "BUFx2_ASAP7_75t_L"
+
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "the core reset pin is synchronized by two flops into clk and into fab_clk"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "in test mode the reset synchronizers are bypassed so that the tester drives the core reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb.req", "u_regs.ack"]
+reason = "four-phase request and acknowledge between the AHB-Lite slave and the register file"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.req_addr", "u_ahb.req_write", "u_ahb.req_wdata", "u_regs.resp_rdata", "u_regs.resp_error"]
+reason = "request and response words are held stable while the synchronized handshake that qualifies them is high"
+
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "constant_output"
+names  = [
+            "ec_data[7]", "ec_data[15]", "ec_data[21]", "ec_data[115]", "ec_data[116]",
+            "ec_data[117]", "ec_data[118]", "ec_data[119]", "ec_data[120]", "ec_data[121]",
+            "ec_data[122]", "ec_data[123]", "ec_data[124]", "ec_data[125]", "ec_data[126]",
+            "ec_data[127]", "sf_data[7]", "sf_data[15]", "sf_data[16]", "sf_data[17]",
+            "sf_data[19]", "sf_data[20]", "sf_data[21]", "sf_data[115]", "sf_data[116]",
+            "sf_data[117]", "sf_data[118]", "sf_data[119]", "sf_data[120]", "sf_data[121]",
+            "sf_data[122]", "sf_data[123]", "sf_data[124]", "sf_data[125]", "sf_data[126]",
+            "sf_data[127]"
+]
+reason = "reserved bits of the link formats are defined as 0, and the SAO filter link carries no merge flags or enables"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+            "htrans[0]", "smp_data[160]", "smp_data[161]", "smp_data[162]", "smp_data[163]",
+            "smp_data[164]", "smp_data[165]", "smp_data[166]", "smp_data[167]", "smp_data[168]",
+            "smp_data[169]", "smp_data[170]", "smp_data[171]", "smp_data[172]", "smp_data[173]",
+            "smp_data[174]"
+]
+reason = "smp_data[174:160] is unused in every beat, and htrans[0] only tells SEQ from NONSEQ, which the slave treats alike"
