@@ -39,7 +39,6 @@ module sao_search_evaluator
 
   logic                           negative_now;
   logic signed [DELTA_WIDTH-1:0]  double_sum;
-  logic [COUNT_WIDTH:0]           step_count;
   logic [DELTA_WIDTH:0]           delta_wide;
   logic signed [DELTA_WIDTH-1:0]  delta;
   logic signed [COST_WIDTH-1:0]   cost;
@@ -62,15 +61,26 @@ module sao_search_evaluator
   logic load;
   logic clear;
 
+  // Edge categories 3 and 4 take negative offsets, band bins follow the sign of E
+  logic negative_next;
+
+  assign negative_next = select_next[2] ? EDGE_NEGATIVE : sum_next[SUM_WIDTH-1];
+
+  // The step operand is chosen a cycle ahead from this bin's own values, so
+  // the shared strobes end at flops and never enter the delta adder.
+  logic [COUNT_WIDTH:0] step_operand;
+  logic                 step_carry;
+
   always_ff @(posedge select_clk) begin
-    load   <= load_next;
-    clear  <= clear_next;
-    select <= select_next;
-    count  <= count_next;
-    sum    <= sum_next;
+    load         <= load_next;
+    clear        <= clear_next;
+    select       <= select_next;
+    count        <= count_next;
+    sum          <= sum_next;
+    step_operand <= clear_next ? {1'b0, count_next} : {count_next, 1'b0};
+    step_carry   <= clear_next & ~negative_next;
   end
 
-  // Edge categories 3 and 4 take negative offsets, band bins follow the sign of E
   assign negative_now = select[2] ? EDGE_NEGATIVE : sum[SUM_WIDTH-1];
 
   // ---------------------------------------------------------------- increment
@@ -78,8 +88,7 @@ module sao_search_evaluator
   // otherwise. Clear then adds N and, for the complement, the missing one,
   // which gives delta = N - 2E' with E' = -E or E. Each step adds 2N.
   assign double_sum = DELTA_WIDTH'(sum) <<< 1;
-  assign step_count = clear ? {1'b0, count} : {count, 1'b0};
-  assign delta_wide = {delta, 1'b1} + {{(DELTA_WIDTH - COUNT_WIDTH - 1){1'b0}}, step_count, clear & ~negative_now};
+  assign delta_wide = {delta, 1'b1} + {{(DELTA_WIDTH - COUNT_WIDTH - 1){1'b0}}, step_operand, step_carry};
 
   always_ff @(posedge clk) begin
     if (load) begin

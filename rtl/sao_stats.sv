@@ -143,6 +143,7 @@ module sao_stats
   logic [BINS-1:0][TREE_WIDTH-1:0]  tree_carry;
   logic [BINS-1:0][HITS_WIDTH-1:0]  tree_hits;
   logic [BINS-1:0][TREE_WIDTH-1:0]  increment_sum;
+  logic [BINS-1:0][TREE_WIDTH-1:0]  increment_carry;
   logic [BINS-1:0][HITS_WIDTH-1:0]  increment_count;
 
   for (genvar bin = 0; bin < BINS; bin++) begin : g_tree
@@ -169,11 +170,9 @@ module sao_stats
                            + ((hit_value[4] + hit_value[5]) + (hit_value[6] + hit_value[7]));
   end
 
-  // The carry-save pair is resolved here, so the accumulators add two
-  // operands. Eight offset terms stay below 2^TREE_WIDTH, so the sum is exact.
   always_ff @(posedge clk) begin
-    for (int bin = 0; bin < BINS; bin++)
-      increment_sum[bin] <= tree_sum[bin] + tree_carry[bin];
+    increment_sum   <= tree_sum;
+    increment_carry <= tree_carry;
     increment_count <= tree_hits;
   end
 
@@ -193,9 +192,11 @@ module sao_stats
     logic [SUM_WIDTH-1:0]   sum_fresh;
 
     assign count_fresh     = COUNT_WIDTH'(increment_count[bin]);
-    assign sum_fresh       = SUM_WIDTH'(increment_sum[bin]);
+    assign sum_fresh       = SUM_WIDTH'(increment_sum[bin]) + SUM_WIDTH'(increment_carry[bin]);
     assign count_next[bin] = component_start ? count_fresh : count_acc[bin] + count_fresh;
-    assign sum_next[bin]   = component_start ? sum_fresh : sum_acc[bin] + sum_fresh;
+    assign sum_next[bin]   = component_start ? sum_fresh
+                                             : sum_acc[bin] + SUM_WIDTH'(increment_sum[bin])
+                                                            + SUM_WIDTH'(increment_carry[bin]);
   end
 
   sao_clock_gate u_accumulate_gate (
