@@ -5,112 +5,119 @@ sao_engine Design Review
 The plan of ``sao_engine`` was reviewed twice. The table lists every fault
 that the reviews showed with a failing case, rows 1 to 13 from the first
 review and rows 14 to 17 from the second, with its severity, its fix and the
-test or run that is to show the fix.
+test or run that shows the fix, or what is still open. A bench run is one of
+the twelve runs of the top-level testbench (``sao_engine_tb``). All twelve
+pass on the RTL in ``make sim`` and in the bench check of
+``signoff run --only lock,design,bench``.
 
-+-----+----------------------------------------------+----------+--------------------------------------------+--------------------------+
-| No. | Failing case                                 | Severity | Fix                                        | Test or run              |
-+=====+==============================================+==========+============================================+==========================+
-| 1   | Cb and Cr chose their type and edge class    | Serious  | The Cb search keeps its cost and offsets   | Bench run chroma, not    |
-|     | separately. With Cb best alone at edge class |          | for each shared choice, and the Cr search  | yet run                  |
-|     | 1 and Cr best alone at band position 14, the |          | takes the choice with the lowest Cb + Cr   |                          |
-|     | links carried a chroma pair that no          |          | cost.                                      |                          |
-|     | bitstream can code.                          |          |                                            |                          |
-+-----+----------------------------------------------+----------+--------------------------------------------+--------------------------+
-| 2   | At an 800-cycle period with lambda 100 for   | Serious  | A per-CTU descriptor travels with the      | Bench run workload, with |
-|     | CTU n and 160 for CTU n+1, the Cr search and |          | statistics handoff. The rate table is      | lambda changing on every |
-|     | merge of CTU n used 160, and its up entry    |          | computed at the luma handoff and held      | CTU, not yet run         |
-|     | was written at the column of CTU n+1 because |          | until that CTU's merge ends.               |                          |
-|     | a header register had been overwritten.      |          |                                            |                          |
-+-----+----------------------------------------------+----------+--------------------------------------------+--------------------------+
-| 3   | With sf_ready low for 1,000 cycles and both  | Serious  | A pass starts only when each output queue  | Bench run links, not yet |
-|     | queue entries full, the merge waited inside  |          | has an entry that no earlier pass has      | run                      |
-|     | a fixed-schedule pass while the next CTU's   |          | reserved. The pass reserves it and the     |                          |
-|     | components arrived, so results were lost or  |          | link releases it.                          |                          |
-|     | the next left candidate was priced against   |          |                                            |                          |
-|     | the wrong parameters.                        |          |                                            |                          |
-+-----+----------------------------------------------+----------+--------------------------------------------+--------------------------+
-| 4   | With the pass starting after the whole CTU   | Serious  | The sequencer trails the input in the same | Latency check in every   |
-|     | was written, the decision came at least 928  |          | bank by one strip and two words, and the   | bench run, at full rate  |
-|     | cycles after the last sample at 8 lanes,     |          | input writes in the bank's third slot.     | in workload, not yet run |
-|     | against 768, and 1,227 against 1,024 at 6    |          |                                            |                          |
-|     | lanes.                                       |          |                                            |                          |
-+-----+----------------------------------------------+----------+--------------------------------------------+--------------------------+
-| 5   | Header (5,10), 700 sample beats, header      | Serious  | Every header gets exactly one decision, a  | Bench run framing, not   |
-|     | (6,10). The links got one beat fewer than    |          | dropped CTU being sent with SAO off and no | yet run                  |
-|     | headers, so every later decision was shifted |          | merge. Stray beats are discarded until a   |                          |
-|     | by one CTU, and CTU (5,11) used the bottom   |          | header. A dropped CTU breaks the left      |                          |
-|     | row and parameters of (5,9).                 |          | chain and clears the valid bit of its      |                          |
-|     |                                              |          | column.                                    |                          |
-+-----+----------------------------------------------+----------+--------------------------------------------+--------------------------+
-| 6   | With ready registered, sf_ready high in two  | Serious  | Every output comes from a flip-flop.       | Bench runs links (ready  |
-|     | successive cycles repeated a beat. A         |          | ec_ready and sf_ready only enable their    | toggling every cycle)    |
-|     | registered hreadyout could not see the       |          | link's output register, and the            | and regs (back-to-back   |
-|     | address phase and returned stale hrdata.     |          | address-phase decode feeds the data-phase  | accesses with IDLE       |
-|     |                                              |          | flip-flops, within the port budgets.       | between), not yet run    |
-+-----+----------------------------------------------+----------+--------------------------------------------+--------------------------+
-| 7   | With rst_n held low and clk stopped, a read  | Serious  | rst_n is also synchronized into fab_clk.   | Bench run core_reset,    |
-|     | raised a request that was never              |          | While the core is in reset every access    | not yet run              |
-|     | acknowledged, and hreadyout stayed at 0.     |          | gets the two-cycle ERROR, and a pending    |                          |
-|     |                                              |          | request ends with ERROR.                   |                          |
-+-----+----------------------------------------------+----------+--------------------------------------------+--------------------------+
-| 8   | A two-flop synchronizer on fab_rst_n kept    | Serious  | fab_rst_n is released synchronously to     | Bench run fab_reset, not |
-|     | the slave in reset for two more edges while  |          | fab_clk, as HRESETn is, and is used        | yet run                  |
-|     | hreadyout showed 1, so a NONSEQ write in the |          | directly as the synchronous reset.         |                          |
-|     | first cycle after release completed OKAY and |          |                                            |                          |
-|     | was lost.                                    |          |                                            |                          |
-+-----+----------------------------------------------+----------+--------------------------------------------+--------------------------+
-| 9   | A pass started partway through a multi-word  | Minor    | Lambda scale and bit-cost table have a     | Bench run commit, not    |
-|     | bit-cost table update and was priced with a  |          | staging copy that a commit makes active at | yet run                  |
-|     | mix of old and new entries.                  |          | the next luma handoff.                     |                          |
-+-----+----------------------------------------------+----------+--------------------------------------------+--------------------------+
-| 10  | The typical-only SRAM view asks 50 ps of     | Minor    | The SRAM clock pins hang on the register   | Hold at FF after clock   |
-|     | hold at every corner. A station register     |          | tree about 25 ps ahead of their station    | tree synthesis,          |
-|     | beside a macro launches in 43 to 50 ps at    |          | registers.                                 | hold-buffer count        |
-|     | FF, 10 to 17 ps short on each of the 2,078   |          |                                            | recorded, not yet run    |
-|     | SRAM inputs.                                 |          |                                            |                          |
-+-----+----------------------------------------------+----------+--------------------------------------------+--------------------------+
-| 11  | Seven separate macro pairs with 2 um halos   | Minor    | The pairs abut back to back, which makes   | Floorplan check in CI,   |
-|     | need 346 um against a core of about 347 um,  |          | the row 322 um long. The fit is checked    | not yet run              |
-|     | and the floorplan reads the netlist before   |          | again at RTL freeze.                       |                          |
-|     | the scan flip-flops are swapped in.          |          |                                            |                          |
-+-----+----------------------------------------------+----------+--------------------------------------------+--------------------------+
-| 12  | M6 and M8 are both horizontal, so the        | Minor    | M8 drops to M5 at their crossings through  | Reserved-track check and |
-|     | planned M6 to M8 via stacks had no crossings |          | single M6 and M7 pads. A script places the | static drop per rail,    |
-|     | to sit on.                                   |          | M7 pads off the reserved tracks.           | not yet run              |
-+-----+----------------------------------------------+----------+--------------------------------------------+--------------------------+
-| 13  | With scan_en held at 1, OpenSTA passes no    | Minor    | The flow's constraints leave scan_en free. | Shift-mode hold at FF in |
-|     | clock edge through the clock gates, so the   |          | Case analysis holds it only in the         | sign-off, not yet run    |
-|     | flow left the shift paths into gated         |          | sign-off modes.                            |                          |
-|     | registers without hold repair, while         |          |                                            |                          |
-|     | sign-off times them.                         |          |                                            |                          |
-+-----+----------------------------------------------+----------+--------------------------------------------+--------------------------+
-| 14  | At 8 lanes a stalled link left CTUs n and    | Serious  | The beat that completes a CTU is held at   | Bench run                |
-|     | n+1 complete in the two banks. The link      |          | smp_ready until that CTU's pass has        | stall_recovery, not yet  |
-|     | recovers and pass n starts at cycle 0, its   |          | reached 1,024 / LANES + 48 cycles, which   | run                      |
-|     | bank is released at 768, and CTU n+2 enters  |          | bounds the latency at 752 cycles. In       |                          |
-|     | from 768 to about 1,537. Pass n+1 ends at    |          | normal flow that beat comes later anyway.  |                          |
-|     | 1,536 and pass n+2 starts, its Cr search     |          |                                            |                          |
-|     | ends 896 cycles later and its merge at       |          |                                            |                          |
-|     | 2,464, which is 927 cycles after the last    |          |                                            |                          |
-|     | sample of CTU n+2, against 768.              |          |                                            |                          |
-+-----+----------------------------------------------+----------+--------------------------------------------+--------------------------+
-| 15  | fab_rst_n falling close to a fab_clk edge    | Serious  | The request's address, data and write-flag | Bench run fab_reset, not |
-|     | cleared some request address bits one cycle  |          | registers have no reset and load only when | yet run. RTL simulation  |
-|     | before the write flag and data, so a write   |          | an access is accepted. The read-data       | cannot show the partial  |
-|     | in flight could land on another core         |          | register in clk is built the same way.     | clear, because every     |
-|     | register.                                    |          |                                            | flip-flop there clears   |
-|     |                                              |          |                                            | on the same edge, so the |
-|     |                                              |          |                                            | fix is structural and is |
-|     |                                              |          |                                            | not shown by a test.     |
-+-----+----------------------------------------------+----------+--------------------------------------------+--------------------------+
-| 16  | Software wrote the staging copy again after  | Minor    | COMMIT reads 1 while the commit is         | Bench run commit, not    |
-|     | setting COMMIT and before the luma handoff,  |          | pending, and a write to the staging copy   | yet run                  |
-|     | so the next CTU was priced with a table that |          | then gets ERROR and changes nothing.       |                          |
-|     | mixed two updates.                           |          |                                            |                          |
-+-----+----------------------------------------------+----------+--------------------------------------------+--------------------------+
-| 17  | The valid bit of each up-neighbour entry was | Serious  | The valid bits are flip-flops, one per     | Bench run up_reset with  |
-|     | stored in the up-parameter SRAM, which the   |          | column (column_valid), cleared by the core | its after_reset case,    |
-|     | core reset does not clear, so a CTU after a  |          | reset and set only when a CTU at that      | not yet run              |
-|     | core reset used parameters and line-buffer   |          | column completes.                          |                          |
-|     | samples from before the reset.               |          |                                            |                          |
-+-----+----------------------------------------------+----------+--------------------------------------------+--------------------------+
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| No. | Failing case                                 | Severity | Fix                                        | Test or run                        |
++=====+==============================================+==========+============================================+====================================+
+| 1   | Cb and Cr chose their type and edge class    | Serious  | The Cb search keeps its cost and offsets   | Bench run chroma passes on the     |
+|     | separately. With Cb best alone at edge class |          | for each shared choice, and the Cr search  | RTL.                               |
+|     | 1 and Cr best alone at band position 14, the |          | takes the choice with the lowest Cb + Cr   |                                    |
+|     | links carried a chroma pair that no          |          | cost.                                      |                                    |
+|     | bitstream can code.                          |          |                                            |                                    |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| 2   | At an 800-cycle period with lambda 100 for   | Serious  | A per-CTU descriptor travels with the      | Bench run workload, with lambda    |
+|     | CTU n and 160 for CTU n+1, the Cr search and |          | statistics handoff. The rate table is      | changing on every CTU, passes on   |
+|     | merge of CTU n used 160, and its up entry    |          | computed at the luma handoff and held      | the RTL.                           |
+|     | was written at the column of CTU n+1 because |          | until that CTU's merge ends.               |                                    |
+|     | a header register had been overwritten.      |          |                                            |                                    |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| 3   | With sf_ready low for 1,000 cycles and both  | Serious  | A pass starts only when each output queue  | Bench run links passes on the RTL. |
+|     | queue entries full, the merge waited inside  |          | has an entry that no earlier pass has      |                                    |
+|     | a fixed-schedule pass while the next CTU's   |          | reserved. The pass reserves it and the     |                                    |
+|     | components arrived, so results were lost or  |          | link releases it.                          |                                    |
+|     | the next left candidate was priced against   |          |                                            |                                    |
+|     | the wrong parameters.                        |          |                                            |                                    |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| 4   | With the pass starting after the whole CTU   | Serious  | The sequencer trails the input in the same | The latency check runs in every    |
+|     | was written, the decision came at least 928  |          | bank by one strip and two words, and the   | bench run and passes on the RTL.   |
+|     | cycles after the last sample at 8 lanes,     |          | input writes in the bank's third slot.     | The worst decision latency is 256  |
+|     | against 768, and 1,227 against 1,024 at 6    |          |                                            | cycles against 768. The sustained  |
+|     | lanes.                                       |          |                                            | CTU period in workload is 774      |
+|     |                                              |          |                                            | cycles against 800.                |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| 5   | Header (5,10), 700 sample beats, header      | Serious  | Every header gets exactly one decision, a  | Bench run framing passes on the    |
+|     | (6,10). The links got one beat fewer than    |          | dropped CTU being sent with SAO off and no | RTL.                               |
+|     | headers, so every later decision was shifted |          | merge. Stray beats are discarded until a   |                                    |
+|     | by one CTU, and CTU (5,11) used the bottom   |          | header. A dropped CTU breaks the left      |                                    |
+|     | row and parameters of (5,9).                 |          | chain and clears the valid bit of its      |                                    |
+|     |                                              |          | column.                                    |                                    |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| 6   | With ready registered, sf_ready high in two  | Serious  | Every output comes from a flip-flop.       | Bench runs links (ready toggling   |
+|     | successive cycles repeated a beat. A         |          | ec_ready and sf_ready only enable their    | every cycle) and regs              |
+|     | registered hreadyout could not see the       |          | link's output register, and the            | (back-to-back accesses with IDLE   |
+|     | address phase and returned stale hrdata.     |          | address-phase decode feeds the data-phase  | between) pass on the RTL.          |
+|     |                                              |          | flip-flops, within the port budgets.       |                                    |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| 7   | With rst_n held low and clk stopped, a read  | Serious  | rst_n is also synchronized into fab_clk.   | Bench run core_reset passes on the |
+|     | raised a request that was never              |          | While the core is in reset every access    | RTL.                               |
+|     | acknowledged, and hreadyout stayed at 0.     |          | gets the two-cycle ERROR, and a pending    |                                    |
+|     |                                              |          | request ends with ERROR.                   |                                    |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| 8   | A two-flop synchronizer on fab_rst_n kept    | Serious  | fab_rst_n is released synchronously to     | Bench run fab_reset passes on the  |
+|     | the slave in reset for two more edges while  |          | fab_clk, as HRESETn is, and is used        | RTL.                               |
+|     | hreadyout showed 1, so a NONSEQ write in the |          | directly as the synchronous reset.         |                                    |
+|     | first cycle after release completed OKAY and |          |                                            |                                    |
+|     | was lost.                                    |          |                                            |                                    |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| 9   | A pass started partway through a multi-word  | Minor    | Lambda scale and bit-cost table have a     | Bench run commit passes on the     |
+|     | bit-cost table update and was priced with a  |          | staging copy that a commit makes active at | RTL.                               |
+|     | mix of old and new entries.                  |          | the next luma handoff.                     |                                    |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| 10  | The typical-only SRAM view asks 50 ps of     | Minor    | The SRAM clock pins hang on the register   | Hold at FF after clock tree        |
+|     | hold at every corner. A station register     |          | tree about 25 ps ahead of their station    | synthesis, with the hold-buffer    |
+|     | beside a macro launches in 43 to 50 ps at    |          | registers.                                 | count. The first clock-tree run on |
+|     | FF, 10 to 17 ps short on each of the 2,078   |          |                                            | an early netlist showed 5,575 hold |
+|     | SRAM inputs.                                 |          |                                            | violations and a setup WNS of      |
+|     |                                              |          |                                            | -305.8 ps after the tree. The SRAM |
+|     |                                              |          |                                            | clock-pin scheme is not yet shown  |
+|     |                                              |          |                                            | to meet hold, so this row stays    |
+|     |                                              |          |                                            | open.                              |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| 11  | Seven separate macro pairs with 2 um halos   | Minor    | The pairs abut back to back, which makes   | The floorplan check in CI passes,  |
+|     | need 346 um against a core of about 347 um,  |          | the row 322 um long. The fit is checked    | with a macro row of 318.3 um in a  |
+|     | and the floorplan reads the netlist before   |          | again at RTL freeze.                       | core of 377.46 um at 47.99%        |
+|     | the scan flip-flops are swapped in.          |          |                                            | utilization.                       |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| 12  | M6 and M8 are both horizontal, so the        | Minor    | M8 drops to M5 at their crossings through  | The reserved-track check passes at |
+|     | planned M6 to M8 via stacks had no crossings |          | single M6 and M7 pads. A script places the | the floorplan, with 0 problems in  |
+|     | to sit on.                                   |          | M7 pads off the reserved tracks.           | 2,520 M7 shapes. The static drop   |
+|     |                                              |          |                                            | per rail has not been run yet.     |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| 13  | With scan_en held at 1, OpenSTA passes no    | Minor    | The flow's constraints leave scan_en free. | Shift-mode hold at FF in sign-off  |
+|     | clock edge through the clock gates, so the   |          | Case analysis holds it only in the         | has not been run yet.              |
+|     | flow left the shift paths into gated         |          | sign-off modes.                            |                                    |
+|     | registers without hold repair, while         |          |                                            |                                    |
+|     | sign-off times them.                         |          |                                            |                                    |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| 14  | At 8 lanes a stalled link left CTUs n and    | Serious  | The beat that completes a CTU is held at   | Bench run stall_recovery passes on |
+|     | n+1 complete in the two banks. The link      |          | smp_ready until that CTU's pass has        | the RTL.                           |
+|     | recovers and pass n starts at cycle 0, its   |          | reached 1,024 / LANES + 48 cycles, which   |                                    |
+|     | bank is released at 768, and CTU n+2 enters  |          | bounds the latency at 752 cycles. In       |                                    |
+|     | from 768 to about 1,537. Pass n+1 ends at    |          | normal flow that beat comes later anyway.  |                                    |
+|     | 1,536 and pass n+2 starts, its Cr search     |          |                                            |                                    |
+|     | ends 896 cycles later and its merge at       |          |                                            |                                    |
+|     | 2,464, which is 927 cycles after the last    |          |                                            |                                    |
+|     | sample of CTU n+2, against 768.              |          |                                            |                                    |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| 15  | fab_rst_n falling close to a fab_clk edge    | Serious  | The request's address, data and write-flag | Bench run fab_reset passes on the  |
+|     | cleared some request address bits one cycle  |          | registers have no reset and load only when | RTL. RTL simulation cannot show    |
+|     | before the write flag and data, so a write   |          | an access is accepted. The read-data       | the partial clear, because every   |
+|     | in flight could land on another core         |          | register in clk is built the same way.     | flip-flop there clears on the same |
+|     | register.                                    |          |                                            | edge, so the fix is structural and |
+|     |                                              |          |                                            | is not shown by a test.            |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| 16  | Software wrote the staging copy again after  | Minor    | COMMIT reads 1 while the commit is         | Bench run commit passes on the     |
+|     | setting COMMIT and before the luma handoff,  |          | pending, and a write to the staging copy   | RTL. It also checks that a pending |
+|     | so the next CTU was priced with a table that |          | then gets ERROR and changes nothing.       | commit survives dropped CTUs (case |
+|     | mixed two updates.                           |          |                                            | commit_drop).                      |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| 17  | The valid bit of each up-neighbour entry was | Serious  | The valid bits are flip-flops, one per     | Bench run up_reset with its        |
+|     | stored in the up-parameter SRAM, which the   |          | column (column_valid), cleared by the core | after_reset case passes on the     |
+|     | core reset does not clear, so a CTU after a  |          | reset and set only when a CTU at that      | RTL.                               |
+|     | core reset used parameters and line-buffer   |          | column completes.                          |                                    |
+|     | samples from before the reset.               |          |                                            |                                    |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
