@@ -57,10 +57,10 @@ export POST_FLOORPLAN_TCL = $(SAO_FLOW)/post_floorplan.tcl
 
 export MACRO_PLACEMENT_TCL  = $(SAO_FLOW)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(SAO_FLOW)/macro_keepouts.tcl
-export SAO_MACRO_CHANNEL   = 12
-export MACRO_PLACE_HALO    = 2 2
-export MACRO_ROWS_HALO_X   = 2
-export MACRO_ROWS_HALO_Y   = 2
+export SAO_MACRO_CHANNEL    = 12
+export MACRO_PLACE_HALO     = 2 2
+export MACRO_ROWS_HALO_X    = 2
+export MACRO_ROWS_HALO_Y    = 2
 
 export TAPCELL_TCL  = $(SAO_FLOW)/tapcell.tcl
 export PDN_TCL      = $(SAO_FLOW)/pdn.tcl
