@@ -1,6 +1,6 @@
-=====================================
+======================================
 Run 1: first placement of the full RTL
-=====================================
+======================================
 
 Flow run 1 took the first complete RTL (commit ``b53fd16``) through
 synthesis, floorplan and placement with the project's hooks at 8 threads,

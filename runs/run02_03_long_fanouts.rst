@@ -26,7 +26,7 @@ Two causes were read from the paths. The stage-2 carry-propagate adder
 made stage 2 the longest in the statistics. And synthesis had merged the
 16 identical clear flops into one (``g_eval[0]`` drives ``g_eval[1]``), so
 the clear still passed a 420 ps buffer tree before the delta adder. Run 4
-(commit after ``1e79923``) returns the statistics to the run 2 form and
+(commit ``5908dfc``) returns the statistics to the run 2 form and
 registers, in each evaluator, the step operand chosen from that bin's own
 count, which synthesis cannot merge.
 

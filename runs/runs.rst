@@ -1,0 +1,21 @@
+====
+Runs
+====
+
+The table lists every flow run that decided something. Timing is mode func
+at the SS corner, from ``scripts/worst_paths.tcl`` on the stage given. A
+dash means the stage was not reached or the figure was not measured.
+
+===== ============ ============ ========== ========== ======== ========== ===== ============ ==================================
+Run   RTL          Stage        WNS, ps    TNS, ns    Hold     Overflow   DRC   Cells        Record
+===== ============ ============ ========== ========== ======== ========== ===== ============ ==================================
+1     ``b53fd16``  placement    -201.3     -66.7      --       --         --    89,612       run01_first_placement.rst
+1     ``b53fd16``  clock tree   -305.8     -186.1     5,575    --         --    89,612       run04_placement_repair.rst
+2     ``4224c9a``  placement    -157.9     -22.0      --       --         --    --           run02_03_long_fanouts.rst
+3     ``1e79923``  placement    -182.1     -32.3      --       --         --    --           run02_03_long_fanouts.rst
+4     ``5908dfc``  placement    -2.5       -0.019     --       --         --    93,133       run04_placement_repair.rst
+===== ============ ============ ========== ========== ======== ========== ===== ============ ==================================
+
+Cells are those of the flat synthesis. Hold is the number of hold
+violations reported after the tree. Area: every run keeps the outline at
+48% of the synthesized cell and macro area (run 4: die 382.86 x 191.43 um).

@@ -13,8 +13,8 @@ entropy coder and one to the SAO filter. It is one flat block in ASAP7 with
 
 The specification is `doc/spec.rst`, the port and register datasheet is
 `doc/interface.rst`, and the review table of the plan is
-`doc/design_review.rst`. The block is **not signed off**: the open items are
-listed in `signoff/pending` and in the table below.
+`doc/design_review.rst`. The block is **not signed off**: it has been taken
+through placement only, and the open items are in the table below.
 
 ## Targets and results
 
@@ -24,19 +24,28 @@ are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained CTU period | at most 800 cycles (6,144/LANES + 32), 1,085 for 8K120 | 774 cycles | testbench run `workload` (`make sim`, signoff bench) |
-| Decision latency | at most 768 cycles after the last sample | at most 256 cycles | testbench, every run |
+| Sustained CTU period | at most 800 cycles (6,144/LANES + 32), 1,085 for 8K120 | 774 cycles | testbench run `workload` (`make sim`; signoff bench check) |
+| Decision latency | at most 768 cycles after the last sample | at most 256 cycles | testbench, checked in every run |
 | Window read latency | at most 6 cycles | 6 cycles | `make window` |
 | Lanes | 6 to 10, planned 8 | 8 | `sao_pkg` |
-| Standard cells | about 50,000 (ceiling 100,000) | 89,612 | flow run 1, synthesis |
-| Utilization at the floorplan | 48% | 47.99% | flow run 1, `scripts/check_floorplan.tcl` |
-| Die | 2:1 | 379.62 x 189.81 um | flow run 1, floorplan |
-| Setup at SS, placed | WNS no worse than -47 ps | -201 ps (run 1) | flow run 1, `3_place` |
-| SLVT share | at most 25% of cells | 1.7% (synthesis) | flow run 1, `scripts/check_floorplan.tcl` |
-| Reserved M7 tracks | no block shape on them | 0 shapes at the floorplan | flow run 1, `scripts/check_floorplan.tcl` |
-| Setup and hold, routed, every corner and mode | slack >= 0 | not yet run | |
-| Static IR drop | at most 3% per rail | not yet run | |
-| Bus-plan slack per segment | >= 0 at SS, routed | not yet run | |
+| Testbench | every run passes | 12 of 12 | `signoff run --only lock,design,bench` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `signoff run --only mutants` |
+| Coverage | 90% of lines and branches | passes | `signoff run --only coverage` |
+| Standard cells | about 50,000 (ceiling 100,000) | 93,133 | flow run 4, synthesis |
+| Utilization at the floorplan | 48% | 47.90% | flow run 4, `scripts/check_floorplan.tcl` |
+| Die | 2:1 | 382.86 x 191.43 um | flow run 4, floorplan |
+| Setup at SS, placed | WNS no worse than -47 ps | -2.5 ps, TNS -19 ps | flow run 4, `3_place`, `scripts/worst_paths.tcl` |
+| SLVT share | at most 25% of cells | 1.6% | flow run 4, `scripts/check_vt.py` on `3_place` |
+| Reserved M7 tracks | no block shape on them | 0 shapes at the floorplan | `scripts/check_floorplan.tcl` |
+| Four-state simulation | no unknown control output after reset | passes | `scripts/fourstate.sh` |
+| Setup and hold after the tree, routed, every corner and mode | slack >= 0 | not met: first tree (run 1 netlist) WNS -305.8 ps, 5,575 hold violations | flow run 1, `4_cts` |
+| Routing, DRC, LVS, static IR drop (3% per rail) | clean, within limits | not yet run | |
+| Bus-plan slack per segment | >= 0 at SS, routed | not yet run routed | |
+
+The cell count is well above the plan's estimate of 50,000; the
+specification (section 6) gives the count by unit and why the lane count
+stays at 8. The layout picture is the run 4 placement, drawn by
+`scripts/layout_image.py`.
 
 ## Use
 
