@@ -47,6 +47,24 @@ specification (section 6) gives the count by unit and why the lane count
 stays at 8. The layout picture is the run 4 placement, drawn by
 `scripts/layout_image.py`.
 
+## Known weaknesses
+
+These were found by probes or by reasoning and are not yet fixed.
+
+- Several header-only CTUs in a row can each miss the decision deadline by
+  about 175 cycles, because the window spaces the flush rows of a dropped
+  CTU 128 cycles apart (seen in a probe of the window testbench, not in the
+  top-level testbench).
+- A pending COMMIT is taken at the luma handoff of a CTU that is not known
+  to be dropped at that moment. A CTU cut short after its luma handoff takes
+  the commit, while the reference model lets only a complete CTU take it.
+  No test case combines the two.
+- The immediate assertions in `sao_output` can fire before reset has acted
+  when the RTL is simulated from a random start; netlists carry no
+  assertions, and every testbench run starts from a defined state.
+- One control mutant survives (`strip_pending` held at 1 in `sao_window`);
+  reasoning says it changes no output, but no proof has been run.
+
 ## Use
 
 The tools are those installed on the build machine: Yosys with read_slang,
