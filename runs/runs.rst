@@ -19,3 +19,10 @@ Run   RTL          Stage        WNS, ps    TNS, ns    Hold     Overflow   DRC   
 Cells are those of the flat synthesis. Hold is the number of hold
 violations reported after the tree. Area: every run keeps the outline at
 48% of the synthesized cell and macro area (run 4: die 382.86 x 191.43 um).
+
+The landing checks (``.ci/run``, ``make ci``) ran on a clean clone of
+commit ``0f2d315`` with an empty home folder: model tests, case
+regeneration, lock, design, bench, mutants, coverage, the window
+testbench, the four-state simulation, the flow through global placement
+with the floorplan and placement checks, and ``signoff --early`` (lock,
+placement, exceptions, constrained, sdc) all passed, in 31 min 47 s.
