@@ -22,6 +22,11 @@ The floorplan of run 4, from its own netlist (93,133 cells), is a core of
 1.6% of the placed cells (``scripts/check_vt.py``). The picture in
 ``doc/layout.png`` is this placement (``scripts/layout_image.py``).
 
+On the run 4 placement, ``signoff --early`` passed lock, placement (taps),
+exceptions, constrained and sdc, and ``signoff run --only
+crossings,structure,size`` passed all three (crossings 6 of 6, structure 7
+of 7, size 2 of 2).
+
 Not run on this database: clock tree synthesis, routing and the whole
 sign-off. The first clock tree of the flow, built on the run 1 netlist,
 ended at setup WNS -305.8 ps with 5,575 hold violations, most on the SRAM
