@@ -30,5 +30,7 @@ of 7, size 2 of 2).
 Not run on this database: clock tree synthesis, routing and the whole
 sign-off. The first clock tree of the flow, built on the run 1 netlist,
 ended at setup WNS -305.8 ps with 5,575 hold violations, most on the SRAM
-data inputs, which need 50 ps of hold at every corner; that is the next
-work.
+data inputs, which need 50 ps of hold at every corner. Global routing of
+that database had no overflow (911 mm of wire) and ended at WNS -205.5 ps,
+TNS -120.9 ns, with 901 hold violations. Closing the tree on the current
+RTL is the next work.

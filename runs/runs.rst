@@ -11,6 +11,7 @@ Run   RTL          Stage        WNS, ps    TNS, ns    Hold     Overflow   DRC   
 ===== ============ ============ ========== ========== ======== ========== ===== ============ ==================================
 1     ``b53fd16``  placement    -201.3     -66.7      --       --         --    89,612       run01_first_placement.rst
 1     ``b53fd16``  clock tree   -305.8     -186.1     5,575    --         --    89,612       run04_placement_repair.rst
+1     ``b53fd16``  global route -205.5     -120.9     901      0          --    89,612       run04_placement_repair.rst
 2     ``4224c9a``  placement    -157.9     -22.0      --       --         --    --           run02_03_long_fanouts.rst
 3     ``1e79923``  placement    -182.1     -32.3      --       --         --    --           run02_03_long_fanouts.rst
 4     ``5908dfc``  placement    -2.5       -0.019     --       --         --    93,133       run04_placement_repair.rst
