@@ -34,3 +34,14 @@ data inputs, which need 50 ps of hold at every corner. Global routing of
 that database had no overflow (911 mm of wire) and ended at WNS -205.5 ps,
 TNS -120.9 ns, with 901 hold violations. Closing the tree on the current
 RTL is the next work.
+
+The clock-tree and routing attempt on the run 1 netlist also showed three
+facts for the next run. The tree step inserted 16,874 hold buffers, and the
+SRAM clock taps chosen by ``flow/pre_cts.tcl`` came 20 to 150 ps ahead of
+their stations rather than the planned 25 ps, so each SRAM pin group needs
+its own station analysis. Hold repair at global route stalled at -136.7 ps
+on a line-buffer write-data input and was skipped
+(``SKIP_INCREMENTAL_REPAIR=1``). Detailed routing then crashed with signal
+11 at 35.6 GB at 8 threads, and at 4 threads its first iteration left
+26,958 violations at 37 GB before it was stopped, so no routed database
+exists.
