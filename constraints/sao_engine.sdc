@@ -144,11 +144,13 @@ set_input_delay {*}$core -min 0 [get_ports rst_n]
 # Exceptions
 # =============================================================================
 
-# rst_n is asserted and released asynchronously and reaches the registers
-# through a two-flop synchronizer in each clock (directly in test mode), so
-# it is bounded to one core period and has no hold check.
-set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+if {$sdc_mode ne "shift"} {
+    # rst_n is asserted and released asynchronously and reaches the
+    # registers through a two-flop synchronizer in each clock, so it is
+    # bounded to one core period and has no hold check.
+    set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
+    set_false_path -hold -from [get_ports rst_n]
+}
 
 # clk and fab_clk are asynchronous. Control crosses through two-flop
 # synchronizers and the request data is held stable by the four-phase
@@ -169,7 +171,11 @@ if {$sdc_mode ne "shift"} {
 
 if {$sdc_mode eq "flow"} {
     # scan_en and test_mode change only between test phases, which the
-    # sign-off modes hold by case analysis. The flow keeps them free so that
-    # shift paths get hold repair, and times only their hold.
-    set_false_path -setup -from $test_inputs
+    # sign-off modes hold by case analysis. The flow keeps scan_en free so
+    # that shift paths get hold repair, and times only its hold.
+    set_false_path -setup -from [get_ports scan_en]
+    # test_mode is held low because it routes rst_n past the synchronizers
+    # to every register, a shift-mode path that the functional reset bound
+    # would otherwise drive repair on
+    set_case_analysis 0 [get_ports test_mode]
 }

@@ -81,12 +81,11 @@ proc scan::location {unit} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Orders units north along the west half and south along the east half of
-# their area, in bands of 10 um that alternate direction.
-proc scan::order {units} {
+# Orders entries {x y item} north along the west half and south along the
+# east half of their area, in bands of 10 um that alternate direction.
+proc scan::path {keyed} {
     set dbu  [[[ord::get_db] getTech] getDbUnitsPerMicron]
     set band [expr {10 * $dbu}]
-    set keyed [lmap unit $units { concat [scan::location $unit] [list $unit] }]
     set keyed [lsort -integer -index 0 $keyed]
     set half  [expr {[llength $keyed] / 2}]
     set west  [lrange $keyed 0 [expr {$half - 1}]]
@@ -106,6 +105,36 @@ proc scan::order {units} {
             foreach entry $entries { lappend path [lindex $entry 2] }
             set flip [expr {!$flip}]
         }
+    }
+    return $path
+}
+
+# The flops of one clock-gate branch are chained together, and the branches
+# follow each other by the same path over their centroids. A shift step
+# between two branches sees their whole clock skew as hold, so the chain
+# crosses branches once per branch rather than at every neighbour.
+proc scan::order {units} {
+    set groups {}
+    foreach unit $units {
+        set net [[[lindex $unit 0] findITerm CLK] getNet]
+        dict lappend groups [$net getName] $unit
+    }
+    set centroids {}
+    dict for {name members} $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach unit $members {
+            lassign [scan::location $unit] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set count [llength $members]
+        lappend centroids [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $name]
+    }
+    set path {}
+    foreach name [scan::path $centroids] {
+        set keyed [lmap unit [dict get $groups $name] { concat [scan::location $unit] [list $unit] }]
+        lappend path {*}[scan::path $keyed]
     }
     return $path
 }
