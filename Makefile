@@ -4,6 +4,7 @@
 
 SHELL     := /bin/bash
 PYTHON    ?= python3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 FLOW      := flow/run.sh
 RESULTS   := build/flow/results/asap7/sao_engine/base
 RTL       := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -12,7 +13,7 @@ RUNS      := workload framing edges links chroma commit regs core_reset fab_rese
 export TMPDIR := /tmp
 
 .PHONY: all ci test cases cases-check model-test lint sim window function mutants coverage \
-        synth floorplan place cts route final early floorplan-check check-tests signoff views clean
+        synth floorplan place cts route final early floorplan-check check-tests m7-gds-test m7-gds signoff views clean
 
 all: final
 
@@ -90,9 +91,12 @@ early:
 check-tests:
 	scripts/test_checks.sh
 
+m7-gds-test:
+	PYTHON_EXE=$(KLAYOUT_PYTHON) scripts/test_check_m7_gds.sh
+
 # ---------------------------------------------------------------- landing checks
-ci: model-test cases-check function mutants coverage window fourstate floorplan-check early
-	@echo "ci: 9 passed, 0 failed"
+ci: model-test cases-check function mutants coverage window fourstate m7-gds-test floorplan-check early
+	@echo "ci: 10 passed, 0 failed"
 
 test: ci
 
@@ -117,4 +121,8 @@ scan:
 bus-table:
 	$(PYTHON) scripts/bus_table.py $(RESULTS)/6_final.odb
 
-own-checks: fourstate vt scan bus-table
+m7-gds:
+	mkdir -p build/checks/m7_gds
+	$(KLAYOUT_PYTHON) scripts/check_m7_gds.py $(RESULTS)/6_final.gds --report build/checks/m7_gds/final.txt
+
+own-checks: fourstate vt scan bus-table m7-gds
