@@ -13,7 +13,7 @@ RUNS      := workload framing edges links chroma commit regs core_reset fab_rese
 export TMPDIR := /tmp
 
 .PHONY: all ci test cases cases-check model-test lint sim window function mutants coverage \
-        synth floorplan place cts route final early floorplan-check check-tests m7-gds-test m7-gds signoff views clean
+        synth floorplan place cts route final early floorplan-check check-tests m7-gds-test m7-gds layout-final signoff views clean
 
 all: final
 
@@ -125,4 +125,10 @@ m7-gds:
 	mkdir -p build/checks/m7_gds
 	$(KLAYOUT_PYTHON) scripts/check_m7_gds.py $(RESULTS)/6_final.gds --report build/checks/m7_gds/final.txt
 
-own-checks: fourstate vt scan bus-table m7-gds
+layout-final:
+	mkdir -p build/checks/final
+	CHECK_ODB=$(CURDIR)/$(RESULTS)/6_final.odb CHECK_REPORT=$(CURDIR)/build/checks/final/check_floorplan.txt \
+	    $(FLOW) script scripts/check_floorplan.tcl
+	test "$$(tail -n 1 build/checks/final/check_floorplan.txt)" = PASS
+
+own-checks: fourstate vt scan bus-table m7-gds layout-final
