@@ -137,7 +137,12 @@ set_input_delay  {*}$core -max 2000 $test_inputs
 set_input_delay  {*}$core -min 0    $test_inputs
 
 # ------------------------------------------------------------- core reset
-set_input_delay {*}$core -max 0 [get_ports rst_n]
+if {$sdc_mode eq "shift"} {
+    # The tester drives rst_n with the scan data budget
+    set_input_delay {*}$core -max 2000 [get_ports rst_n]
+} else {
+    set_input_delay {*}$core -max 0 [get_ports rst_n]
+}
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 # =============================================================================

@@ -242,14 +242,23 @@ item pin_sides [expr {[llength $problems] == 0}] [join [lrange $problems 0 9] ";
 set problems {}
 if {$::env(MAX_ROUTING_LAYER) ne "M7"} { lappend problems "MAX_ROUTING_LAYER is $::env(MAX_ROUTING_LAYER)" }
 set top_level [[$tech findLayer M7] getRoutingLevel]
+
+# Routed wires are read path by path
+set path_itr   [odb::dbWirePathItr]
+set wire_path  [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[$shape isVia]} continue
-            if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
-                lappend problems "[$net getName] routed on [[$shape getTechLayer] getName]"
+        $path_itr begin $wire
+        while {[$path_itr getNextPath $wire_path]} {
+            while {[$path_itr getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {[$shape isVia]} continue
+                if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
+                    lappend problems "[$net getName] routed on [[$shape getTechLayer] getName]"
+                }
             }
         }
     }
@@ -322,20 +331,21 @@ foreach net [$block getNets] {
         }
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
+    if {$wire eq "NULL"} continue
+    $path_itr begin $wire
+    while {[$path_itr getNextPath $wire_path]} {
+        while {[$path_itr getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
             if {[$shape isVia]} {
-                set via_boxes {}
-                if {[$shape getTechVia] ne "NULL"} {
-                    foreach via_box [[$shape getTechVia] getBoxes] {
-                        if {[$via_box getTechLayer] eq $m7} { lappend via_boxes $via_box }
-                    }
-                }
-                foreach via_box $via_boxes {
-                    set x0 [expr {[$shape getX] + [$via_box xMin]}]
-                    set x1 [expr {[$shape getX] + [$via_box xMax]}]
-                    set hit [reserved_hit $x0 $x1]
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                set via_x [[$path_shape cget -point] getX]
+                foreach via_box [$via getBoxes] {
+                    if {[$via_box getTechLayer] ne $m7} continue
+                    set x0 [expr {$via_x + [$via_box xMin]}]
+                    set x1 [expr {$via_x + [$via_box xMax]}]
                     incr shapes
+                    set hit [reserved_hit $x0 $x1]
                     if {$hit ne ""} { lappend problems "[$net getName] via on track [um $hit]" }
                 }
                 continue

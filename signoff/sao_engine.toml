@@ -112,6 +112,13 @@ output_ns = [0.0, 1.0]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 4
 
+# In shift mode the tester drives rst_n in step with the test clock
+[[timing.port]]
+name     = "rst_n"
+modes    = ["shift"]
+input_ns = [0.0, 2.0]
+driver   = "BUFx2_ASAP7_75t_L"
+
 [[timing.port]]
 name     = "fab_rst_n"
 modes    = ["shift"]
