@@ -9,12 +9,13 @@ merge with the left and up CTUs, and sends one decision per CTU to the
 entropy coder and one to the SAO filter. It is one flat block in ASAP7 with
 16 SRAM macros, closed at 941 ps (1.0625 GHz) at the SS corner.
 
-![Placed layout](doc/layout.png)
+![Routed layout, run 5](doc/layout.png)
 
 The specification is `doc/spec.rst`, the port and register datasheet is
 `doc/interface.rst`, and the review table of the plan is
-`doc/design_review.rst`. The block is **not signed off**: it has been taken
-through placement only, and the open items are in the table below.
+`doc/design_review.rst`. The block is **not signed off**: run 5 took it to a
+routed, filled GDS, and its first whole sign-off run failed six checks,
+each listed in `signoff/pending` and in the table below.
 
 ## Targets and results
 
@@ -38,14 +39,24 @@ are estimates.
 | SLVT share | at most 25% of cells | 1.6% | flow run 4, `scripts/check_vt.py` on `3_place` |
 | Reserved M7 tracks | no block shape on them | 0 shapes at the floorplan | `scripts/check_floorplan.tcl` |
 | Four-state simulation | no unknown control output after reset | passes | `scripts/fourstate.sh` |
-| Setup and hold after the tree, routed, every corner and mode | slack >= 0 | not met: first tree (run 1 netlist) WNS -305.8 ps, 5,575 hold violations | flow run 1, `4_cts` |
-| Routing, DRC, LVS, static IR drop (3% per rail) | clean, within limits | not yet run | |
-| Bus-plan slack per segment | >= 0 at SS, routed | not yet run routed | |
+| Setup at SS, routed | slack >= 0 | -23.7 ps, 8 endpoints (open) | flow run 5, whole sign-off |
+| Hold, routed, every corner and mode | slack >= 0 | -58.8 ps at FF, 81 endpoints (open) | flow run 5, whole sign-off |
+| Hold buffers after the tree | as few as possible | 597 (run 1: 16,874) | flow run 5, `4_cts` |
+| Routing | no marker | 1 M4 spacing marker (open) | flow run 5, whole sign-off |
+| DRC | no marker beyond the stock ones | 375 at power-grid via stacks (open) | flow run 5, whole sign-off |
+| LVS, equivalence, RTL match, gate simulation | pass | pass | flow run 5, whole sign-off |
+| Static IR drop | at most 3% per rail | 2.16% (15.1 mV) | flow run 5, whole sign-off |
+| Power | reported | 173.3 mW, SRAMs 136.2 mW | flow run 5, whole sign-off |
+| Clock slew, electrical limits | within limits | 160 clock pins at 294.7 ps, 47 slew and 3 load misses (open) | flow run 5, whole sign-off |
+| Reserved M7 tracks, final | no block shape on them | 0 of 3,596 shapes (database), 0 of 3,599 (GDS) | flow run 5, `scripts/check_floorplan.tcl`, `scripts/check_m7_gds.py` |
+| SLVT share, final | at most 25% of cells | 2.2% | flow run 5, `scripts/check_vt.py` on `6_final` |
+| Scan shift on the final netlist, bus-plan table routed | pass, table | not yet run | |
 
 The cell count is well above the plan's estimate of 50,000; the
 specification (section 6) gives the count by unit and why the lane count
-stays at 8. The layout picture is the run 4 placement, drawn by
-`scripts/layout_image.py`.
+stays at 8. The layout picture is the run 5 GDS, drawn by
+`scripts/layout_image.py`. The RTL is frozen at commit `5908dfc`, with a
+die of 382.86 x 191.43 um (specification, section 7.1).
 
 ## Known weaknesses
 
@@ -62,6 +73,9 @@ These were found by probes or by reasoning and are not yet fixed.
 - The immediate assertions in `sao_output` can fire before reset has acted
   when the RTL is simulated from a random start; netlists carry no
   assertions, and every testbench run starts from a defined state.
+- The two up-parameter SRAMs abut, which leaves one M4 spacing marker that
+  routing cannot remove, and the power grid's via stacks break M6.W.2 and
+  V7.M7.EN.1 (run 5). Both need a new floorplan.
 - One control mutant survives (`strip_pending` held at 1 in `sao_window`);
   reasoning says it changes no output, but no proof has been run.
 
