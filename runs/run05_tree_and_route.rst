@@ -139,4 +139,9 @@ passed every item, with 0 of 3,596 M7 shapes on a reserved track, 8 chains
 of 96 and 2,416 to 2,417 flops, and 2,381 SLVT cells of 107,299 (2.2%).
 ``scripts/check_m7_gds.py`` on ``6_final.gds`` read 3,599 M7 shapes, 26,254
 V6 and 26,838 V7 cuts against 1,995 reserved tracks and found no hit. Not
-run on the final netlist: the scan shift simulation and the bus-plan table.
+run: the bus-plan table from the routed database. The scan shift simulation
+(``scripts/scan_shift.sh`` on ``6_final``, Icarus, 536 s) passed::
+
+    scan_bench: 17011 scan flops in 8 chains, 2673 shift cycles
+    chain 1: 2416 stages, inverting 0, 258 bits compared, 0 mismatches
+    SCAN PASS

@@ -50,7 +50,8 @@ are estimates.
 | Clock slew, electrical limits | within limits | 160 clock pins at 294.7 ps, 47 slew and 3 load misses (open) | flow run 5, whole sign-off |
 | Reserved M7 tracks, final | no block shape on them | 0 of 3,596 shapes (database), 0 of 3,599 (GDS) | flow run 5, `scripts/check_floorplan.tcl`, `scripts/check_m7_gds.py` |
 | SLVT share, final | at most 25% of cells | 2.2% | flow run 5, `scripts/check_vt.py` on `6_final` |
-| Scan shift on the final netlist, bus-plan table routed | pass, table | not yet run | |
+| Scan shift on the final netlist | every chain shifts a pattern with no mismatch | pass: 8 chains, 17,011 flops, 0 mismatches | flow run 5, `scripts/scan_shift.sh` on `6_final` |
+| Bus-plan table, routed | every segment >= 0 at SS | not yet generated from the routed database | |
 
 The cell count is well above the plan's estimate of 50,000; the
 specification (section 6) gives the count by unit and why the lane count
