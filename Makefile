@@ -7,6 +7,7 @@ PYTHON    ?= python3
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 FLOW      := flow/run.sh
 RESULTS   := build/flow/results/asap7/sao_engine/base
+REPORTS   := build/flow/reports/asap7/sao_engine/base
 RTL       := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SIM_MODELS := sim/fakeram_256x128.v sim/fakeram7_128x64.v sim/asap7_cells.v
 RUNS      := workload framing header_chain edges links chroma commit regs core_reset fab_reset both_resets stall_recovery up_reset
@@ -83,7 +84,7 @@ route: cts
 eco: route
 	$(FLOW) eco
 
-final: route
+final: eco
 	$(FLOW) final
 
 floorplan-check:
@@ -118,10 +119,15 @@ ci-function:
 test: ci
 
 # ---------------------------------------------------------------- sign-off
+# Every part runs whatever the sign-off's verdict, and the target fails if
+# any part failed or the ECO stage left the routed database unrepaired
 signoff: final
-	signoff run signoff/sao_engine.toml --out build/signoff/sao_engine
-	$(MAKE) own-checks
-	$(MAKE) handoff
+	status=0; \
+	signoff run signoff/sao_engine.toml --out build/signoff/sao_engine || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) handoff || status=1; \
+	if [ -e $(REPORTS)/5_4_eco_failed.txt ]; then cat $(REPORTS)/5_4_eco_failed.txt; status=1; fi; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -93,3 +93,5 @@ export POST_CTS_TCL           = $(SAO_FLOW)/post_cts.tcl
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
 export POST_GLOBAL_ROUTE_TCL  = $(SAO_FLOW)/post_global_route.tcl
+# Sample-port chains ahead of the mean by more than this get a stage
+export SAO_GRT_PORT_SKEW      = 20

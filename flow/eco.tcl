@@ -18,11 +18,10 @@ set report [open $::env(REPORTS_DIR)/5_4_eco.txt w]
 
 # ----------------------------------------------------------------------------- extraction
 # The sign-off extraction: the rules' wires, the cuts at the resistance
-# that layer_rc.tcl gave them, one set of parasitics for both corners
-proc sao::extract {tag} {
-    set spef $::env(RESULTS_DIR)/5_4_eco_$tag.spef
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
+# that layer_rc.tcl gave them, one set of parasitics for both corners. The
+# routed database comes extracted from eco_extract.tcl, in a session of its
+# own, and the repaired one is extracted only once it is written.
+proc sao::read_parasitics {spef} {
     foreach corner {slow fast} {
         read_spef -corner $corner $spef
     }
@@ -37,8 +36,26 @@ proc sao::summary {report tag} {
     puts "eco: $line"
 }
 
-sao::extract before
+sao::read_parasitics $::env(RESULTS_DIR)/5_4_eco_before.spef
 sao::summary $report before
+
+# ----------------------------------------------------------------------------- nothing to repair
+# A detailed route with nothing to route still builds its workers over the
+# whole die for three iterations, so a clean database is written unchanged.
+# The worst slacks are taken over both corners.
+set hold_floor_ps 2.0
+if {[sta::worst_slack_cmd max] >= 0.0
+    && [sta::worst_slack_cmd min] * 1e12 >= $hold_floor_ps
+    && [sta::max_slew_violation_count] == 0
+    && [sta::max_capacitance_violation_count] == 0
+    && [llength [sao::port_skew_repair 40.0 0]] == 0} {
+    puts $report "no repair needed"
+    puts $report "minutes [expr {([clock seconds] - $start) / 60}]"
+    close $report
+    puts "eco: no repair needed, database written unchanged"
+    orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+    exit 0
+}
 
 # ----------------------------------------------------------------------------- record
 # Masters, places and connections before the edits
@@ -176,19 +193,11 @@ foreach net [dict values $touched] {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# The database keeps the global-route guides of every net, and the detailed
-# router takes every guide it finds. In run 6 it therefore assigned tracks
-# to all nets again (750,000 wire pieces) on top of their wires and met 2.7
-# million markers. Only the rerouted nets keep their guides, so that the
-# router assigns and routes them alone among the wires of the rest.
-set guided 0
-foreach net [$block getNets] {
-    if {[dict exists $touched [$net getName]]} {
-        incr guided
-    } else {
-        $net clearGuides
-    }
-}
+# Every net keeps its guides. The detailed router takes a net that still
+# has its wire as routed and leaves it out of its first three iterations,
+# so only the nets without a wire are routed. Clearing the guides of the
+# untouched nets made the router rip up and route them again (1.7 million
+# markers in the run 7 ECO).
 
 set added_count 0
 set added_text {}
@@ -198,7 +207,7 @@ dict for {master count} $added {
 }
 puts $report "cells added $added_count ([join $added_text {, }])"
 puts $report "cells resized $resized, Vt swapped $swapped, moved $moved, removed $removed"
-puts $report "nets rerouted [dict size $touched], with guides $guided"
+puts $report "nets rerouted [dict size $touched]"
 flush $report
 
 # ----------------------------------------------------------------------------- reroute
@@ -225,9 +234,11 @@ if {$markers > 0} {
     error "eco: $markers router markers, see 5_4_eco_drc.rpt"
 }
 
-sao::extract after
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+sao::read_parasitics $::env(RESULTS_DIR)/5_4_eco_after.spef
 sao::summary $report after
 puts $report "minutes [expr {([clock seconds] - $start) / 60}]"
 close $report
-
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

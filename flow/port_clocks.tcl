@@ -8,12 +8,12 @@
 # after the register nearest the mean at the slow corner (run 6), while the
 # minimum input delay of 0 counts from that register. Groups of at most 12 of
 # them within 20 um get a chain of their own from the ungated tree, ending
-# in a BUFx8 at the group's centre, aimed at the mean arrival less 10 ps at
-# the slow corner, or where a port input has less than 12 ps of hold, 20 ps
-# ahead of the mean. The port skew limit allows 30 ps either side. Leaf
-# buffers left without loads are removed.
-set port_lead_ps  10.0
-set port_limit_ps 20.0
+# in a BUFx8 at the group's centre. Placement estimates read these chains
+# 20 to 40 ps slower than the extraction (run 7: aimed 10 to 20 ps ahead of
+# the mean, 30 to 60 ps ahead at sign-off), so each chain is aimed 15 ps
+# after the mean at the slow corner. The port skew limit allows 47 ps
+# either side. Leaf buffers left without loads are removed.
+set port_lag_ps   15.0
 set group_size    12
 set group_span_um 20.0
 set group_master  [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
@@ -82,7 +82,7 @@ foreach group $groups {
     }
     dict set ports $index [dict create sinks $sinks endpoints $endpoints \
         x [expr {$sum_x / [llength $group]}] y [expr {$sum_y / [llength $group]}] \
-        goal [expr {$mean_slow - $port_lead_ps}] offset 0.0 chain {} tap "" stages 0 length 0]
+        goal [expr {$mean_slow + $port_lag_ps}] offset 0.0 chain {} tap "" stages 0 length 0]
     incr index
 }
 
@@ -172,7 +172,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
         dict set ports $id clock_slow $clock_slow
         dict set ports $id hold $hold
         dict set ports $id offset [expr {0.5 * ($clock_slow - $tap_slow - $fixed_slow - $stages * $stage_slow)}]
-        dict set ports $id goal [expr {$mean_slow - ($hold < 12.0 ? $port_limit_ps : $port_lead_ps)}]
+        dict set ports $id goal [expr {$mean_slow + $port_lag_ps}]
     }
 }
 

@@ -8,8 +8,9 @@
 # of the period (47.05 ps). A chain whose registers come more than
 # port_skew_ps ahead gets one BUFx4 in front of its last buffer, which adds
 # about one stage. Arrivals are the slow corner's latest, as the limit is
-# judged there. Returns the nets whose connections changed.
-proc sao::port_skew_repair {port_skew_ps} {
+# judged there. Returns the nets whose connections changed, or with apply 0
+# the output nets of the chains that would get a stage, leaving the netlist.
+proc sao::port_skew_repair {port_skew_ps {apply 1}} {
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 
@@ -39,10 +40,17 @@ proc sao::port_skew_repair {port_skew_ps} {
             if {$earliest eq "" || $arrival < $earliest} { set earliest $arrival }
         }
         if {$earliest eq "" || $mean - $earliest <= $port_skew_ps} continue
+        if {!$apply} {
+            lappend changed $net
+            continue
+        }
 
         # One stage in front of the chain's last buffer
         set input [[$inst findITerm A] getNet]
-        set name "port_skew_$added"
+        # Names stay unique over the global-route and ECO rounds
+        set serial $added
+        while {[$block findInst "port_skew_$serial"] ne "NULL"} { incr serial }
+        set name "port_skew_$serial"
         set buffer [odb::dbInst_create $block $master $name]
         set inner  [odb::dbNet_create $block "${name}_net"]
         $inner setSigType CLOCK
@@ -58,6 +66,8 @@ proc sao::port_skew_repair {port_skew_ps} {
         puts [format "port_skew: %s registers %.1f ps ahead of the mean, one stage added" \
             [$net getName] [expr {$mean - $earliest}]]
     }
-    puts "port_skew: $added chains delayed, mean arrival [format %.1f $mean] ps"
+    if {$apply} {
+        puts "port_skew: $added chains delayed, mean arrival [format %.1f $mean] ps"
+    }
     return $changed
 }

@@ -5,6 +5,7 @@
 namespace eval sao {}
 source $::env(SAO_ROOT)/flow/port_buffers.tcl
 source $::env(SAO_ROOT)/flow/clock_leaves.tcl
+source $::env(SAO_ROOT)/flow/port_skew.tcl
 
 # ----------------------------------------------------------------------------- leaves and ports
 # Global-route parasitics show the leaf wires on their layers, which the
@@ -21,6 +22,22 @@ detailed_placement
 # EST-0104 until the parasitics are estimated again
 estimate_parasitics -placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_leaves.rpt
+
+# ----------------------------------------------------------------------------- port chains
+# The sample-port chains were aimed from placement estimates, and the
+# shortest chain from a west-edge tap still comes early. A chain whose
+# registers read more than SAO_GRT_PORT_SKEW ahead of the mean here gets
+# one more stage a round, as the extraction read these chains up to 18 ps
+# faster than this estimate on the port-register hold paths (run 7).
+for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    set changed [sao::port_skew_repair $::env(SAO_GRT_PORT_SKEW)]
+    detailed_placement
+    estimate_parasitics -placement
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_ports_$round.rpt
+    if {![llength $changed]} break
+}
 
 # ----------------------------------------------------------------------------- setup
 # A leaf buffer moves its registers' clock by one stage. In run 6 that came

@@ -96,14 +96,20 @@ case $stage in
             [[ $argument == FLOW_VARIANT=* ]] && variant=${argument#FLOW_VARIANT=}
         done
         results=$work/results/asap7/sao_engine/$variant
+        failed=$work/reports/asap7/sao_engine/$variant/5_4_eco_failed.txt
         if [[ $results/5_4_eco.odb -nt $results/5_3_fillcell.odb ]]; then
             echo "run.sh: the ECO of $variant is up to date"
         else
-            rm -f "$results/5_4_eco.odb"
-            script "$root/flow/eco.tcl" "$@"
+            # A failed ECO leaves the routed database to the final stage and
+            # a note that make signoff reports as a failure at its end
+            rm -f "$results/5_4_eco.odb" "$results/5_4_eco_before.spef" "$failed"
+            script "$root/flow/eco_extract.tcl" "$@" || true
+            script "$root/flow/eco.tcl" "$@" || true
             if [[ ! -s $results/5_4_eco.odb ]]; then
-                echo "run.sh: eco.tcl wrote no database, see its log" >&2
-                exit 1
+                mkdir -p "$(dirname "$failed")"
+                echo "eco.tcl wrote no database, see logs/asap7/sao_engine/$variant/eco.log" >"$failed"
+                echo "run.sh: ECO FAILED, the final stage takes the routed database as it was" >&2
+                exit 0
             fi
             cp "$results/5_4_eco.odb" "$results/5_route.odb"
         fi

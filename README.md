@@ -113,10 +113,10 @@ generated result and is never committed.
 | `make sim`, `make window` | top-level testbench runs and the window-path testbench on the RTL |
 | `make function` | `signoff run --only lock,design,bench` |
 | `make synth floorplan place cts route final` | the flow, one stage after another |
-| `make eco` | repair on the routed database (`flow/eco.tcl`), run by hand before `final`; it has not yet completed a run |
+| `make eco` | repair on the routed database (`flow/eco.tcl`), the stage between `route` and `final`; it copies the database unchanged when its extraction shows nothing to repair |
 | `make handoff` | builds the hand-off views from the final database into `build/handoff` and checks the LEF abstract and the Liberty models |
 | `make formal` | the strip-read proof of the window sequencer, and its failure on the `strip_pending` mutant |
 | `make layout-picture` | redraws `doc/layout_units.png` from the final placement |
-| `make signoff` | rebuilds everything to GDS and runs the whole sign-off, then the own checks (`make own-checks`) and `make handoff` |
+| `make signoff` | rebuilds everything to GDS and runs the whole sign-off, the own checks (`make own-checks`) and `make handoff`, each whatever the others gave, and fails if any of them failed or the ECO stage failed |
 
 The block is flat, so its sign-off timing is its flat timing.
