@@ -15,7 +15,7 @@ export TMPDIR := /tmp
 
 .PHONY: all ci test cases cases-check model-test lint sim window function mutants coverage \
         synth floorplan place cts route eco final early floorplan-check ci-flow ci-sim ci-function check-tests m7-gds-test m7-gds layout-final formal signoff views clean \
-        handoff handoff-test layout-picture
+        handoff handoff-test layout-picture hold-classes
 
 all: final
 
@@ -175,6 +175,16 @@ layout-picture:
 	  --lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	        $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7_DIR)/lef/fakeram_256x128.lef \
 	        $(ASAP7_DIR)/lef/fakeram7_128x64.lef --title "$(LAYOUT_TITLE)"
+
+# Hold buffers by class after the tree, at global route and in the final
+# database, run by hand; the report fails on a buffer it cannot trace
+hold-classes:
+	mkdir -p build/checks/hold
+	for stage in 4_cts 5_1_grt 6_final; do \
+	  HOLD_ODB=$(RESULTS)/$$stage.odb HOLD_REPORT=build/checks/hold/$$stage.txt \
+	    openroad -exit -no_splash -threads 1 scripts/hold_classes.tcl >build/checks/hold/$$stage.log 2>&1; \
+	  test "$$(tail -n 1 build/checks/hold/$$stage.txt)" = PASS || exit 1; \
+	done
 
 own-checks: fourstate vt scan bus-table m7-gds layout-final formal
 
