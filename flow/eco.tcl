@@ -94,7 +94,7 @@ repair_design -slew_margin 10 -cap_margin 10
 
 # Setup by sizing, Vt swap and pin swap, which keep the netlist. Hold gets
 # delay cells, as after the tree.
-repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
     -repair_tns 100
 unset_dont_use [get_lib_cells {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5
@@ -193,11 +193,15 @@ foreach net [dict values $touched] {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# Every net keeps its guides. The detailed router takes a net that still
-# has its wire as routed and leaves it out of its first three iterations,
-# so only the nets without a wire are routed. Clearing the guides of the
-# untouched nets made the router rip up and route them again (1.7 million
-# markers in the run 7 ECO).
+# Every net keeps its guides and loses its wire. With the untouched wires
+# kept, the router stopped in its third iteration with DRT-1231 on an
+# untouched pin (run 8, u_regs.active_bitcost[64]/D), and clearing the
+# untouched nets' guides gave 1.7 million markers (run 7).
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
 
 set added_count 0
 set added_text {}
@@ -207,7 +211,7 @@ dict for {master count} $added {
 }
 puts $report "cells added $added_count ([join $added_text {, }])"
 puts $report "cells resized $resized, Vt swapped $swapped, moved $moved, removed $removed"
-puts $report "nets rerouted [dict size $touched]"
+puts $report "nets with new connections or cells [dict size $touched], every signal net rerouted"
 flush $report
 
 # ----------------------------------------------------------------------------- reroute
