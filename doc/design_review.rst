@@ -160,3 +160,24 @@ sign-off's bench check runs. ``make sim`` also runs the case
 |     | took 2,466 of the 6,288 hold buffers.        |          | after the tree, and the sample-port        | stays open.                        |
 |     |                                              |          | registers get chains of their own.         |                                    |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| 24  | Run 7: the sample-port clock chains, aimed   | Serious  | The chains are aimed 15 ps after the mean. | Run 8 sign-off: port skew 46.0 ps  |
+|     | 10 to 20 ps ahead of the mean from placement |          | The global-route hook adds a stage to a    | at SS (the chain registers late,   |
+|     | estimates, came out 30 to 60 ps ahead at     |          | chain still more than 20 ps ahead, and the | not early) against 47.05 ps, and   |
+|     | sign-off (57.6 ps at SS against 47.05 ps),   |          | ECO one to a chain more than 40 ps ahead   | hold met at every corner and mode  |
+|     | and their registers' paths into the staged   |          | at the extraction.                         | (+7.2 ps at FF).                   |
+|     | words missed hold by 8.5 ps at FF.           |          |                                            |                                    |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| 25  | The ECO's detailed route never completed:    | Serious  | The ECO extracts the routed database in a  | Run 8: 180 cells added, 0 markers  |
+|     | 2.7 and 1.7 million markers in runs 6 and 7, |          | session of its own, repairs, and then      | in 53 minutes (a full detailed     |
+|     | and in run 8, with the untouched wires kept, |          | destroys every signal wire while every net | route). Setup -4.6 to +4.8 ps,     |
+|     | DRT-1231 on an untouched pin in the router's |          | keeps its guides, so the router takes all  | hold -4.5 to +7.2 ps at its        |
+|     | third iteration.                             |          | pins' access afresh. It is a make stage    | extraction, equal to the           |
+|     |                                              |          | between route and final.                   | sign-off's. Rerouting only the     |
+|     |                                              |          |                                            | touched nets stays open.           |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| 26  | Run 8: one clock pin at the end of a u_input | Minor    | Open. Neither the global-route hook nor    | Run 8 sign-off, clocks, fails on   |
+|     | word-gate leaf (a BUFx8 driving 6 registers  |          | the ECO checks the clock slew limit.       | this pin alone.                    |
+|     | over 46 x 51 um) reached 76.1 ps of slew at  |          |                                            |                                    |
+|     | TT against 60 ps after the ECO's full        |          |                                            |                                    |
+|     | reroute.                                     |          |                                            |                                    |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+

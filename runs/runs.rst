@@ -23,20 +23,23 @@ Run   RTL          Stage        WNS, ps    TNS, ns    Hold     Overflow   DRC   
 6     ``5908dfc``  sign-off     -42.9      -0.572     33       0          0     93,117       run06_grid_leaves_eco.rst
 7     ``4c10d17``  global route +8.7       0          3,457    0          --    91,161       run07_hold_correlation.rst
 7     ``4c10d17``  sign-off     +3.8       0          15       0          0     91,161       run07_hold_correlation.rst
+8     ``4c10d17``  global route +10.0      0          3,545    0          --    91,161       run08_make_signoff.rst
+8     ``4c10d17``  sign-off     +4.8       0          0        0          0     91,161       run08_make_signoff.rst
 ===== ============ ============ ========== ========== ======== ========== ===== ============ ==================================
 
 Cells are those of the flat synthesis. Hold is the number of hold
-violations reported after the tree (run 7 global route: hold buffers in the
+violations reported after the tree (global route rows of runs 7 and 8: hold buffers in the
 database; sign-off rows: endpoints missing hold at FF), and DRC counts the router's markers and the judged deck markers.
 Run 5 and 6 timing is mode flow for the tree and global route and the
 sign-off's own for the sign-off rows. Area: every run keeps the outline at
 48% of the synthesized cell and macro area (run 4: die 382.86 x 191.43 um).
 
 The landing checks (``.ci/run``, ``make ci``) ran on a clean clone of
-commit ``de7e095`` with an empty home folder, in three streams side by
+commit ``e46e11d`` with an empty home folder, in three streams side by
 side: model tests, case regeneration, the window testbench, the formal
 strip proof, the four-state simulation, the checks of the GDS, LEF and
 Liberty checkers, lock, design, bench, mutants, coverage, and the flow
 through global placement with the floorplan and placement checks and
-``signoff --early``. All 12 passed in 15 min 44 s on an otherwise idle
-machine (34 min for the sequential run before).
+``signoff --early``. All 12 passed in 15 min 29 s, beside the first
+stages of run 8 (15 min 44 s on an otherwise idle machine for ``de7e095``,
+34 min for the sequential run before).
