@@ -176,8 +176,8 @@ sign-off's bench check runs. ``make sim`` also runs the case
 |     |                                              |          |                                            | touched nets stays open.           |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
 | 26  | Run 8: one clock pin at the end of a u_input | Minor    | Open. Neither the global-route hook nor    | Run 8 sign-off, clocks, fails on   |
-|     | word-gate leaf (a BUFx8 driving 6 registers  |          | the ECO checks the clock slew limit.       | this pin alone.                    |
-|     | over 46 x 51 um) reached 76.1 ps of slew at  |          |                                            |                                    |
-|     | TT against 60 ps after the ECO's full        |          |                                            |                                    |
-|     | reroute.                                     |          |                                            |                                    |
+|     | word-gate leaf, which the tree builder made  |          | the ECO checks the clock slew limit.       | this pin alone.                    |
+|     | with a BUFx8 for 6 registers over 46 x 51    |          |                                            |                                    |
+|     | um, reached 76.1 ps of slew at TT against 60 |          |                                            |                                    |
+|     | ps.                                          |          |                                            |                                    |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+

@@ -107,10 +107,11 @@ passed and one failed, clocks, on the slew of one clock pin::
 
 The pin is the far end of a leaf of the ``u_input`` word gate, one BUFx8
 driving 6 registers spread over 46 x 51 um, which has no non-default
-rule. Neither the global-route hook nor the ECO checks the sign-off's
-clock slew limit of 60 ps at TT, and the ECO's full reroute came after
-the last clock repair. The cause of the long leaf was not traced further
-in this run. The pending list of the run's commit named its rows without
+rule. The tree builder made the leaf so, and it kept that shape through
+global route, where the hook's leaf split did not pick it. Neither the
+hook nor the ECO checks the sign-off's clock slew limit of 60 ps at TT.
+Whether the first detailed route already missed is not known, as the
+sign-off ran only after the ECO's full reroute. The pending list of the run's commit named its rows without
 the block's name, so the tool read no open item and gave FAIL, not OPEN.
 
 The table compares run 8 with run 7. Timing is the sign-off's own.

@@ -9,9 +9,9 @@ merge with the left and up CTUs, and sends one decision per CTU to the
 entropy coder and one to the SAO filter. It is one flat block in ASAP7 with
 16 SRAM macros, closed at 941 ps (1.0625 GHz) at the SS corner.
 
-![Final placement of run 7 by unit, with the SRAM macros and the pins](doc/layout_units.png)
+![Final placement of run 8 by unit, with the SRAM macros and the pins](doc/layout_units.png)
 
-The picture is the final placement of run 7, drawn by
+The picture is the final placement of run 8, drawn by
 `scripts/layout_units.py` (`make layout-picture`). Cells that synthesis
 left without a unit name are given the unit of the nets they touch, which
 put about 3% of a test set in the wrong colour (run 6). The specification
@@ -19,12 +19,14 @@ is `doc/spec.rst`, the port and register datasheet is `doc/interface.rst`,
 the review table is `doc/design_review.rst`, and the integration notes for
 the chip team are `doc/integration.rst`.
 
-The block is **not signed off**. Run 7 took the RTL of commit `4c10d17`
-to a routed, filled GDS, and its whole sign-off passed 26 checks and failed
-two: slack (hold only, -8.5 ps at FF on 15 endpoints) and clocks (the
-sample-port registers up to 57.6 ps ahead of the mean clock arrival, against
-47.05 ps). Both are listed in `signoff/pending`. Setup is met at every
-corner and mode.
+The block is **not signed off**. Run 8 is `make signoff` on a clean clone
+with an empty build folder, from synthesis to the hand-off views, at
+commit `96ae55c` (the stages up to detailed routing were built at
+`e46e11d`, whose inputs to them are the same). Its sign-off passed 28
+checks and failed one, clocks, on the slew of a single clock pin: 76.1 ps
+at TT against 60 ps, at the end of a `u_input` word-gate leaf. Setup and
+hold are met at every corner and mode, and the port skew passes. The
+miss is listed in `signoff/pending`. No release has been made.
 
 ## Targets and results
 
@@ -34,26 +36,26 @@ are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained CTU period | at most 800 cycles (6,144/LANES + 32), 1,085 for 8K120 | 774 cycles | testbench run `workload` (`make sim`; signoff bench check, run 7) |
-| Decision latency | at most 768 cycles after the last sample | at most 258 cycles; header-only CTUs in a row 539 cycles inside the deadline | testbench, checked in every run (run 7 sign-off) |
+| Sustained CTU period | at most 800 cycles (6,144/LANES + 32), 1,085 for 8K120 | 774 cycles | testbench run `workload` (`make sim`; sign-off bench check, run 8) |
+| Decision latency | at most 768 cycles after the last sample | at most 258 cycles; header-only CTUs in a row 539 cycles inside the deadline | testbench, checked in every run (run 8 sign-off) |
 | Window read latency | at most 6 cycles | 6 cycles | `make window` |
 | Lanes | 6 to 10, planned 8 | 8 | `sao_pkg` |
-| Testbench | every run passes | 12 of 12 in the sign-off, 13 of 13 in `make sim` | run 7 sign-off, bench |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | run 7 sign-off, mutants |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | run 7 sign-off, coverage |
-| Standard cells | about 50,000 (ceiling 100,000) | 91,161 after synthesis (86,505 logic), 100,783 placed | run 7 sign-off, size and placement |
-| Die | 2:1, at most 73,291 um2 | 382.86 x 191.43 um (73,291 um2), utilization 49.9% | run 7 sign-off, placement |
-| Setup at SS, routed | slack >= 0 | +3.8 ps (func), +331 ps (shift) | run 7 sign-off |
-| Hold, routed, every corner and mode | slack >= 0 | -8.5 ps at FF, 15 endpoints; -6.1 ps at SS, 1 endpoint (open) | run 7 sign-off |
-| Port skew | at most 47.05 ps from the mean arrival | 57.6 ps at SS, 68 of 391 port registers over (open) | run 7 sign-off, clocks |
-| Clock slew | at most 60 ps at TT | 48.0 ps | run 7 sign-off, clocks |
-| Electrical limits | within limits | 0 slew and 0 load misses (worst 282 ps against 320) | run 7 sign-off, electrical |
-| Hold buffers | as few as possible | 3,238 after the tree, 3,457 at detailed routing (run 6: 4,333 and 6,288) | run 7, `4_cts` and `5_1_grt` |
-| Routing | no marker | 0 markers, 678 mm of wire | run 7 sign-off, routing |
-| DRC | no marker beyond the stock ones | 0 | run 7 sign-off, drc |
-| LVS, equivalence, RTL match, gate simulation | pass | pass | run 7 sign-off |
-| Static IR drop | at most 3% per rail | 2.77% VDD (19.4 mV), 2.22% VSS | run 7 sign-off, ir |
-| Power | reported | 173.1 mW, SRAMs 136.2 mW (estimate) | run 7 sign-off, power, workload at TT |
+| Testbench | every run passes | 12 of 12 in the sign-off, 13 of 13 in `make sim` | run 8 sign-off, bench |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | run 8 sign-off, mutants |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | run 8 sign-off, coverage |
+| Standard cells | about 50,000 (ceiling 100,000) | 91,161 after synthesis (86,505 logic), 100,934 placed | run 8 sign-off, size and placement |
+| Die | 2:1, at most 73,291 um2 | 382.86 x 191.43 um (73,291 um2), utilization 49.9% | run 8 sign-off, placement |
+| Setup at SS, routed | slack >= 0 | +4.8 ps (func), +310 ps (shift) | run 8 sign-off |
+| Hold, routed, every corner and mode | slack >= 0 | +7.2 ps at FF, +14.5 ps at TT, +24.3 ps at SS | run 8 sign-off |
+| Port skew | at most 47.05 ps from the mean arrival | 46.0 ps at SS (late), 0 of 391 port registers over | run 8 sign-off, clocks |
+| Clock slew | at most 60 ps at TT | 76.1 ps on 1 of 17,495 clock pins, the rest within (open) | run 8 sign-off, clocks |
+| Electrical limits | within limits | 0 slew and 0 load misses (worst 277 ps against 320) | run 8 sign-off, electrical |
+| Hold buffers | as few as possible | 2,832 after the tree, 3,545 at detailed routing, 177 more in the ECO (run 6: 4,333 and 6,288) | run 8, `make hold-classes` on `4_cts` and `5_1_grt`, ECO report |
+| Routing | no marker | 0 markers, 687 mm of wire | run 8 sign-off, routing |
+| DRC | no marker beyond the stock ones | 0 | run 8 sign-off, drc |
+| LVS, equivalence, RTL match, gate simulation | pass | pass | run 8 sign-off |
+| Static IR drop | at most 3% per rail | 2.77% VDD (19.4 mV), 2.22% VSS | run 8 sign-off, ir |
+| Power | reported | 173.3 mW, SRAMs 136.2 mW (estimate) | run 8 sign-off, power, workload at TT |
 | Reserved M7 tracks, final | no block shape on them | 0 hits on 1,995 reserved tracks in the GDS; floorplan check on the database passes | run 7, `scripts/check_m7_gds.py`, `scripts/check_floorplan.tcl` |
 | SLVT share, final | at most 25% of cells | 1.55% (1,565 cells) | run 7, `scripts/check_vt.py` on `6_final` |
 | Scan shift on the final netlist | every chain shifts a pattern with no mismatch | pass: 8 chains (96 and 2,485 to 2,486 stages), 0 mismatches | run 7, `scripts/scan_shift.sh` on `6_final` |
@@ -69,26 +71,32 @@ fixed in `flow/config.mk` (specification, section 7.1).
 
 These were found by probes, runs or reasoning and are not yet fixed.
 
-- Hold misses at FF by up to 8.5 ps on 15 endpoints, the worst from a port
-  register to a staged sample word in `u_input`, and by 6.1 ps at SS on `scan_in[4]` (run 7). The
-  flow's own timing read them within 1 ps.
-- The sample-port clock chains (`flow/port_clocks.tcl`) are aimed from
-  placement estimates and came out 30 to 60 ps ahead of the mean arrival
-  once extracted, over the port skew limit of 47.05 ps. The ECO delays the
-  chains that are more than 40 ps ahead.
-- The ECO stage (`flow/eco.tcl`) has not completed a run. Its detailed
-  route works the whole die in its first iteration: on run 6 copies its
-  memory passed 20 GB in two trials, which were stopped, and on the run 7
-  routed database (274 cells added, 547 nets to reroute) it reported 1.7
-  million markers on nets that it had not touched at 60% of that
-  iteration, with 45 GB in use, and was stopped. `make final` does not
-  depend on it, so the run 7 hold and port skew misses stand.
-- `make signoff` has not been run end to end from a clean checkout. Run 7
-  was built stage by stage with `flow/run.sh`, and the tree and
-  global-route scripts were committed while its earlier stages ran.
-- The "other" hold class (neither SRAM, scan nor port) rose by about 300
-  buffers on the run 6 placement with the new SRAM chains and scan order;
-  the cause was not found.
+- One clock pin misses the clock slew limit at TT (76.1 ps against 60 ps,
+  run 8), at the end of a `u_input` word-gate leaf that the tree builder
+  made over 46 x 51 um for 6 registers. Neither the global-route hook nor
+  the ECO checks that limit.
+- The port skew passes with 1.1 ps to spare (46.0 ps at SS, run 8). The
+  sample-port chains are aimed from placement estimates. In run 7 they
+  came out up to 40 ps earlier than aimed, and in run 8 the latest came
+  out 46.0 ps after the mean where the estimates had put every chain
+  within 27.4 ps of it.
+- The ECO stage reroutes every signal wire on the kept guides, which is
+  a full detailed route (45 minutes and 42.6 GB in run 8). With the
+  untouched wires kept it stopped on DRT-1231 at an untouched pin, and
+  with their guides cleared it met 1.7 million markers (run 7), so
+  rerouting only the touched nets is still open.
+- The flow's global-route estimate read setup and hold about 15 ps better
+  than the extraction on the worst paths of run 8 (+10.0 ps against -4.6
+  and -4.5 ps); the ECO closes the gap after routing.
+- The largest class of hold buffers lies between separately gated clock
+  branches, inside `u_window` and from `u_stats` to `u_search`. The tree
+  builder balances each gated branch on its own: at FF the `u_window`
+  branches spread from 231.8 to 267.7 ps against 245.1 ps for its ungated
+  registers (placement estimates, run 8 trial). The branches are not
+  balanced yet.
+- Detailed routing needs about 41 GB of the machine's 47 GB, since the
+  router builds its workers over the whole die in batches; nothing large
+  can run beside it.
 - One control mutant survives the sign-off's mutants check
   (`strip_pending` held at 1 in `sao_window`), since that check simulates
   a netlist without assertions through port-level benches. `make formal`
@@ -97,6 +105,8 @@ These were found by probes, runs or reasoning and are not yet fixed.
 - The Liberty models carry no derates, so they read up to 35 ps optimistic
   at SS against the flat timing with the sign-off derates; the integration
   notes give the margin to keep.
+- The integration notes (`doc/integration.rst`) still give the run 7
+  figures.
 
 ## Use
 
