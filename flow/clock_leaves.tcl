@@ -43,7 +43,9 @@ proc sao::split {iterms} {
 
 # Leaves whose worst register clock pin is slower than the limit, with that
 # slew. Measured apart from the edit, since the edit needs placement
-# parasitics (EST-0104 with global-route ones).
+# parasitics (EST-0104 with global-route ones). A single register that the
+# tree builder hung on a net of leaf buffers counts too: in run 8 one read
+# 85 ps here and failed the sign-off's clock slew limit at TT.
 proc sao::slow_clock_leaves {limit_ps} {
     set block [ord::get_db_block]
     set found {}
@@ -63,7 +65,7 @@ proc sao::slow_clock_leaves {limit_ps} {
             set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
             set worst [expr {max($worst, [get_property $pin slew_max])}]
         }
-        if {$driven && $worst > $limit_ps && $sinks >= 2} {
+        if {$driven && $worst > $limit_ps && $sinks >= 1} {
             lappend found [list [$net getName] $worst]
         }
     }
