@@ -175,9 +175,11 @@ sign-off's bench check runs. ``make sim`` also runs the case
 |     |                                              |          | between route and final.                   | sign-off's. Rerouting only the     |
 |     |                                              |          |                                            | touched nets stays open.           |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
-| 26  | Run 8: one clock pin at the end of a u_input | Minor    | Open. Neither the global-route hook nor    | Run 8 sign-off, clocks, fails on   |
-|     | word-gate leaf, which the tree builder made  |          | the ECO checks the clock slew limit.       | this pin alone.                    |
-|     | with a BUFx8 for 6 registers over 46 x 51    |          |                                            |                                    |
-|     | um, reached 76.1 ps of slew at TT against 60 |          |                                            |                                    |
-|     | ps.                                          |          |                                            |                                    |
+| 26  | Run 8: a register hung alone on a net of     | Minor    | The leaf split also takes a net with one   | On the run 8 global-route database |
+|     | leaf buffers of the u_input word gate, which |          | register (commit 57f1d41).                 | the split's check finds exactly    |
+|     | the tree builder spread over 46 x 51 um,     |          |                                            | this net (85.1 ps at SS). Not yet  |
+|     | reached 76.1 ps of clock slew at TT against  |          |                                            | run through routing, so the miss   |
+|     | 60 ps. The global-route hook's leaf split    |          |                                            | stays open.                        |
+|     | passed the net by, as it took only nets with |          |                                            |                                    |
+|     | two registers or more.                       |          |                                            |                                    |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+

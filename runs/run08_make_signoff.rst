@@ -36,8 +36,22 @@ Hold buffers by class
 =====================
 
 ``scripts/hold_classes.tcl`` (``make hold-classes``) counts the hold
-buffers by the chain that each one sits in. The "other" class is the
-largest. Most of it lies inside ``u_window`` and between ``u_stats`` and
+buffers by the chain that each one sits in. The table gives the counts
+of run 8 against run 6, whose counts the run 7 record gives (run 7 was
+not counted).
+
+============== ========== ========== ============ ==========
+Class          Run 6      Run 8 tree Run 8 global Run 8
+               final      (4_cts)    route        final
+============== ========== ========== ============ ==========
+SRAM inputs    2,466      0          0            0
+Scan inputs    1,125      174        274          306
+Input ports    307        201        212          254
+Other          2,390      2,457      3,059        3,162
+Total          6,288      2,832      3,545        3,722
+============== ========== ========== ============ ==========
+
+The "other" class is the largest. Most of it lies inside ``u_window`` and between ``u_stats`` and
 ``u_search``, where the registers of separately gated branches arrive at
 different times. At FF with placement estimates, on the tree of an
 earlier trial of the same commit, the branches of ``u_window`` ranged from
@@ -105,13 +119,14 @@ passed and one failed, clocks, on the slew of one clock pin::
         fail slew/func/TT: 76.118 ps (at most 60), u_input.wr_data[263]$_DFF_P_/CLK; 1 of 17495 pins over
     SIGNOFF FAIL sao_engine (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The pin is the far end of a leaf of the ``u_input`` word gate, one BUFx8
-driving 6 registers spread over 46 x 51 um, which has no non-default
-rule. The tree builder made the leaf so, and it kept that shape through
-global route, where the hook's leaf split did not pick it. Neither the
-hook nor the ECO checks the sign-off's clock slew limit of 60 ps at TT.
-Whether the first detailed route already missed is not known, as the
-sign-off ran only after the ECO's full reroute. The pending list of the run's commit named its rows without
+The register hangs alone on a net of the ``u_input`` word gate's tree:
+one BUFx8 drives four leaf buffers and this register over 46 x 51 um. The
+tree builder made the net so, and the global-route estimate read 85.1 ps
+of slew at the register (SS), over the hook's limit of 50 ps. The hook's
+leaf split only took nets with two registers or more, so it passed the
+net by. Commit ``57f1d41`` lets it take a lone register, and on the run 8
+global-route database the check then finds exactly this net. That fix was
+not run through routing in this session. The pending list of the run's commit named its rows without
 the block's name, so the tool read no open item and gave FAIL, not OPEN.
 
 The table compares run 8 with run 7. Timing is the sign-off's own.
@@ -142,3 +157,20 @@ worst is ``u_input.port_data[84]`` 46.0 ps after the mean at SS, with
 1.1 ps to spare. The chains were aimed 15 ps after the mean at placement
 estimates and came out up to 46 ps after it, so the estimate's error is
 not the constant lead that run 7 suggested.
+
+Own checks and hand-off
+=======================
+
+@OWN
+
+What failed or went unchecked
+=============================
+
+The sign-off failed on one clock pin's slew, whose fix is committed but
+not run. The first ECO stopped with DRT-1231, and the stages up to
+detailed routing were built at ``e46e11d`` before the ECO change of
+``96ae55c``, so run 8 is not a single ``make signoff`` of one commit from
+an empty folder, and no release was made. The ECO reroutes every wire,
+not only the touched nets. The "other" hold class is explained but not
+fixed. The integration notes were not brought up to date with the run 8
+views.

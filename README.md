@@ -72,9 +72,10 @@ fixed in `flow/config.mk` (specification, section 7.1).
 These were found by probes, runs or reasoning and are not yet fixed.
 
 - One clock pin misses the clock slew limit at TT (76.1 ps against 60 ps,
-  run 8), at the end of a `u_input` word-gate leaf that the tree builder
-  made over 46 x 51 um for 6 registers. Neither the global-route hook nor
-  the ECO checks that limit.
+  run 8): a register that the tree builder hung alone on a net of leaf
+  buffers spread over 46 x 51 um, which the global-route hook's leaf
+  split passed by. The split now takes such a net, which was checked on
+  the run 8 global-route database but not yet run through routing.
 - The port skew passes with 1.1 ps to spare (46.0 ps at SS, run 8). The
   sample-port chains are aimed from placement estimates. In run 7 they
   came out up to 40 ps earlier than aimed, and in run 8 the latest came
