@@ -56,10 +56,10 @@ are estimates.
 | LVS, equivalence, RTL match, gate simulation | pass | pass | run 8 sign-off |
 | Static IR drop | at most 3% per rail | 2.77% VDD (19.4 mV), 2.22% VSS | run 8 sign-off, ir |
 | Power | reported | 173.3 mW, SRAMs 136.2 mW (estimate) | run 8 sign-off, power, workload at TT |
-| Reserved M7 tracks, final | no block shape on them | 0 hits on 1,995 reserved tracks in the GDS; floorplan check on the database passes | run 7, `scripts/check_m7_gds.py`, `scripts/check_floorplan.tcl` |
-| SLVT share, final | at most 25% of cells | 1.55% (1,565 cells) | run 7, `scripts/check_vt.py` on `6_final` |
-| Scan shift on the final netlist | every chain shifts a pattern with no mismatch | pass: 8 chains (96 and 2,485 to 2,486 stages), 0 mismatches | run 7, `scripts/scan_shift.sh` on `6_final` |
-| Bus-plan table, routed | every segment >= 0 at SS | pass: 18 buses, 58 segments, least 35 ps (u_input to u_window) | run 7, `scripts/bus_table.py` with the sign-off SS parasitics |
+| Reserved M7 tracks, final | no block shape on them | 0 hits on 1,995 reserved tracks in the GDS; floorplan check on the database passes | run 8, `scripts/check_m7_gds.py`, `scripts/check_floorplan.tcl` |
+| SLVT share, final | at most 25% of cells | 1.66% (1,671 cells) | run 8, `scripts/check_vt.py` on `6_final` |
+| Scan shift on the final netlist | every chain shifts a pattern with no mismatch | pass: 8 chains (96 and 2,485 to 2,486 stages), 0 mismatches | run 8, `scripts/scan_shift.sh` on `6_final` |
+| Bus-plan table, routed | every segment >= 0 at SS | pass: 17 buses, 53 segments, least 13 ps (output link ready, sf_ready to u_output) | run 8, `scripts/bus_table.py` with the sign-off SS parasitics |
 | Hand-off views | LEF abstract and Liberty models checked | LEF: 548 pins as placed, supplies on M8 and M9 only, 1,995 reserved M7 tracks free; Liberty at SS, TT and FF within the stated limits (SS: up to 32.7 ps optimistic with derates) | run 7, `make handoff` |
 
 The cell count is well above the plan's estimate of 50,000; the
