@@ -161,13 +161,36 @@ not the constant lead that run 7 suggested.
 Own checks and hand-off
 =======================
 
-@OWN
+Every own check passed on the run 8 final database and GDS:
+``scripts/fourstate.sh``, ``scripts/check_vt.py`` (SLVT 1,671 cells,
+1.66%), ``scripts/scan_shift.sh`` (8 chains of 96 and 2,485 to 2,486
+stages, no mismatch, 499 s), the bus-plan table (17 buses, 53 segments,
+least 13 ps on the output link ready, ``sf_ready`` to ``u_output``),
+``scripts/check_m7_gds.py`` (0 hits on 1,995 reserved tracks),
+``scripts/check_floorplan.tcl`` on the final database and ``make formal``.
+
+``make handoff`` built every view and passed the LEF check (548 pins as
+placed, supplies on M8 and M9 only, every reserved M7 track free). The
+Liberty check failed at SS, so ``make signoff`` ended with an error::
+
+    failures  2 (2 optimistic by more than 35.0 ps)
+      sf_ready ocv_max_rise: optimistic by more than 35.0 ps (+38.55 ps)
+      sf_ready ocv_max_fall: optimistic by more than 35.0 ps (+38.79 ps)
+
+The model carries no derates, and ``sf_ready`` drives the longest input
+path of the block (329 um to ``u_output``, 13 ps of slack at SS), where
+the 5% derates weigh most. The loop stopped there, so the FF and TT
+models and the model with driving cells (the bad input, which must fail)
+were checked by hand with the same commands: FF and TT passed (at most
++23.1 and +28.9 ps optimistic, against 25 and 30 ps), and the bad input
+failed on 2,663 items, as it must.
 
 What failed or went unchecked
 =============================
 
 The sign-off failed on one clock pin's slew, whose fix is committed but
-not run. The first ECO stopped with DRT-1231, and the stages up to
+not run, and the hand-off's Liberty check failed at SS on ``sf_ready``
+(+38.8 ps against 35 ps). The first ECO stopped with DRT-1231, and the stages up to
 detailed routing were built at ``e46e11d`` before the ECO change of
 ``96ae55c``, so run 8 is not a single ``make signoff`` of one commit from
 an empty folder, and no release was made. The ECO reroutes every wire,

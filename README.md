@@ -26,7 +26,10 @@ commit `96ae55c` (the stages up to detailed routing were built at
 checks and failed one, clocks, on the slew of a single clock pin: 76.1 ps
 at TT against 60 ps, at the end of a `u_input` word-gate leaf. Setup and
 hold are met at every corner and mode, and the port skew passes. The
-miss is listed in `signoff/pending`. No release has been made.
+miss is listed in `signoff/pending`. The hand-off's own Liberty check
+failed at SS on one input (`sf_ready`, 38.8 ps optimistic with derates
+against 35 ps), so `make signoff` ended with an error. No release has
+been made.
 
 ## Targets and results
 
@@ -60,7 +63,7 @@ are estimates.
 | SLVT share, final | at most 25% of cells | 1.66% (1,671 cells) | run 8, `scripts/check_vt.py` on `6_final` |
 | Scan shift on the final netlist | every chain shifts a pattern with no mismatch | pass: 8 chains (96 and 2,485 to 2,486 stages), 0 mismatches | run 8, `scripts/scan_shift.sh` on `6_final` |
 | Bus-plan table, routed | every segment >= 0 at SS | pass: 17 buses, 53 segments, least 13 ps (output link ready, sf_ready to u_output) | run 8, `scripts/bus_table.py` with the sign-off SS parasitics |
-| Hand-off views | LEF abstract and Liberty models checked | LEF: 548 pins as placed, supplies on M8 and M9 only, 1,995 reserved M7 tracks free; Liberty at SS, TT and FF within the stated limits (SS: up to 32.7 ps optimistic with derates) | run 7, `make handoff` |
+| Hand-off views | LEF abstract and Liberty models checked | LEF: 548 pins as placed, supplies on M8 and M9 only, 1,995 reserved M7 tracks free; Liberty at FF and TT within the stated limits, at SS `sf_ready` 38.8 ps optimistic with derates against 35 ps (fails) | run 8, `make handoff` (FF and TT checked by hand after the SS failure) |
 
 The cell count is well above the plan's estimate of 50,000; the
 specification (section 6) gives the count by unit and why the lane count
@@ -103,9 +106,10 @@ These were found by probes, runs or reasoning and are not yet fixed.
   a netlist without assertions through port-level benches. `make formal`
   proves the invariant that makes it harmless on `sao_window` by
   k-induction and fails on the mutant.
-- The Liberty models carry no derates, so they read up to 35 ps optimistic
-  at SS against the flat timing with the sign-off derates; the integration
-  notes give the margin to keep.
+- The Liberty models carry no derates, so they read up to 38.8 ps
+  optimistic at SS against the flat timing with the sign-off derates
+  (`sf_ready`, run 8), over the hand-off check's limit of 35 ps; the
+  integration notes give the margin to keep.
 - The integration notes (`doc/integration.rst`) still give the run 7
   figures.
 
