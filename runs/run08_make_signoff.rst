@@ -1,6 +1,6 @@
-=================================================
+==================================================
 Run 8: port chains, the ECO stage and make signoff
-=================================================
+==================================================
 
 Run 8 is ``make signoff`` on a clean clone with an empty build folder and
 14 threads. The RTL is that of run 7 (``4c10d17``); the flow changes
@@ -8,11 +8,13 @@ after run 7 are the sample-port chain aim, a port chain check at global
 route and the ECO stage between route and final. The clone was made at
 commit ``e46e11d`` and ran from 08:26 to 10:39 (synthesis to the end of
 detailed routing, then the first ECO). That ECO stopped with DRT-1231, so
-the clone was brought to commit ``96ae55c``, which changes only
-``flow/eco.tcl``, and ``make signoff`` was started again at 10:45 in the
-same folder. Make found synthesis to routing up to date (their inputs are
-the same at both commits) and ran the ECO, final, the sign-off, the own
-checks and the hand-off from there.
+the clone was brought to commit ``96ae55c``, which changes
+``flow/eco.tcl`` and adds the hold-class report (not part of ``make
+signoff``), and ``make signoff`` was started again at 10:45 in the same
+folder. Make found synthesis to routing up to date (their inputs are the
+same at both commits) and ran the ECO, final, the sign-off, the own
+checks and the hand-off from there. It ended at 12:32 with an error from
+the hand-off's Liberty check.
 
 Port chains
 ===========
