@@ -42,4 +42,5 @@ Liberty checkers, lock, design, bench, mutants, coverage, and the flow
 through global placement with the floorplan and placement checks and
 ``signoff --early``. All 12 passed in 15 min 29 s, beside the first
 stages of run 8 (15 min 44 s on an otherwise idle machine for ``de7e095``,
-34 min for the sequential run before).
+34 min for the sequential run before). On commit ``57f1d41``, which adds
+the clock leaf change, all 12 passed again in 16 min 47 s.

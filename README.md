@@ -110,8 +110,6 @@ These were found by probes, runs or reasoning and are not yet fixed.
   optimistic at SS against the flat timing with the sign-off derates
   (`sf_ready`, run 8), over the hand-off check's limit of 35 ps; the
   integration notes give the margin to keep.
-- The integration notes (`doc/integration.rst`) still give the run 7
-  figures.
 
 ## Use
 
