@@ -24,7 +24,8 @@ with an empty build folder, from synthesis to the hand-off views, at
 commit `96ae55c` (the stages up to detailed routing were built at
 `e46e11d`, whose inputs to them are the same). Its sign-off passed 28
 checks and failed one, clocks, on the slew of a single clock pin: 76.1 ps
-at TT against 60 ps, at the end of a `u_input` word-gate leaf. Setup and
+at TT against 60 ps, on a register that the tree builder hung alone on a
+net of leaf buffers (the fix of commit `57f1d41` has not been run). Setup and
 hold are met at every corner and mode, and the port skew passes. The
 miss is listed in `signoff/pending`. The hand-off's own Liberty check
 failed at SS on one input (`sf_ready`, 38.8 ps optimistic with derates
@@ -43,7 +44,7 @@ are estimates.
 | Decision latency | at most 768 cycles after the last sample | at most 258 cycles; header-only CTUs in a row 539 cycles inside the deadline | testbench, checked in every run (run 8 sign-off) |
 | Window read latency | at most 6 cycles | 6 cycles | `make window` |
 | Lanes | 6 to 10, planned 8 | 8 | `sao_pkg` |
-| Testbench | every run passes | 12 of 12 in the sign-off, 13 of 13 in `make sim` | run 8 sign-off, bench |
+| Testbench | every run passes | 12 of 12 in the sign-off, 13 of 13 in `make sim` | run 8 sign-off, bench; `make sim` on the same RTL with run 7 |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | run 8 sign-off, mutants |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | run 8 sign-off, coverage |
 | Standard cells | about 50,000 (ceiling 100,000) | 91,161 after synthesis (86,505 logic), 100,934 placed | run 8 sign-off, size and placement |
