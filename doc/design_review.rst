@@ -176,10 +176,10 @@ sign-off's bench check runs. ``make sim`` also runs the case
 |     |                                              |          |                                            | touched nets stays open.           |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
 | 26  | Run 8: a register hung alone on a net of     | Minor    | The leaf split also takes a net with one   | On the run 8 global-route database |
-|     | leaf buffers of the u_input word gate, which |          | register (commit 57f1d41).                 | the split's check finds exactly    |
-|     | the tree builder spread over 46 x 51 um,     |          |                                            | this net (85.1 ps at SS). Not yet  |
-|     | reached 76.1 ps of clock slew at TT against  |          |                                            | run through routing, so the miss   |
-|     | 60 ps. The global-route hook's leaf split    |          |                                            | stays open.                        |
-|     | passed the net by, as it took only nets with |          |                                            |                                    |
+|     | leaf buffers of the u_input word gate, which |          | register (commit 57f1d41).                 | the split finds exactly this net   |
+|     | the tree builder spread over 46 x 51 um,     |          |                                            | and takes the register from 85.1   |
+|     | reached 76.1 ps of clock slew at TT against  |          |                                            | to 12.3 ps in the estimate. Not    |
+|     | 60 ps. The global-route hook's leaf split    |          |                                            | yet run through routing, so the    |
+|     | passed the net by, as it took only nets with |          |                                            | miss stays open.                   |
 |     | two registers or more.                       |          |                                            |                                    |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+

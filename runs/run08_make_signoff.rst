@@ -127,8 +127,12 @@ tree builder made the net so, and the global-route estimate read 85.1 ps
 of slew at the register (SS), over the hook's limit of 50 ps. The hook's
 leaf split only took nets with two registers or more, so it passed the
 net by. Commit ``57f1d41`` lets it take a lone register, and on the run 8
-global-route database the check then finds exactly this net. That fix was
-not run through routing in this session. The pending list of the run's commit named its rows without
+global-route database the check then finds exactly this net. In a probe
+on that database the split put one copy of the BUFx8 beside the register,
+whose slew then read 12.3 ps in the estimate. That probe's session
+started without the stage's global-route state, so its incremental route
+redid the whole global route and its slacks say nothing about the hook.
+The fix was not run through routing in this session. The pending list of the run's commit named its rows without
 the block's name, so the tool read no open item and gave FAIL, not OPEN.
 
 The table compares run 8 with run 7. Timing is the sign-off's own.
