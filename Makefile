@@ -195,7 +195,8 @@ ASAP7_DIR       := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 HANDOFF_ENV     := HANDOFF_RESULTS=$(abspath $(RESULTS)) HANDOFF_DIR=$(abspath $(HANDOFF))
 HANDOFF_LIBS    := --library $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib --library $(ASAP7_DIR)/lib/NLDM/fakeram7_128x64.lib
 
-# The check on the raw abstract and on the model with driving cells must fail
+# The check on the raw abstract and on the model with driving cells must fail.
+# The model check runs at every corner before the target fails on any of them.
 handoff:
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs $(HANDOFF)/work
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/sao_engine.gds
@@ -219,13 +220,13 @@ handoff:
 	! $(PYTHON) scripts/check_lef.py $(HANDOFF)/work/sao_engine.raw.lef $(HANDOFF)/work/layout_pins.tsv \
 	  --report $(HANDOFF)/logs/check_lef_raw.txt >/dev/null
 	grep -q '^FAIL  reserved_m7 ' $(HANDOFF)/logs/check_lef_raw.txt
-	for corner in SS FF TT; do \
+	status=0; for corner in SS FF TT; do \
 	  $(PYTHON) scripts/check_liberty.py $(HANDOFF)/sao_engine_$$corner.lib $(HANDOFF)/work/flat_$$corner.tsv \
-	    --constraints $(HANDOFF)/work $(HANDOFF_LIBS) --report $(HANDOFF)/logs/check_liberty_$$corner.txt || exit 1; \
-	done
+	    --constraints $(HANDOFF)/work $(HANDOFF_LIBS) --report $(HANDOFF)/logs/check_liberty_$$corner.txt || status=1; \
+	done; \
 	! $(PYTHON) scripts/check_liberty.py $(HANDOFF)/work/sao_engine_SS_driving_cell.lib $(HANDOFF)/work/flat_SS.tsv \
-	  --constraints $(HANDOFF)/work $(HANDOFF_LIBS) --report $(HANDOFF)/logs/check_liberty_driving_cell.txt >/dev/null
-	grep -q '^failures .* without derates' $(HANDOFF)/logs/check_liberty_driving_cell.txt
+	  --constraints $(HANDOFF)/work $(HANDOFF_LIBS) --report $(HANDOFF)/logs/check_liberty_driving_cell.txt >/dev/null \
+	  && grep -q '^failures .* without derates' $(HANDOFF)/logs/check_liberty_driving_cell.txt && exit $$status
 
 handoff-test:
 	scripts/test_check_lef.sh
