@@ -82,18 +82,20 @@ sign-off's bench check runs. ``make sim`` also runs the case
 |     | and the floorplan reads the netlist before   |          | again at RTL freeze.                       | core of 377.46 um at 47.99%        |
 |     | the scan flip-flops are swapped in.          |          |                                            | utilization.                       |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
-| 12  | M6 and M8 are both horizontal, so the        | Minor    | M8 drops to M5 at their crossings through  | Run 7 sign-off: 0 judged DRC       |
+| 12  | M6 and M8 are both horizontal, so the        | Minor    | M8 drops to M5 at their crossings through  | Run 9 sign-off: 0 judged DRC       |
 |     | planned M6 to M8 via stacks had no crossings |          | single M6 and M7 pads, six cuts a layer. A | markers, static drop 2.77% on VDD  |
-|     | to sit on.                                   |          | script places the M7 pads off the reserved | and 2.22% on VSS against 3%.       |
-|     |                                              |          | tracks.                                    | Reserved tracks: floorplan check   |
-|     |                                              |          |                                            | passes on the final database, 0    |
-|     |                                              |          |                                            | hits in the GDS.                   |
+|     | to sit on.                                   |          | script places the M7 pads off the reserved | and 2.22% on VSS against 3% (the   |
+|     |                                              |          | tracks.                                    | same as runs 7 and 8). Reserved    |
+|     |                                              |          |                                            | tracks: floorplan check passes on  |
+|     |                                              |          |                                            | the final database, 0 hits in the  |
+|     |                                              |          |                                            | GDS (run 9).                       |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
-| 13  | With scan_en held at 1, OpenSTA passes no    | Minor    | The flow's constraints leave scan_en free. | Shift-mode hold at FF in sign-off  |
-|     | clock edge through the clock gates, so the   |          | Case analysis holds it only in the         | has not been run yet.              |
-|     | flow left the shift paths into gated         |          | sign-off modes.                            |                                    |
-|     | registers without hold repair, while         |          |                                            |                                    |
-|     | sign-off times them.                         |          |                                            |                                    |
+| 13  | With scan_en held at 1, OpenSTA passes no    | Minor    | The flow's constraints leave scan_en free. | Runs 8 and 9 sign-off: shift-mode  |
+|     | clock edge through the clock gates, so the   |          | Case analysis holds it only in the         | hold is met at every corner, in    |
+|     | flow left the shift paths into gated         |          | sign-off modes.                            | run 9 +9.1 ps at FF, +14.5 ps at   |
+|     | registers without hold repair, while         |          |                                            | TT and +23.1 ps at SS, with 0      |
+|     | sign-off times them.                         |          |                                            | shift-mode setup misses (+311 ps   |
+|     |                                              |          |                                            | at SS).                            |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
 | 14  | At 8 lanes a stalled link left CTUs n and    | Serious  | The beat that completes a CTU is held at   | Bench run stall_recovery passes on |
 |     | n+1 complete in the two banks. The link      |          | smp_ready until that CTU's pass has        | the RTL.                           |
@@ -178,8 +180,8 @@ sign-off's bench check runs. ``make sim`` also runs the case
 | 26  | Run 8: a register hung alone on a net of     | Minor    | The leaf split also takes a net with one   | On the run 8 global-route database |
 |     | leaf buffers of the u_input word gate, which |          | register (commit 57f1d41).                 | the split finds exactly this net   |
 |     | the tree builder spread over 46 x 51 um,     |          |                                            | and takes the register from 85.1   |
-|     | reached 76.1 ps of clock slew at TT against  |          |                                            | to 12.3 ps in the estimate. Not    |
-|     | 60 ps. The global-route hook's leaf split    |          |                                            | yet run through routing, so the    |
-|     | passed the net by, as it took only nets with |          |                                            | miss stays open.                   |
-|     | two registers or more.                       |          |                                            |                                    |
+|     | reached 76.1 ps of clock slew at TT against  |          |                                            | to 12.3 ps in the estimate. Run 9  |
+|     | 60 ps. The global-route hook's leaf split    |          |                                            | sign-off: clock slew 42.6 ps at TT |
+|     | passed the net by, as it took only nets with |          |                                            | against 60 ps, 0 of 17,495 clock   |
+|     | two registers or more.                       |          |                                            | pins over.                         |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
