@@ -72,10 +72,13 @@ sign-off's bench check runs. ``make sim`` also runs the case
 |     | hold at every corner. A station register     |          | tree ahead of their station registers.     | the tree and 6,288 in all, 2,466   |
 |     | beside a macro launches in 43 to 50 ps at    |          | Since run 7 each SRAM clock is a chain of  | of them on SRAM inputs; one tap    |
 |     | FF, 10 to 17 ps short on each of the 2,078   |          | its own, aimed 25 ps ahead at FF.          | 134 ps late. Run 7: every tap 15   |
-|     | SRAM inputs.                                 |          |                                            | to 40 ps ahead at FF, 3,238        |
-|     |                                              |          |                                            | buffers after the tree and 3,457   |
-|     |                                              |          |                                            | in all; no SRAM input misses hold  |
-|     |                                              |          |                                            | at sign-off.                       |
+|     | SRAM inputs.                                 |          |                                            | to 40 ps ahead at FF; no SRAM      |
+|     |                                              |          |                                            | input misses hold at sign-off. Run |
+|     |                                              |          |                                            | 10 (make hold-classes): 2,832      |
+|     |                                              |          |                                            | buffers after the tree and 3,739   |
+|     |                                              |          |                                            | in the final database, none on an  |
+|     |                                              |          |                                            | SRAM input; hold +8.7 ps at FF at  |
+|     |                                              |          |                                            | sign-off.                          |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
 | 11  | Seven separate macro pairs with 2 um halos   | Minor    | The pairs abut back to back, which makes   | The floorplan check in CI passes,  |
 |     | need 346 um against a core of about 347 um,  |          | the row 322 um long. The fit is checked    | with a macro row of 318.3 um in a  |
@@ -171,11 +174,15 @@ sign-off's bench check runs. ``make sim`` also runs the case
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
 | 25  | The ECO's detailed route never completed:    | Serious  | The ECO extracts the routed database in a  | Run 8: 180 cells added, 0 markers  |
 |     | 2.7 and 1.7 million markers in runs 6 and 7, |          | session of its own, repairs, and then      | in 53 minutes (a full detailed     |
-|     | and in run 8, with the untouched wires kept, |          | destroys every signal wire while every net | route). Setup -4.6 to +4.8 ps,     |
+|     | and in run 8, with the untouched wires kept, |          | destroys every signal wire while every net | route); setup -4.6 to +4.8 ps,     |
 |     | DRT-1231 on an untouched pin in the router's |          | keeps its guides, so the router takes all  | hold -4.5 to +7.2 ps at its        |
 |     | third iteration.                             |          | pins' access afresh. It is a make stage    | extraction, equal to the           |
-|     |                                              |          | between route and final.                   | sign-off's. Rerouting only the     |
-|     |                                              |          |                                            | touched nets stays open.           |
+|     |                                              |          | between route and final.                   | sign-off's. Run 10: 180 cells, 0   |
+|     |                                              |          |                                            | markers in 38 minutes, but the     |
+|     |                                              |          |                                            | full reroute moved an untouched    |
+|     |                                              |          |                                            | path to -0.02 ps of setup, which   |
+|     |                                              |          |                                            | fails the sign-off. Rerouting only |
+|     |                                              |          |                                            | the touched nets stays open.       |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
 | 26  | Run 8: a register hung alone on a net of     | Minor    | The leaf split also takes a net with one   | On the run 8 global-route database |
 |     | leaf buffers of the u_input word gate, which |          | register (commit 57f1d41).                 | the split finds exactly this net   |

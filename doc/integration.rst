@@ -304,6 +304,10 @@ them or accept them.
 * The run 9 timing model at SS is optimistic by up to 38.9 ps on the setup
   check of ``sf_ready``, beyond its limit of 35 ps. The TT and FF models
   pass their checks (section 5.3).
+* Run 10, the clean run of the next commit, missed setup at SS by 0.02 ps
+  on one path inside ``u_search`` after its ECO, so no release has been
+  made. Its hand-off checks all passed, the SS model with at most 33.8 ps
+  of optimism on ``sf_ready``. The figures of these notes are run 9's.
 * The abstract was read back by the block's own check and tried in one
   routing probe (section 3), whose script is not part of the project. No
   chip-level DRC has been run with it, and it holds no antenna values, so the

@@ -7,7 +7,8 @@ empty build folder and 14 threads, from 13:03 to 16:01. It is the first
 run through routing of the leaf split of ``57f1d41``, and its hand-off
 runs the timing model check at every corner before failing. Run 10 is
 ``make signoff`` on a clean clone of commit ``e615eb6`` with an empty
-build folder and 14 threads, started at 15:51. Commit ``e615eb6`` differs
+build folder and 14 threads, started at 15:51 (its sign-off ended at
+18:31). Commit ``e615eb6`` differs
 from ``6b48380`` only in removing ``signoff/pending``, which run 9's
 sign-off asked for.
 
@@ -129,3 +130,79 @@ sign-off derates (5% late on data, 5% early on the capturing clock) then
 weigh most on ``sf_ready``, whose path to ``u_output`` is the longest
 input path of the block (329 um, 12 ps of setup slack at SS in the bus
 table). ``make signoff`` of run 9 therefore ended with an error.
+
+Run 10
+======
+
+Run 10 is ``make signoff`` on a clean clone of ``e615eb6`` with an empty
+build folder and 14 threads, started at 15:51. Its synthesis and
+placement databases are the same files as those of run 9. From the clock
+tree on, the logs of the tree and of global route are the same as run 9's
+line for line (the hook's figures above included), but the database
+files differ, and detailed routing read 25,622 markers after its first
+iteration against 25,361 in run 9. The cause was not found. Detailed
+routing took 38 min 30 s (40.4 GB peak) and ended with 0 markers. The
+ECO's report::
+
+    before  setup    -1.9 ps (1)  hold    -5.8 ps (21)  slew 14  cap 0
+    cells added 180 (177 HB4xp67_ASAP7_75t_L, 1 BUFx2_ASAP7_75t_SL, 1 BUFx24_ASAP7_75t_L, 1 BUFx12f_ASAP7_75t_L)
+    cells resized 0, Vt swapped 1, moved 0, removed 0
+    nets with new connections or cells 371, every signal net rerouted
+    router markers 0
+    after   setup    -0.0 ps (1)  hold     8.7 ps (0)  slew 0  cap 0
+    minutes 38
+
+Its repair brought every setup endpoint to at least +10.2 ps in its own
+view (the extraction, with the changed nets estimated) and every hold
+endpoint to +10.0 ps. After the full reroute the extraction read one
+endpoint at -0.0 ps, and the sign-off::
+
+    FAIL  slack        35 of 36 items passed, 292 s
+            fail setup/func/SS: -2e-05 ns (at least 0), u_search.g_eval[7].u_evaluator.best_cost[1]$_DFFE_PP_/QN to u_search.g_eval[7].u_evaluator.best_cost[11]$_DFFE_PP_/D; 1 of 36928 endpoints miss, by 2e-05 ns in all
+    SIGNOFF FAIL sao_engine (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults
+
+That path was not among the nine endpoints that the ECO repaired. The
+full reroute gives every net new wiring, which the router chooses without
+timing, so a path that the ECO left alone can lose several picoseconds;
+this one lost at least 10.2 ps. Rerouting only the nets that the ECO
+touches would keep such paths as they were; the router has not yet
+completed such a reroute (runs 7 and 8). The miss is listed in
+``signoff/pending``.
+
+Every other figure of run 10 is within a few tenths of a picosecond of
+run 9: hold +8.7 ps at FF, +14.5 ps at TT, +22.3 ps at SS; setup +305 ps
+in shift at SS; port skew 46.95 ps at SS against 47.05 ps (0.1 ps to
+spare, ``u_input.port_data[84]`` again); clock slew 42.9 ps at TT; 0
+electrical misses; 0 router and DRC markers, 687.5 mm of wire; static drop
+2.77% and 2.22%; 173.3 mW; 100,952 placed cells. ``make signoff`` ended
+at 18:40 with an error from the sign-off alone.
+
+Every own check passed on the run 10 final database and GDS: four-state
+simulation, SLVT 1,668 cells (1.65%), scan shift (8 chains, 0
+mismatches, 320 s), the bus-plan table (17 buses, 53 segments, least
+68 ps on the statistics handoff, ``sf_ready`` at 106 ps with 3 repeaters
+where run 9 had 12 ps with 4), M7 in the GDS (0 hits), the floorplan
+check and ``make formal``. The hand-off passed at every corner: the LEF
+check, and the timing model check with at most 33.8 ps of optimism at SS
+(``sf_ready``, limit 35 ps), 25.3 ps at TT and 20.5 ps at FF; the model
+with driving cells failed on 2,665 items, as it must. ``make
+hold-classes`` on run 10: 2,832 hold buffers after the tree, 3,562 after
+global route and 3,739 in the final database (SRAM inputs 0, scan 310,
+ports 255, other 3,174).
+
+On both runs the formal check's mutant step ends UNKNOWN (sby return code
+4): the base case passes to depth 4 and the induction step fails, which
+the Makefile counts as the mutant caught. That shows that the invariant
+no longer closes by induction on the mutant, not a failing trace from
+reset.
+
+What failed or went unchecked
+=============================
+
+Run 10, the clean run of ``e615eb6``, missed setup by 0.02 ps on one
+endpoint, so no release was made. Run 9 passed every check of the design
+but ran at ``6b48380``, whose pending list the sign-off rejected. The
+hand-off's timing model check failed at SS in run 9 (``sf_ready``, +38.9
+ps against 35 ps) and passed in run 10 (+33.8 ps). The ECO still reroutes every wire. The port skew has
+0.1 ps to spare in run 10. Why two runs of the same inputs differ from the
+clock tree on was not found.

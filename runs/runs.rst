@@ -25,8 +25,10 @@ Run   RTL          Stage        WNS, ps    TNS, ns    Hold     Overflow   DRC   
 7     ``4c10d17``  sign-off     +3.8       0          15       0          0     91,161       run07_hold_correlation.rst
 8     ``4c10d17``  global route +10.0      0          3,545    0          --    91,161       run08_make_signoff.rst
 8     ``4c10d17``  sign-off     +4.8       0          0        0          0     91,161       run08_make_signoff.rst
-9     ``4c10d17``  global route +10.0      0          --       0          --    91,161       run09_10_release.rst
+9     ``4c10d17``  global route +10.0      0          3,562    0          --    91,161       run09_10_release.rst
 9     ``4c10d17``  sign-off     +4.5       0          0        0          0     91,161       run09_10_release.rst
+10    ``4c10d17``  global route +10.0      0          --       0          --    91,161       run09_10_release.rst
+10    ``4c10d17``  sign-off     -0.02      -0.00002   0        0          0     91,161       run09_10_release.rst
 ===== ============ ============ ========== ========== ======== ========== ===== ============ ==================================
 
 Cells are those of the flat synthesis. Hold is the number of hold

@@ -9,9 +9,9 @@ merge with the left and up CTUs, and sends one decision per CTU to the
 entropy coder and one to the SAO filter. It is one flat block in ASAP7 with
 16 SRAM macros, closed at 941 ps (1.0625 GHz) at the SS corner.
 
-![Final placement of run 8 by unit, with the SRAM macros and the pins](doc/layout_units.png)
+![Final placement of run 10 by unit, with the SRAM macros and the pins](doc/layout_units.png)
 
-The picture is the final placement of run 8, drawn by
+The picture is the final placement of run 10, drawn by
 `scripts/layout_units.py` (`make layout-picture`). Cells that synthesis
 left without a unit name are given the unit of the nets they touch, which
 put about 3% of a test set in the wrong colour (run 6). The specification
@@ -19,98 +19,119 @@ is `doc/spec.rst`, the port and register datasheet is `doc/interface.rst`,
 the review table is `doc/design_review.rst`, and the integration notes for
 the chip team are `doc/integration.rst`.
 
-The block is **not signed off**. Run 8 is `make signoff` on a clean clone
-with an empty build folder, from synthesis to the hand-off views, at
-commit `96ae55c` (the stages up to detailed routing were built at
-`e46e11d`, whose inputs to them are the same). Its sign-off passed 28
-checks and failed one, clocks, on the slew of a single clock pin: 76.1 ps
-at TT against 60 ps, on a register that the tree builder hung alone on a
-net of leaf buffers (the fix of commit `57f1d41` has not been run). Setup and
-hold are met at every corner and mode, and the port skew passes. The
-miss is listed in `signoff/pending`. The hand-off's own Liberty check
-failed at SS on one input (`sf_ready`, 38.8 ps optimistic with derates
-against 35 ps), so `make signoff` ended with an error. No release has
-been made.
+The block is **not signed off**, and no release has been made. Run 10 is
+`make signoff` on a clean clone of commit `e615eb6` with an empty build
+folder, from synthesis to the hand-off views. Its sign-off passed 28
+checks and failed one, slack: setup at SS in mode func is -0.02 ps on 1 of
+36,928 endpoints (`u_search.g_eval[7].u_evaluator.best_cost[1]` to
+`best_cost[11]`). The ECO stage had repaired every endpoint to +10.2 ps in
+its own view and then rerouted every signal wire, which moved this path,
+which it had not touched, below zero. The miss is listed in
+`signoff/pending`. Run 9, the same flow on commit `6b48380`, met setup at
++4.5 ps and passed every check of the design; its sign-off failed only on
+a pending row that its own fix had made stale, which `e615eb6` removes.
+The clock slew miss of run 8 is fixed (42.9 ps at TT against 60 ps in run
+10). Every own check and every hand-off check passed on run 10's final
+database; the Liberty check at SS passed with 1.2 ps to spare (`sf_ready`,
+33.8 ps optimistic with derates against 35 ps), where it had failed in
+run 9 (38.9 ps).
 
 ## Targets and results
 
-Every figure names the run that gave it. Runs are listed in `runs/runs.rst`.
-SRAM-based figures rest on the kit's abstract, typical-only fakeram views and
-are estimates.
+Every figure names the run that gave it. Runs are listed in
+`runs/runs.rst`; runs 9 and 10 are recorded in
+`runs/run09_10_release.rst`. SRAM-based figures rest on the kit's
+abstract, typical-only fakeram views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained CTU period | at most 800 cycles (6,144/LANES + 32), 1,085 for 8K120 | 774 cycles | testbench run `workload` (`make sim`; sign-off bench check, run 8) |
-| Decision latency | at most 768 cycles after the last sample | at most 258 cycles; header-only CTUs in a row 539 cycles inside the deadline | testbench, checked in every run (run 8 sign-off) |
+| Sustained CTU period | at most 800 cycles (6,144/LANES + 32), 1,085 for 8K120 | 774 cycles | testbench run `workload` (run 10 sign-off, bench) |
+| Decision latency | at most 768 cycles after the last sample | at most 258 cycles; header-only CTUs in a row 539 cycles inside the deadline | testbench, checked in every run (run 10 sign-off, bench) |
 | Window read latency | at most 6 cycles | 6 cycles | `make window` |
 | Lanes | 6 to 10, planned 8 | 8 | `sao_pkg` |
-| Testbench | every run passes | 12 of 12 in the sign-off, 13 of 13 in `make sim` | run 8 sign-off, bench; `make sim` on the same RTL with run 7 |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | run 8 sign-off, mutants |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | run 8 sign-off, coverage |
-| Standard cells | about 50,000 (ceiling 100,000) | 91,161 after synthesis (86,505 logic), 100,934 placed | run 8 sign-off, size and placement |
-| Die | 2:1, at most 73,291 um2 | 382.86 x 191.43 um (73,291 um2), utilization 49.9% | run 8 sign-off, placement |
-| Setup at SS, routed | slack >= 0 | +4.8 ps (func), +310 ps (shift) | run 8 sign-off |
-| Hold, routed, every corner and mode | slack >= 0 | +7.2 ps at FF, +14.5 ps at TT, +24.3 ps at SS | run 8 sign-off |
-| Port skew | at most 47.05 ps from the mean arrival | 46.0 ps at SS (late), 0 of 391 port registers over | run 8 sign-off, clocks |
-| Clock slew | at most 60 ps at TT | 76.1 ps on 1 of 17,495 clock pins, the rest within (open) | run 8 sign-off, clocks |
-| Electrical limits | within limits | 0 slew and 0 load misses (worst 277 ps against 320) | run 8 sign-off, electrical |
-| Hold buffers | as few as possible | 2,832 after the tree, 3,545 at detailed routing, 177 more in the ECO (run 6: 4,333 and 6,288) | run 8, `make hold-classes` on `4_cts` and `5_1_grt`, ECO report |
-| Routing | no marker | 0 markers, 687 mm of wire | run 8 sign-off, routing |
-| DRC | no marker beyond the stock ones | 0 | run 8 sign-off, drc |
-| LVS, equivalence, RTL match, gate simulation | pass | pass | run 8 sign-off |
-| Static IR drop | at most 3% per rail | 2.77% VDD (19.4 mV), 2.22% VSS | run 8 sign-off, ir |
-| Power | reported | 173.3 mW, SRAMs 136.2 mW (estimate) | run 8 sign-off, power, workload at TT |
-| Reserved M7 tracks, final | no block shape on them | 0 hits on 1,995 reserved tracks in the GDS; floorplan check on the database passes | run 8, `scripts/check_m7_gds.py`, `scripts/check_floorplan.tcl` |
-| SLVT share, final | at most 25% of cells | 1.66% (1,671 cells) | run 8, `scripts/check_vt.py` on `6_final` |
-| Scan shift on the final netlist | every chain shifts a pattern with no mismatch | pass: 8 chains (96 and 2,485 to 2,486 stages), 0 mismatches | run 8, `scripts/scan_shift.sh` on `6_final` |
-| Bus-plan table, routed | every segment >= 0 at SS | pass: 17 buses, 53 segments, least 13 ps (output link ready, sf_ready to u_output) | run 8, `scripts/bus_table.py` with the sign-off SS parasitics |
-| Hand-off views | LEF abstract and Liberty models checked | LEF: 548 pins as placed, supplies on M8 and M9 only, 1,995 reserved M7 tracks free; Liberty at FF and TT within the stated limits, at SS `sf_ready` 38.8 ps optimistic with derates against 35 ps (fails) | run 8, `make handoff` (FF and TT checked by hand after the SS failure) |
+| Testbench | every run passes | 12 of 12 in the sign-off, 13 of 13 in `make sim` | run 10 sign-off, bench; `make sim` on the same RTL with run 7 |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | run 10 sign-off, mutants |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | run 10 sign-off, coverage |
+| Standard cells | about 50,000 (ceiling 100,000) | 91,161 after synthesis (86,505 logic), 100,952 placed | run 10 sign-off, size and placement |
+| Die | 2:1, at most 73,291 um2 | 382.86 x 191.43 um (73,291 um2), utilization 49.9% | run 10 sign-off, placement |
+| Setup at SS, routed | slack >= 0 | -0.02 ps (func, 1 of 36,928 endpoints; open), +305 ps (shift); run 9: +4.5 ps (func) | run 10 and run 9 sign-off, slack |
+| Hold, routed, every corner and mode | slack >= 0 | +8.7 ps at FF, +14.5 ps at TT, +22.3 ps at SS | run 10 sign-off, slack |
+| Port skew | at most 47.05 ps from the mean arrival | 47.0 ps at SS (late, `u_input.port_data[84]`), 0 of 391 port registers over | run 10 sign-off, clocks |
+| Clock slew | at most 60 ps at TT | 42.9 ps, 0 of 17,495 clock pins over | run 10 sign-off, clocks |
+| Electrical limits | within limits | 0 slew and 0 load misses | run 10 sign-off, electrical |
+| ECO on the routed database | the last tens of picoseconds | 180 cells added; setup -1.9 to -0.0 ps, hold -5.8 to +8.7 ps, slew misses 14 to 0, 0 markers, 38 minutes | run 10, `make eco` report |
+| Hold buffers | as few as possible | 2,832 after the tree, 3,562 after global route, 3,739 in the final database (SRAM inputs 0, scan 310, ports 255, other 3,174; run 6: 6,288) | run 10, `make hold-classes` |
+| Routing | no marker | 0 markers, 687.5 mm of wire | run 10 sign-off, routing |
+| DRC | no marker beyond the stock ones | 0 | run 10 sign-off, drc |
+| LVS, equivalence, RTL match, gate simulation | pass | pass | run 10 sign-off |
+| Static IR drop | at most 3% per rail | 2.77% VDD (19.4 mV), 2.22% VSS | run 10 sign-off, ir |
+| Power | reported | 173.3 mW, SRAMs 136.2 mW (estimate) | run 10 sign-off, power, workload at TT |
+| Reserved M7 tracks, final | no block shape on them | 0 hits on 1,995 reserved tracks in the GDS; floorplan check on the database passes | run 10, `scripts/check_m7_gds.py`, `scripts/check_floorplan.tcl` |
+| SLVT share, final | at most 25% of cells | 1.65% (1,668 cells) | run 10, `scripts/check_vt.py` on `6_final` |
+| Scan shift on the final netlist | every chain shifts a pattern with no mismatch | pass: 8 chains (96 and 2,485 to 2,486 stages), 0 mismatches | run 10, `scripts/scan_shift.sh` on `6_final` |
+| Bus-plan table, routed | every segment >= 0 at SS | pass: 17 buses, 53 segments, least 68 ps (statistics handoff, `u_stats` to `u_search`; run 9: 12 ps on `sf_ready`) | run 10, `scripts/bus_table.py` with the sign-off SS parasitics |
+| Hand-off views | LEF abstract and Liberty models checked | LEF: 548 pins as placed, supplies on M8 and M9 only, 1,995 reserved M7 tracks free; Liberty within the stated limits at every corner, at most 33.8 ps optimistic at SS against 35 ps (`sf_ready`; run 9: 38.9 ps, failed) | run 10, `make handoff` |
 
-The cell count is well above the plan's estimate of 50,000; the
-specification (section 6) gives the count by unit and why the lane count
-stays at 8. The die of 382.86 x 191.43 um was sized at RTL freeze and is
-fixed in `flow/config.mk` (specification, section 7.1).
+The cell count is well
+above the plan's estimate of 50,000; the specification (section 6) gives
+the count by unit and why the lane count stays at 8. The die of
+382.86 x 191.43 um was sized at RTL freeze and is fixed in
+`flow/config.mk` (specification, section 7.1).
 
 ## Known weaknesses
 
 These were found by probes, runs or reasoning and are not yet fixed.
 
-- One clock pin misses the clock slew limit at TT (76.1 ps against 60 ps,
-  run 8): a register that the tree builder hung alone on a net of leaf
-  buffers spread over 46 x 51 um, which the global-route hook's leaf
-  split passed by. The split now takes such a net, which was checked on
-  the run 8 global-route database but not yet run through routing.
-- The port skew passes with 1.1 ps to spare (46.0 ps at SS, run 8). The
-  sample-port chains are aimed from placement estimates. In run 7 they
-  came out up to 40 ps earlier than aimed, and in run 8 the latest came
-  out 46.0 ps after the mean where the estimates had put every chain
-  within 27.4 ps of it.
-- The ECO stage reroutes every signal wire on the kept guides, which is
-  a full detailed route (45 minutes and 42.6 GB in run 8). With the
-  untouched wires kept it stopped on DRT-1231 at an untouched pin, and
-  with their guides cleared it met 1.7 million markers (run 7), so
-  rerouting only the touched nets is still open.
-- The flow's global-route estimate read setup and hold about 15 ps better
-  than the extraction on the worst paths of run 8 (+10.0 ps against -4.6
-  and -4.5 ps); the ECO closes the gap after routing.
+- Setup at SS misses by 0.02 ps on one endpoint in run 10 (open, listed
+  in `signoff/pending`). The ECO stage repairs from an extraction and
+  then reroutes every signal wire on the kept guides, which is a full
+  detailed route (38 minutes in run 10). The new wiring moves paths that
+  the ECO did not touch by several picoseconds, and in run 10 it took one
+  from at least +10.2 ps in the ECO's view to -0.02 ps. With the
+  untouched wires kept, the router stopped on DRT-1231 at an untouched
+  pin (run 8), and with their guides cleared it met 1.7 million markers
+  (run 7), so rerouting only the touched nets is still open.
+- The port skew passes with 0.1 ps to spare (46.95 ps at SS against
+  47.05 ps, run 10; 46.5 ps in run 9). The sample-port chains are aimed
+  from placement estimates 15 ps after the mean; the latest came out
+  47 ps after it.
+- Two runs of the same flow on the same inputs and thread count differ
+  from the clock tree stage on: the logs of the tree and the global route
+  of runs 9 and 10 are the same line for line, but their database files
+  differ from the tree on, and so do the detailed routes (25,361 and 25,622 markers after the first
+  router iteration). The cause was not found.
+- The SS timing model is optimistic on the setup check of `sf_ready`
+  when both it and the flat layout are timed with the sign-off derates:
+  33.8 ps in run 10 against the hand-off check's limit of 35 ps, 38.9 ps
+  (failed) in run 9. The model carries no derates, and `sf_ready` has the
+  longest input path of the block (329 um to `u_output`), so the figure
+  follows that path's wiring. The integration notes give the margin to
+  keep at each corner.
+- The flow's global-route estimate reads setup and hold better than the
+  extraction: +10.0 ps for both at global route against -1.9 ps of setup
+  and -5.8 ps of hold at the ECO's extraction (run 10). The ECO closes the
+  hold gap after routing.
 - The largest class of hold buffers lies between separately gated clock
   branches, inside `u_window` and from `u_stats` to `u_search`. The tree
   builder balances each gated branch on its own: at FF the `u_window`
   branches spread from 231.8 to 267.7 ps against 245.1 ps for its ungated
   registers (placement estimates, run 8 trial). The branches are not
   balanced yet.
-- Detailed routing needs about 41 GB of the machine's 47 GB, since the
-  router builds its workers over the whole die in batches; nothing large
-  can run beside it.
+- Detailed routing needs about 41 GB of the machine's 47 GB (40.4 GB in
+  run 10), since the router builds its workers over the whole die in
+  batches; nothing large can run beside it.
 - One control mutant survives the sign-off's mutants check
   (`strip_pending` held at 1 in `sao_window`), since that check simulates
   a netlist without assertions through port-level benches. `make formal`
   proves the invariant that makes it harmless on `sao_window` by
   k-induction and fails on the mutant.
-- The Liberty models carry no derates, so they read up to 38.8 ps
-  optimistic at SS against the flat timing with the sign-off derates
-  (`sf_ready`, run 8), over the hand-off check's limit of 35 ps; the
-  integration notes give the margin to keep.
+- `make formal` counts the mutant as caught when its proof ends
+  UNKNOWN (sby return code 4, runs 9 and 10): on the mutant the base case
+  passes to depth 4 and only the induction step fails. That shows the
+  invariant no longer closes by induction, not a failing trace from reset.
+- The sign-off's record of figures (`runs/signoff.csv`) holds run 7's
+  figures. Run 10's are within its tolerance, so the record check passes,
+  but the record was not renewed.
 
 ## Use
 
