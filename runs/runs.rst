@@ -27,12 +27,12 @@ Run   RTL          Stage        WNS, ps    TNS, ns    Hold     Overflow   DRC   
 8     ``4c10d17``  sign-off     +4.8       0          0        0          0     91,161       run08_make_signoff.rst
 9     ``4c10d17``  global route +10.0      0          3,562    0          --    91,161       run09_10_release.rst
 9     ``4c10d17``  sign-off     +4.5       0          0        0          0     91,161       run09_10_release.rst
-10    ``4c10d17``  global route +10.0      0          --       0          --    91,161       run09_10_release.rst
+10    ``4c10d17``  global route +10.0      0          3,562    0          --    91,161       run09_10_release.rst
 10    ``4c10d17``  sign-off     -0.02      -0.00002   0        0          0     91,161       run09_10_release.rst
 ===== ============ ============ ========== ========== ======== ========== ===== ============ ==================================
 
 Cells are those of the flat synthesis. Hold is the number of hold
-violations reported after the tree (global route rows of runs 7 and 8: hold buffers in the
+violations reported after the tree (global route rows of runs 7 to 9: hold buffers in the
 database; sign-off rows: endpoints missing hold at FF), and DRC counts the router's markers and the judged deck markers.
 Run 5 and 6 timing is mode flow for the tree and global route and the
 sign-off's own for the sign-off rows. Area: every run keeps the outline at
@@ -47,4 +47,6 @@ through global placement with the floorplan and placement checks and
 ``signoff --early``. All 12 passed in 15 min 29 s, beside the first
 stages of run 8 (15 min 44 s on an otherwise idle machine for ``de7e095``,
 34 min for the sequential run before). On commit ``57f1d41``, which adds
-the clock leaf change, all 12 passed again in 16 min 47 s.
+the clock leaf change, all 12 passed again in 16 min 47 s. On commit ``669afc6``, whose
+code and flow are those of ``e615eb6`` (the commit of run 10), all 12
+passed in 13 min 40 s, beside the own checks and hand-off of run 10.
