@@ -156,16 +156,25 @@ layout-final:
 	test "$$(tail -n 1 build/checks/final/check_floorplan.txt)" = PASS
 
 # The proof must also fail with strip_pending held at 1, the mutant that no
-# port-level test can see
+# port-level test can see. k-induction at depth 4 leaves that mutant
+# undecided (sby UNKNOWN: the miss needs 16 strip reads, some 740 cycles
+# from the start), and undecided is not caught. The mutant is therefore
+# proved by property-directed reachability (abc pdr), which must end FAIL
+# (sby status 2) with a counterexample trace from the start.
 formal:
 	rm -rf build/formal && mkdir -p build/formal/mutant/rtl build/formal/mutant/formal
 	sby -f -d build/formal/sao_window_strip formal/sao_window_strip.sby >build/formal/proof.log
 	tail -n 1 build/formal/proof.log
 	cp rtl/sao_pkg.sv rtl/sao_clock_gate.sv build/formal/mutant/rtl/
-	cp formal/sao_window_strip.sby formal/sao_window_strip.sv build/formal/mutant/formal/
+	cp formal/sao_window_strip.sv build/formal/mutant/formal/
+	sed 's/^smtbmc z3$$/abc pdr/' formal/sao_window_strip.sby >build/formal/mutant/formal/sao_window_strip.sby
+	! cmp -s formal/sao_window_strip.sby build/formal/mutant/formal/sao_window_strip.sby
 	sed 's/strip_pending <= (strip_index != 4.d15);/strip_pending <= 1'"'"'b1;/' rtl/sao_window.sv >build/formal/mutant/rtl/sao_window.sv
 	! cmp -s rtl/sao_window.sv build/formal/mutant/rtl/sao_window.sv
-	cd build/formal/mutant && ! sby -f -d run formal/sao_window_strip.sby >../mutant.log
+	cd build/formal/mutant && { sby -f -d run formal/sao_window_strip.sby >../mutant.log; test $$? -eq 2; }
+	grep -q 'DONE (FAIL, rc=2)' build/formal/mutant.log
+	test -s build/formal/mutant/run/engine_0/trace.vcd
+	grep 'failed assertion' build/formal/mutant.log
 	tail -n 1 build/formal/mutant.log
 
 # The README's picture, generated from the final placement
