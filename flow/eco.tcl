@@ -1,6 +1,16 @@
 # =============================================================================
-# eco.tcl  Timing and electrical repair on the routed database
+# eco.tcl  Timing and electrical repair on the routed database: the edits
 # =============================================================================
+
+# The ECO runs as four sessions (flow/run.sh eco):
+#   eco_extract.tcl  extraction of the routed database (5_4_eco_before.spef)
+#   eco.tcl          repair with those parasitics; the nets whose pins
+#                    changed or moved lose their wires and get new guides in
+#                    an incremental global route; every other wire stays
+#                    (5_4_eco_edit.odb, 5_4_eco_nets.txt)
+#   eco_route.tcl    detailed route of those nets only (5_4_eco_routed.odb)
+#   eco_trim.tcl     extraction again, and a Vt swap of any setup miss that
+#                    the route left, which changes no wire (5_4_eco.odb)
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
@@ -193,16 +203,6 @@ foreach net [dict values $touched] {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# Every net keeps its guides and loses its wire. With the untouched wires
-# kept, the router stopped in its third iteration with DRT-1231 on an
-# untouched pin (run 8, u_regs.active_bitcost[64]/D), and clearing the
-# untouched nets' guides gave 1.7 million markers (run 7).
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-
 set added_count 0
 set added_text {}
 dict for {master count} $added {
@@ -211,38 +211,16 @@ dict for {master count} $added {
 }
 puts $report "cells added $added_count ([join $added_text {, }])"
 puts $report "cells resized $resized, Vt swapped $swapped, moved $moved, removed $removed"
-puts $report "nets with new connections or cells [dict size $touched], every signal net rerouted"
-flush $report
+puts $report "nets with new connections or cells [dict size $touched], their wires removed"
 
-# ----------------------------------------------------------------------------- reroute
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
-detailed_route {*}$route_args
-if {[repair_antennas]} {
-    detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-
-# ----------------------------------------------------------------------------- fill
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-if {![design_is_routed]} {
-    error "eco: the design has unrouted nets"
-}
-set markers [llength [regexp -all -inline -line {^violation type} \
-    [read [set drc [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]]]]]
-close $drc
-puts $report "router markers $markers"
-if {$markers > 0} {
-    error "eco: $markers router markers, see 5_4_eco_drc.rpt"
-}
-
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
-sao::read_parasitics $::env(RESULTS_DIR)/5_4_eco_after.spef
-sao::summary $report after
-puts $report "minutes [expr {([clock seconds] - $start) / 60}]"
+# ----------------------------------------------------------------------------- hand-over
+# The touched nets leave this session unrouted with new guides, and every
+# other wire stays. eco_route.tcl routes them in a session of its own, so
+# that a router stop (DRT-1231 on an untouched pin) can be retried from
+# this database.
+set nets [open $::env(RESULTS_DIR)/5_4_eco_nets.txt w]
+foreach name [lsort [dict keys $touched]] { puts $nets $name }
+close $nets
+write_db $::env(RESULTS_DIR)/5_4_eco_edit.odb
+puts $report "minutes [expr {([clock seconds] - $start) / 60}] (edits)"
 close $report

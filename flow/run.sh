@@ -54,6 +54,28 @@ check() {
     fi
 }
 
+# The ECO's detailed route: the touched nets first. When the router stops
+# with DRT-1231 on a pin that has no access point, that pin's net loses its
+# wire as well and the route starts again from the edited database, up to
+# ECO_ROUTE_TRIES times; then every signal wire is routed again.
+eco_route() {
+    local results=$1 log tries=${ECO_ROUTE_TRIES:-3} attempt pin
+    shift
+    log=${results/\/results\/asap7\//\/logs\/asap7\/}/eco_route.log
+    for ((attempt = 1; attempt <= tries; attempt++)); do
+        script "$root/flow/eco_route.tcl" ECO_REROUTE=touched "$@" || true
+        [[ -s $results/5_4_eco_routed.odb ]] && return 0
+        pin=$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$log" | tail -n 1)
+        if [[ -z $pin ]] || grep -qxF -- "$pin" "$results/5_4_eco_retry.txt" 2>/dev/null; then
+            break
+        fi
+        echo "$pin" >>"$results/5_4_eco_retry.txt"
+        echo "run.sh: ECO route attempt $attempt stopped on $pin (DRT-1231), its net is rerouted too" >&2
+    done
+    echo "run.sh: ECO route of the touched nets did not complete, every signal wire is routed again" >&2
+    script "$root/flow/eco_route.tcl" ECO_REROUTE=all "$@" || true
+}
+
 mkdir -p "$work"
 export TMPDIR=/tmp
 
@@ -102,12 +124,21 @@ case $stage in
         else
             # A failed ECO leaves the routed database to the final stage and
             # a note that make signoff reports as a failure at its end
-            rm -f "$results/5_4_eco.odb" "$results/5_4_eco_before.spef" "$failed"
+            rm -f "$results"/5_4_eco.odb "$results"/5_4_eco_*.odb "$results"/5_4_eco_*.spef \
+                "$results/5_4_eco_retry.txt" "$results/5_4_eco_nets.txt" "$failed"
             script "$root/flow/eco_extract.tcl" "$@" || true
             script "$root/flow/eco.tcl" "$@" || true
+            if [[ ! -s $results/5_4_eco.odb && -s $results/5_4_eco_edit.odb ]]; then
+                eco_route "$results" "$@"
+                if [[ -s $results/5_4_eco_routed.odb ]]; then
+                    script "$root/flow/eco_extract.tcl" ECO_EXTRACT_DB=5_4_eco_routed.odb \
+                        ECO_EXTRACT_SPEF=5_4_eco_after.spef "$@" || true
+                    script "$root/flow/eco_trim.tcl" "$@" || true
+                fi
+            fi
             if [[ ! -s $results/5_4_eco.odb ]]; then
                 mkdir -p "$(dirname "$failed")"
-                echo "eco.tcl wrote no database, see logs/asap7/sao_engine/$variant/eco.log" >"$failed"
+                echo "the ECO wrote no database, see logs/asap7/sao_engine/$variant/eco*.log" >"$failed"
                 echo "run.sh: ECO FAILED, the final stage takes the routed database as it was" >&2
                 exit 0
             fi
