@@ -8,12 +8,19 @@
 # after the register nearest the mean at the slow corner (run 6), while the
 # minimum input delay of 0 counts from that register. Groups of at most 12 of
 # them within 20 um get a chain of their own from the ungated tree, ending
-# in a BUFx8 at the group's centre. Placement estimates read these chains
-# 20 to 40 ps slower than the extraction (run 7: aimed 10 to 20 ps ahead of
-# the mean, 30 to 60 ps ahead at sign-off), so each chain is aimed 15 ps
-# after the mean at the slow corner. The port skew limit allows 47 ps
-# either side. Leaf buffers left without loads are removed.
-set port_lag_ps   15.0
+# in a BUFx8 at the group's centre, aimed port_lag_ps after the mean of
+# the registers' early arrivals at the slow corner.
+#
+# The sign-off judges a port register's late arrival against a mean that
+# lies midway between the registers' early and late arrivals: at this
+# stage of run 10 the early mean was 423.9 ps, the late mean 483.0 and the
+# sign-off's mean 453.5, so a register at the early mean already reads
+# half the derate spread (about 30 ps) late. Aimed 15 ps after the early
+# mean, the chains landed 0 to 20 ps after it at sign-off and read 27 to
+# 47 ps late there (runs 9 and 10: 46.5 and 46.95 against 47.05). Aimed
+# 5 ps after, they land within 10 ps of it, which leaves about 10 ps of
+# the limit on the late side and as much on the early side.
+set port_lag_ps   5.0
 set group_size    12
 set group_span_um 20.0
 set group_master  [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
