@@ -152,6 +152,8 @@ proc sao::same_pins {old new} {
 }
 
 set touched {}
+set changed_cells {}
+set changed_boxes {}
 set added {}
 set resized 0
 set swapped 0
@@ -180,6 +182,9 @@ foreach inst [$block getInsts] {
         }
     }
     if {!$change} continue
+    dict set changed_cells $name 1
+    set box [$inst getBBox]
+    lappend changed_boxes [list [$box yMin] [$box xMin] [$box xMax]]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
@@ -192,6 +197,39 @@ foreach net [$block getNets] {
         dict set touched $name $net
     }
 }
+# ----------------------------------------------------------------------------- neighbours
+# The router works out pin access again for a cell whose neighbour is new
+# or moved, and an untouched wire can then end on a pin that has no access
+# point left: run 8 and the lab on run 10's database both stopped with
+# DRT-1231 on u_regs.active_bitcost[64]/D, whose cell abutted a new hold
+# buffer. The signal nets of the cells within four sites of a changed cell
+# in its row are therefore routed again as well. Clock nets keep their
+# wires, so that the tree stays as built.
+set gap [expr {4 * [[lindex [$block getRows] 0] getSpacing]}]
+set rows {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set neighbours {}
+foreach changed $changed_boxes {
+    lassign $changed y x0 x1
+    if {![dict exists $rows $y]} continue
+    foreach entry [dict get $rows $y] {
+        lassign $entry xmin xmax inst
+        if {$xmax < $x0 - $gap || $xmin > $x1 + $gap} continue
+        if {[dict exists $changed_cells [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+            if {[$iterm getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {CLK GCLK}} continue
+            if {[dict exists $touched [$net getName]]} continue
+            dict set neighbours [$net getName] $net
+        }
+    }
+}
+
 set removed 0
 dict for {name entry} $cells {
     if {[$block findInst $name] eq "NULL"} { incr removed }
@@ -203,6 +241,12 @@ foreach net [dict values $touched] {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
+# The neighbours keep their guides, as their pins did not move
+foreach net [dict values $neighbours] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+
 set added_count 0
 set added_text {}
 dict for {master count} $added {
@@ -212,6 +256,7 @@ dict for {master count} $added {
 puts $report "cells added $added_count ([join $added_text {, }])"
 puts $report "cells resized $resized, Vt swapped $swapped, moved $moved, removed $removed"
 puts $report "nets with new connections or cells [dict size $touched], their wires removed"
+puts $report "nets of cells beside a new or moved cell [dict size $neighbours], their wires removed"
 
 # ----------------------------------------------------------------------------- hand-over
 # The touched nets leave this session unrouted with new guides, and every
@@ -219,7 +264,7 @@ puts $report "nets with new connections or cells [dict size $touched], their wir
 # that a router stop (DRT-1231 on an untouched pin) can be retried from
 # this database.
 set nets [open $::env(RESULTS_DIR)/5_4_eco_nets.txt w]
-foreach name [lsort [dict keys $touched]] { puts $nets $name }
+foreach name [lsort [concat [dict keys $touched] [dict keys $neighbours]]] { puts $nets $name }
 close $nets
 write_db $::env(RESULTS_DIR)/5_4_eco_edit.odb
 puts $report "minutes [expr {([clock seconds] - $start) / 60}] (edits)"

@@ -57,9 +57,11 @@ check() {
 # The ECO's detailed route: the touched nets first. When the router stops
 # with DRT-1231 on a pin that has no access point, that pin's net loses its
 # wire as well and the route starts again from the edited database, up to
-# ECO_ROUTE_TRIES times; then every signal wire is routed again.
+# ECO_ROUTE_TRIES times; then every signal wire is routed again. On run
+# 10's database each stop came in the third iteration, 24 minutes in, and
+# two tries stopped on different pins, so one try is the default.
 eco_route() {
-    local results=$1 log tries=${ECO_ROUTE_TRIES:-3} attempt pin
+    local results=$1 log tries=${ECO_ROUTE_TRIES:-1} attempt pin
     shift
     log=${results/\/results\/asap7\//\/logs\/asap7\/}/eco_route.log
     for ((attempt = 1; attempt <= tries; attempt++)); do
