@@ -199,12 +199,15 @@ foreach net [$block getNets] {
 }
 # ----------------------------------------------------------------------------- neighbours
 # The router works out pin access again for a cell whose neighbour is new
-# or moved, and an untouched wire can then end on a pin that has no access
-# point left: run 8 and the lab on run 10's database both stopped with
-# DRT-1231 on u_regs.active_bitcost[64]/D, whose cell abutted a new hold
-# buffer. The signal nets of the cells within four sites of a changed cell
-# in its row are therefore routed again as well. Clock nets keep their
-# wires, so that the tree stays as built.
+# or moved, and an untouched wire could then end on a pin that has no
+# access point left. The signal nets of the cells within four sites of a
+# changed cell in its row are therefore routed again as well; clock nets
+# keep their wires, so that the tree stays as built. This does not cover
+# the stops seen so far: the lab on run 10's database stopped with DRT-1231
+# on u_regs.active_bitcost[64]/D (as run 8 did) and then on
+# u_regs.g_staging[2].value[12]/SE, and neither cell had a new or moved
+# cell beside it in its row (the hold buffer beside the first, hold17856,
+# is in the routed database before the ECO). run.sh retries such stops.
 set gap [expr {4 * [[lindex [$block getRows] 0] getSpacing]}]
 set rows {}
 foreach inst [$block getInsts] {

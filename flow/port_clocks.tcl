@@ -16,11 +16,14 @@
 # stage of run 10 the early mean was 423.9 ps, the late mean 483.0 and the
 # sign-off's mean 453.5, so a register at the early mean already reads
 # half the derate spread (about 30 ps) late. Aimed 15 ps after the early
-# mean, the chains landed 0 to 20 ps after it at sign-off and read 27 to
-# 47 ps late there (runs 9 and 10: 46.5 and 46.95 against 47.05). Aimed
-# 5 ps after, they land within 10 ps of it, which leaves about 10 ps of
-# the limit on the late side and as much on the early side.
-set port_lag_ps   5.0
+# mean, the chains read 27 to 47 ps late at sign-off (runs 9 and 10: 46.5
+# and 46.95 ps against 47.05). Aimed 5 ps after it (run 11, stopped after
+# the tree), the long chains came earlier, but the three that hang one
+# BUFx8 off a leaf net could not: they read 38.6 to 42.1 ps late at this
+# stage, where run 10's such chains read 34 to 38 ps and then gained 6 to
+# 10 ps up to the sign-off. The aim stays at 15 ps, and the leaf-net
+# chains are what keeps the port skew near its limit.
+set port_lag_ps   15.0
 set group_size    12
 set group_span_um 20.0
 set group_master  [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]

@@ -59,9 +59,11 @@ check() {
 # wire as well and the route starts again from the edited database, up to
 # ECO_ROUTE_TRIES times; then every signal wire is routed again. On run
 # 10's database each stop came in the third iteration, 24 minutes in, and
-# two tries stopped on different pins, so one try is the default.
+# two tries stopped on different pins, so the default is no try: every
+# signal wire is routed again on the kept guides, as in runs 9 and 10, and
+# eco_trim.tcl repairs what that moves.
 eco_route() {
-    local results=$1 log tries=${ECO_ROUTE_TRIES:-1} attempt pin
+    local results=$1 log tries=${ECO_ROUTE_TRIES:-0} attempt pin
     shift
     log=${results/\/results\/asap7\//\/logs\/asap7\/}/eco_route.log
     for ((attempt = 1; attempt <= tries; attempt++)); do
