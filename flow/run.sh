@@ -76,7 +76,9 @@ eco_route() {
         echo "$pin" >>"$results/5_4_eco_retry.txt"
         echo "run.sh: ECO route attempt $attempt stopped on $pin (DRT-1231), its net is rerouted too" >&2
     done
-    echo "run.sh: ECO route of the touched nets did not complete, every signal wire is routed again" >&2
+    if ((tries > 0)); then
+        echo "run.sh: ECO route of the touched nets did not complete, every signal wire is routed again" >&2
+    fi
     script "$root/flow/eco_route.tcl" ECO_REROUTE=all "$@" || true
 }
 
