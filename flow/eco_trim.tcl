@@ -4,7 +4,11 @@
 
 # Reads the ECO's routed database with its own extraction
 # (5_4_eco_after.spef, from eco_extract.tcl in a session of its own) and
-# writes 5_4_eco.odb. Rerouting moves wires next to the touched nets, so a
+# writes the swaps to 5_4_eco_swaps.txt, which eco_swap.tcl applies to the
+# routed database in a plain session. The resizer needs the incremental
+# global route open, and closing it removed the wires of every net on a
+# swapped cell: run 12 wrote this session's database and failed the
+# sign-off's routing, lvs and parasitics checks on those five nets. Rerouting moves wires next to the touched nets, so a
 # path that the repair left with margin can come out a few picoseconds
 # short. A setup miss left after the route is repaired here by Vt swap
 # alone: the faster flavour has the same footprint and pin shapes, so every
@@ -100,7 +104,7 @@ if {$setup >= $trim_below_ps} {
             setup [format %.1f $tsetup] ps, slew $tslew, cap $tcap"
         set trimmed [sao::figures]
     } else {
-        puts $report "trim: [llength $swapped] Vt swaps, no wire changed ($undone other changes undone)"
+        puts $report "trim: [llength $swapped] Vt swaps for eco_swap.tcl ($undone other changes undone)"
         foreach entry $swapped {
             puts $report "  [[lindex $entry 0] getName] [lindex $entry 2] -> [lindex $entry 3]"
         }
@@ -108,6 +112,14 @@ if {$setup >= $trim_below_ps} {
     sao::summary $report trimmed $trimmed
 }
 
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
+# The accepted swaps, or none
+set file [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
+if {[info exists swapped] && [info exists tsetup] && [llength $swapped]
+    && [[lindex [lindex $swapped 0] 0] getMaster] ne [lindex [lindex $swapped 0] 1]} {
+    foreach entry $swapped {
+        puts $file "[list [[lindex $entry 0] getName] [lindex $entry 3]]"
+    }
+}
+close $file
 puts $report "minutes [expr {([clock seconds] - $start) / 60}] (trim)"
 close $report

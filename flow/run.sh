@@ -131,7 +131,7 @@ case $stage in
             # A failed ECO leaves the routed database to the final stage and
             # a note that make signoff reports as a failure at its end
             rm -f "$results"/5_4_eco.odb "$results"/5_4_eco_*.odb "$results"/5_4_eco_*.spef \
-                "$results/5_4_eco_retry.txt" "$results/5_4_eco_nets.txt" "$failed"
+                "$results/5_4_eco_retry.txt" "$results/5_4_eco_nets.txt" "$results/5_4_eco_swaps.txt" "$failed"
             script "$root/flow/eco_extract.tcl" "$@" || true
             script "$root/flow/eco.tcl" "$@" || true
             if [[ ! -s $results/5_4_eco.odb && -s $results/5_4_eco_edit.odb ]]; then
@@ -140,6 +140,9 @@ case $stage in
                     script "$root/flow/eco_extract.tcl" ECO_EXTRACT_DB=5_4_eco_routed.odb \
                         ECO_EXTRACT_SPEF=5_4_eco_after.spef "$@" || true
                     script "$root/flow/eco_trim.tcl" "$@" || true
+                    if [[ -e $results/5_4_eco_swaps.txt ]]; then
+                        script "$root/flow/eco_swap.tcl" "$@" || true
+                    fi
                 fi
             fi
             if [[ ! -s $results/5_4_eco.odb ]]; then
