@@ -91,7 +91,10 @@ sign-off's bench check runs. ``make sim`` also runs the case
 |     |                                              |          | tracks.                                    | same as runs 7 and 8). Reserved    |
 |     |                                              |          |                                            | tracks: floorplan check passes on  |
 |     |                                              |          |                                            | the final database, 0 hits in the  |
-|     |                                              |          |                                            | GDS (run 9).                       |
+|     |                                              |          |                                            | GDS (run 9). Run 12 sign-off: the  |
+|     |                                              |          |                                            | same (0 DRC markers, 2.77% and     |
+|     |                                              |          |                                            | 2.22%, 0 hits on the reserved      |
+|     |                                              |          |                                            | tracks, floorplan check passes).   |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
 | 13  | With scan_en held at 1, OpenSTA passes no    | Minor    | The flow's constraints leave scan_en free. | Runs 8 and 9 sign-off: shift-mode  |
 |     | clock edge through the clock gates, so the   |          | Case analysis holds it only in the         | hold is met at every corner, in    |
@@ -169,8 +172,14 @@ sign-off's bench check runs. ``make sim`` also runs the case
 |     | 10 to 20 ps ahead of the mean from placement |          | The global-route hook adds a stage to a    | at SS (the chain registers late,   |
 |     | estimates, came out 30 to 60 ps ahead at     |          | chain still more than 20 ps ahead, and the | not early) against 47.05 ps, and   |
 |     | sign-off (57.6 ps at SS against 47.05 ps),   |          | ECO one to a chain more than 40 ps ahead   | hold met at every corner and mode  |
-|     | and their registers' paths into the staged   |          | at the extraction.                         | (+7.2 ps at FF).                   |
-|     | words missed hold by 8.5 ps at FF.           |          |                                            |                                    |
+|     | and their registers' paths into the staged   |          | at the extraction.                         | (+7.2 ps at FF). Runs 9, 10 and    |
+|     | words missed hold by 8.5 ps at FF.           |          |                                            | 12: 46.5, 46.95 and 46.95 ps. Run  |
+|     |                                              |          |                                            | 11 aimed the chains 5 ps after the |
+|     |                                              |          |                                            | mean: the chains on a leaf net     |
+|     |                                              |          |                                            | could not follow (38.6 to 42.1 ps  |
+|     |                                              |          |                                            | late at the tree against 34 to 38  |
+|     |                                              |          |                                            | in run 10), and it was stopped;    |
+|     |                                              |          |                                            | the aim stays at 15 ps.            |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
 | 25  | The ECO's detailed route never completed:    | Serious  | The ECO extracts the routed database in a  | Run 8: 180 cells added, 0 markers  |
 |     | 2.7 and 1.7 million markers in runs 6 and 7, |          | session of its own, repairs, and then      | in 53 minutes (a full detailed     |
@@ -181,8 +190,12 @@ sign-off's bench check runs. ``make sim`` also runs the case
 |     |                                              |          |                                            | markers in 38 minutes, but the     |
 |     |                                              |          |                                            | full reroute moved an untouched    |
 |     |                                              |          |                                            | path to -0.02 ps of setup, which   |
-|     |                                              |          |                                            | fails the sign-off. Rerouting only |
-|     |                                              |          |                                            | the touched nets stays open.       |
+|     |                                              |          |                                            | fails the sign-off. The            |
+|     |                                              |          |                                            | touched-net route                  |
+|     |                                              |          |                                            | (flow/eco_route.tcl) stopped with  |
+|     |                                              |          |                                            | DRT-1231 on both tries in the lab  |
+|     |                                              |          |                                            | on run 10's database and is not    |
+|     |                                              |          |                                            | the default; see row 27.           |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
 | 26  | Run 8: a register hung alone on a net of     | Minor    | The leaf split also takes a net with one   | On the run 8 global-route database |
 |     | leaf buffers of the u_input word gate, which |          | register (commit 57f1d41).                 | the split finds exactly this net   |
@@ -191,4 +204,17 @@ sign-off's bench check runs. ``make sim`` also runs the case
 |     | 60 ps. The global-route hook's leaf split    |          |                                            | sign-off: clock slew 42.6 ps at TT |
 |     | passed the net by, as it took only nets with |          |                                            | against 60 ps, 0 of 17,495 clock   |
 |     | two registers or more.                       |          |                                            | pins over.                         |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| 27  | Run 10: the ECO's full reroute moved a path  | Serious  | After the reroute the ECO extracts again   | Lab on run 10's database: -0.02 to |
+|     | that the repair had left at +10.2 ps to      |          | and repairs a setup slack below 2 ps by Vt | +5.7 ps, 2 swaps. Run 12: +5.7 ps  |
+|     | -0.02 ps of setup at SS, which failed the    |          | swap alone (5 ps aim), which keeps         | at sign-off, but its trim session  |
+|     | sign-off.                                    |          | footprint, pins and wires                  | had lost the five wires of the     |
+|     |                                              |          | (flow/eco_trim.tcl). The swaps are applied | swapped cells' nets (routing, lvs, |
+|     |                                              |          | in a plain session that checks every wire  | parasitics failed). With 22b160c   |
+|     |                                              |          | (flow/eco_swap.tcl, 22b160c).              | on run 12's routed database and    |
+|     |                                              |          |                                            | the final stage run again: routing |
+|     |                                              |          |                                            | 6 of 6 and parasitics 3 of 3 items |
+|     |                                              |          |                                            | passed, slack 36 of 36 (setup +5.7 |
+|     |                                              |          |                                            | ps at SS, hold +8.7 ps at FF). No  |
+|     |                                              |          |                                            | clean run yet.                     |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+

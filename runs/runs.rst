@@ -29,7 +29,15 @@ Run   RTL          Stage        WNS, ps    TNS, ns    Hold     Overflow   DRC   
 9     ``4c10d17``  sign-off     +4.5       0          0        0          0     91,161       run09_10_release.rst
 10    ``4c10d17``  global route +10.0      0          3,562    0          --    91,161       run09_10_release.rst
 10    ``4c10d17``  sign-off     -0.02      -0.00002   0        0          0     91,161       run09_10_release.rst
+11    ``4c10d17``  clock tree   --         --         --       --         --    91,161       run11_12_release.rst
+12    ``4c10d17``  global route +10.0      0          --       0          --    91,161       run11_12_release.rst
+12    ``4c10d17``  sign-off     +5.7       0          0        0          0     91,161       run11_12_release.rst
 ===== ============ ============ ========== ========== ======== ========== ===== ============ ==================================
+
+Run 11 was stopped in global routing (its port chains, see the record).
+Run 12's sign-off slack was timed with five nets open and unannotated
+(the trim's database lost their wires; fixed in ``22b160c``), and its
+global-route WNS is the hook's own figure.
 
 Cells are those of the flat synthesis. Hold is the number of hold
 violations reported after the tree (global route rows of runs 7 to 9: hold buffers in the
@@ -49,4 +57,6 @@ stages of run 8 (15 min 44 s on an otherwise idle machine for ``de7e095``,
 34 min for the sequential run before). On commit ``57f1d41``, which adds
 the clock leaf change, all 12 passed again in 16 min 47 s. On commit ``669afc6``, whose
 code and flow are those of ``e615eb6`` (the commit of run 10), all 12
-passed in 13 min 40 s, beside the own checks and hand-off of run 10.
+passed in 13 min 40 s, beside the own checks and hand-off of run 10. On commits
+``1396073`` and ``782ea85`` (the code of runs 11 and 12) all 12 passed,
+in 13 min 39 s and 14 min 6 s, beside the first stages of runs 11 and 12.
