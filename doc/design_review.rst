@@ -215,6 +215,7 @@ sign-off's bench check runs. ``make sim`` also runs the case
 |     |                                              |          |                                            | the final stage run again: routing |
 |     |                                              |          |                                            | 6 of 6 and parasitics 3 of 3 items |
 |     |                                              |          |                                            | passed, slack 36 of 36 (setup +5.7 |
-|     |                                              |          |                                            | ps at SS, hold +8.7 ps at FF). No  |
-|     |                                              |          |                                            | clean run yet.                     |
+|     |                                              |          |                                            | ps at SS, hold +8.7 ps at FF), and |
+|     |                                              |          |                                            | LVS 7 of 7 once the GDS was        |
+|     |                                              |          |                                            | written. No clean run yet.         |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+

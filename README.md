@@ -19,58 +19,60 @@ is `doc/spec.rst`, the port and register datasheet is `doc/interface.rst`,
 the review table is `doc/design_review.rst`, and the integration notes for
 the chip team are `doc/integration.rst`.
 
-The block is **not signed off**, and no release has been made. Run 10 is
-`make signoff` on a clean clone of commit `e615eb6` with an empty build
-folder, from synthesis to the hand-off views. Its sign-off passed 28
-checks and failed one, slack: setup at SS in mode func is -0.02 ps on 1 of
-36,928 endpoints (`u_search.g_eval[7].u_evaluator.best_cost[1]` to
-`best_cost[11]`). The ECO stage had repaired every endpoint to +10.2 ps in
-its own view and then rerouted every signal wire, which moved this path,
-which it had not touched, below zero. The miss is listed in
-`signoff/pending`. Run 9, the same flow on commit `6b48380`, met setup at
-+4.5 ps and passed every check of the design; its sign-off failed only on
-a pending row that its own fix had made stale, which `e615eb6` removes.
-The clock slew miss of run 8 is fixed (42.9 ps at TT against 60 ps in run
-10). Every own check and every hand-off check passed on run 10's final
-database; the Liberty check at SS passed with 1.2 ps to spare (`sf_ready`,
-33.8 ps optimistic with derates against 35 ps), where it had failed in
-run 9 (38.9 ps).
+The block is **not signed off**, and no release has been made. Run 12 is
+`make signoff` on a clean clone of commit `782ea85` with an empty build
+folder, from synthesis to the hand-off views. Its sign-off passed 26
+checks, among them slack (setup at SS +5.7 ps in mode func, hold +8.7 ps
+at FF) and clocks (port skew 46.95 ps against 47.05 ps, clock slew
+42.9 ps), and failed three: routing, lvs and parasitics, on five nets
+that had lost their wires. They are the nets of the two cells that the
+ECO's new Vt-swap trim had swapped: the trim's session closed the
+incremental global route, which removed those wires, and wrote its
+database. Commit `22b160c` applies the swaps in a plain session that
+keeps every wire and checks it. With it, on run 12's routed database and
+with the final stage run again, the sign-off's routing, parasitics and
+slack checks passed (setup +5.7 ps at SS, hold +8.7 ps at FF, every net
+annotated), and so did LVS once the GDS was written. This checks the changed stage on one database:
+no clean `make signoff` of `22b160c` has been run. Run 10, on commit
+`e615eb6`, had failed only setup (-0.02 ps), which the trim repairs.
+Every own check and every hand-off check passed on run 12's final
+database.
 
 ## Targets and results
 
 Every figure names the run that gave it. Runs are listed in
-`runs/runs.rst`; runs 9 and 10 are recorded in
-`runs/run09_10_release.rst`. SRAM-based figures rest on the kit's
+`runs/runs.rst`; runs 11 and 12 are recorded in
+`runs/run11_12_release.rst`, runs 9 and 10 in `runs/run09_10_release.rst`. SRAM-based figures rest on the kit's
 abstract, typical-only fakeram views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained CTU period | at most 800 cycles (6,144/LANES + 32), 1,085 for 8K120 | 774 cycles | testbench run `workload` (run 10 sign-off, bench) |
-| Decision latency | at most 768 cycles after the last sample | at most 258 cycles; header-only CTUs in a row 539 cycles inside the deadline | testbench, checked in every run (run 10 sign-off, bench) |
+| Sustained CTU period | at most 800 cycles (6,144/LANES + 32), 1,085 for 8K120 | 774 cycles | testbench run `workload` (run 12 sign-off, bench) |
+| Decision latency | at most 768 cycles after the last sample | at most 258 cycles; header-only CTUs in a row 539 cycles inside the deadline | testbench, checked in every run (run 12 sign-off, bench) |
 | Window read latency | at most 6 cycles | 6 cycles | `make window` |
 | Lanes | 6 to 10, planned 8 | 8 | `sao_pkg` |
-| Testbench | every run passes | 12 of 12 in the sign-off, 13 of 13 in `make sim` | run 10 sign-off, bench; `make sim` on the same RTL with run 7 |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | run 10 sign-off, mutants |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | run 10 sign-off, coverage |
-| Standard cells | about 50,000 (ceiling 100,000) | 91,161 after synthesis (86,505 logic), 100,952 placed | run 10 sign-off, size and placement |
-| Die | 2:1, at most 73,291 um2 | 382.86 x 191.43 um (73,291 um2), utilization 49.9% | run 10 sign-off, placement |
-| Setup at SS, routed | slack >= 0 | -0.02 ps (func, 1 of 36,928 endpoints; open), +305 ps (shift); run 9: +4.5 ps (func) | run 10 and run 9 sign-off, slack |
-| Hold, routed, every corner and mode | slack >= 0 | +8.7 ps at FF, +14.5 ps at TT, +22.3 ps at SS | run 10 sign-off, slack |
-| Port skew | at most 47.05 ps from the mean arrival | 47.0 ps at SS (late, `u_input.port_data[84]`), 0 of 391 port registers over | run 10 sign-off, clocks |
-| Clock slew | at most 60 ps at TT | 42.9 ps, 0 of 17,495 clock pins over | run 10 sign-off, clocks |
-| Electrical limits | within limits | 0 slew and 0 load misses | run 10 sign-off, electrical |
-| ECO on the routed database | the last tens of picoseconds | 180 cells added; setup -1.9 to -0.0 ps, hold -5.8 to +8.7 ps, slew misses 14 to 0, 0 markers, 38 minutes | run 10, `make eco` report |
+| Testbench | every run passes | 12 of 12 in the sign-off, 13 of 13 in `make sim` | run 12 sign-off, bench; `make sim` on the same RTL with run 7 |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | run 12 sign-off, mutants |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | run 12 sign-off, coverage |
+| Standard cells | about 50,000 (ceiling 100,000) | 91,161 after synthesis (86,505 logic), 100,952 placed | run 12 sign-off, size and placement |
+| Die | 2:1, at most 73,291 um2 | 382.86 x 191.43 um (73,291 um2), utilization 49.9% | run 12 sign-off, placement |
+| Setup at SS, routed | slack >= 0 | +5.7 ps (func; timed with five nets open, see above), +305 ps (shift); run 10: -0.02 ps before the trim existed | run 12 and run 10 sign-off, slack |
+| Hold, routed, every corner and mode | slack >= 0 | +8.7 ps at FF, +14.5 ps at TT, +22.3 ps at SS | run 12 sign-off, slack |
+| Port skew | at most 47.05 ps from the mean arrival | 46.95 ps at SS (late, `u_input.port_data[84]`), 0 of 391 port registers over | run 12 sign-off, clocks |
+| Clock slew | at most 60 ps at TT | 42.9 ps, 0 of 17,495 clock pins over | run 12 sign-off, clocks |
+| Electrical limits | within limits | 0 slew and 0 load misses | run 12 sign-off, electrical |
+| ECO on the routed database | the last tens of picoseconds | 180 cells added; setup -1.9 to -0.0 ps after the full reroute and +5.7 ps after 2 Vt swaps, hold -5.8 to +8.7 ps, slew misses 14 to 0, 0 markers; route 33 minutes | run 12, `make eco` report |
 | Hold buffers | as few as possible | 2,832 after the tree, 3,562 after global route, 3,739 in the final database (SRAM inputs 0, scan 310, ports 255, other 3,174; run 6: 6,288) | run 10, `make hold-classes` |
-| Routing | no marker | 0 markers, 687.5 mm of wire | run 10 sign-off, routing |
-| DRC | no marker beyond the stock ones | 0 | run 10 sign-off, drc |
-| LVS, equivalence, RTL match, gate simulation | pass | pass | run 10 sign-off |
-| Static IR drop | at most 3% per rail | 2.77% VDD (19.4 mV), 2.22% VSS | run 10 sign-off, ir |
-| Power | reported | 173.3 mW, SRAMs 136.2 mW (estimate) | run 10 sign-off, power, workload at TT |
-| Reserved M7 tracks, final | no block shape on them | 0 hits on 1,995 reserved tracks in the GDS; floorplan check on the database passes | run 10, `scripts/check_m7_gds.py`, `scripts/check_floorplan.tcl` |
-| SLVT share, final | at most 25% of cells | 1.65% (1,668 cells) | run 10, `scripts/check_vt.py` on `6_final` |
-| Scan shift on the final netlist | every chain shifts a pattern with no mismatch | pass: 8 chains (96 and 2,485 to 2,486 stages), 0 mismatches | run 10, `scripts/scan_shift.sh` on `6_final` |
-| Bus-plan table, routed | every segment >= 0 at SS | pass: 17 buses, 53 segments, least 68 ps (statistics handoff, `u_stats` to `u_search`; run 9: 12 ps on `sf_ready`) | run 10, `scripts/bus_table.py` with the sign-off SS parasitics |
-| Hand-off views | LEF abstract and Liberty models checked | LEF: 548 pins as placed, supplies on M8 and M9 only, 1,995 reserved M7 tracks free; Liberty within the stated limits at every corner, at most 33.8 ps optimistic at SS against 35 ps (`sf_ready`; run 9: 38.9 ps, failed) | run 10, `make handoff` |
+| Routing | no marker | 0 markers, 687.5 mm of wire; run 12: 5 nets open (the trim's database, fixed in `22b160c`) | run 10 and run 12 sign-off, routing |
+| DRC | no marker beyond the stock ones | 0 | run 12 sign-off, drc |
+| LVS, equivalence, RTL match, gate simulation | pass | pass (run 10); run 12: equivalence, RTL match and gate simulation pass, LVS fails on the 5 open nets | run 10 and run 12 sign-off |
+| Static IR drop | at most 3% per rail | 2.77% VDD (19.4 mV), 2.22% VSS | run 12 sign-off, ir |
+| Power | reported | 173.3 mW, SRAMs 136.2 mW (estimate) | run 12 sign-off, power, workload at TT |
+| Reserved M7 tracks, final | no block shape on them | 0 hits on 1,995 reserved tracks in the GDS; floorplan check on the database passes | run 12, `scripts/check_m7_gds.py`, `scripts/check_floorplan.tcl` |
+| SLVT share, final | at most 25% of cells | 1.65% (1,670 cells) | run 12, `scripts/check_vt.py` on `6_final` |
+| Scan shift on the final netlist | every chain shifts a pattern with no mismatch | pass: 8 chains (96 and 2,485 to 2,486 stages), 0 mismatches | run 12, `scripts/scan_shift.sh` on `6_final` |
+| Bus-plan table, routed | every segment >= 0 at SS | pass: 17 buses, 53 segments, least 68 ps (statistics handoff, `u_stats` to `u_search`; run 9: 12 ps on `sf_ready`) | run 12 (the same table as run 10), `scripts/bus_table.py` with the sign-off SS parasitics |
+| Hand-off views | LEF abstract and Liberty models checked | LEF: 548 pins as placed, supplies on M8 and M9 only, 1,995 reserved M7 tracks free; Liberty within the stated limits at every corner, at most 33.8 ps optimistic at SS against 35 ps (`sf_ready`; run 9: 38.9 ps, failed) | run 12, `make handoff` |
 
 The cell count is well
 above the plan's estimate of 50,000; the specification (section 6) gives
@@ -82,55 +84,56 @@ the count by unit and why the lane count stays at 8. The die of
 
 These were found by probes, runs or reasoning and are not yet fixed.
 
-- Setup at SS misses by 0.02 ps on one endpoint in run 10 (open, listed
-  in `signoff/pending`). The ECO stage repairs from an extraction and
-  then reroutes every signal wire on the kept guides, which is a full
-  detailed route (38 minutes in run 10). The new wiring moves paths that
-  the ECO did not touch by several picoseconds, and in run 10 it took one
-  from at least +10.2 ps in the ECO's view to -0.02 ps. With the
-  untouched wires kept, the router stopped on DRT-1231 at an untouched
-  pin (run 8), and with their guides cleared it met 1.7 million markers
-  (run 7), so rerouting only the touched nets is still open.
-- The port skew passes with 0.1 ps to spare (46.95 ps at SS against
-  47.05 ps, run 10; 46.5 ps in run 9). The sample-port chains are aimed
-  from placement estimates 15 ps after the mean; the latest came out
-  47 ps after it.
+- The ECO stage reroutes every signal wire on the kept guides, a full
+  detailed route (33 minutes in run 12), and then repairs by Vt swap what that
+  moved (`flow/eco_trim.tcl` and `flow/eco_swap.tcl`; run 12: setup at the
+  ECO's extraction from -0.0 to +5.7 ps with 2 swaps). Rerouting only the nets
+  that the edits touch is built (`flow/eco_route.tcl`,
+  `ECO_ROUTE_TRIES=1`) but stopped with DRT-1231 (a pin without access
+  point) in the router's third iteration on both tries in the lab on run
+  10's database, 24 minutes each, on pins of cells that had no new or
+  moved neighbour; the cause was not found, so it is not the default.
+- The port skew is near its limit: 46.95 ps at SS against 47.05 ps (runs 10 and 12; run 9: 46.5 ps). The sign-off judges a
+  port register's late arrival against a mean midway between the
+  registers' early and late arrivals, which takes about 27 ps of the
+  47.05 ps before any chain offset. The sample-port chains that hang one
+  BUFx8 off a leaf net cannot be aimed earlier: aimed 5 ps after the early
+  mean instead of 15 (run 11), they read 38.6 to 42.1 ps at the tree
+  stage against 34 to 38 ps in run 10, and run 11 was stopped.
 - Two runs of the same flow on the same inputs and thread count differ
   from the clock tree stage on: the logs of the tree and the global route
   of runs 9 and 10 are the same line for line, but their database files
-  differ from the tree on, and so do the detailed routes (25,361 and 25,622 markers after the first
-  router iteration). The cause was not found.
+  differ from the tree on, and so do the detailed routes (25,361 and
+  25,622 markers after the first router iteration). The cause was not
+  found.
 - The SS timing model is optimistic on the setup check of `sf_ready`
   when both it and the flat layout are timed with the sign-off derates:
-  33.8 ps in run 10 against the hand-off check's limit of 35 ps, 38.9 ps
-  (failed) in run 9. The model carries no derates, and `sf_ready` has the
-  longest input path of the block (329 um to `u_output`), so the figure
-  follows that path's wiring. The integration notes give the margin to
-  keep at each corner.
+  33.79 ps in run 12 against the hand-off check's limit of 35 ps (run 10:
+  33.8 ps; run 9: 38.9 ps, failed). The model carries no derates, and
+  `sf_ready` has the longest input path of the block (329 um to
+  `u_output`), so the figure follows that path's wiring. The integration
+  notes give the margin to keep at each corner.
 - The flow's global-route estimate reads setup and hold better than the
-  extraction: +10.0 ps for both at global route against -1.9 ps of setup
-  and -5.8 ps of hold at the ECO's extraction (run 10). The ECO closes the
-  hold gap after routing.
+  extraction: +10.0 ps for both at global route against -1.9 ps of setup and -5.8 ps
+  of hold at the ECO's extraction (runs 10 and 12). The ECO closes the gap after routing.
 - The largest class of hold buffers lies between separately gated clock
   branches, inside `u_window` and from `u_stats` to `u_search`. The tree
   builder balances each gated branch on its own: at FF the `u_window`
   branches spread from 231.8 to 267.7 ps against 245.1 ps for its ungated
   registers (placement estimates, run 8 trial). The branches are not
   balanced yet.
-- Detailed routing needs about 41 GB of the machine's 47 GB (40.4 GB in
-  run 10), since the router builds its workers over the whole die in
-  batches; nothing large can run beside it.
+- Detailed routing needs about 40 GB of the machine's 47 GB (run 10: 40.4 GB),
+  and nothing large can run beside it. The touched-net route in the lab
+  needed as much (38.3 GB for 371 nets), so the peak does not come from
+  the number of nets to route; its cause was not found.
 - One control mutant survives the sign-off's mutants check
   (`strip_pending` held at 1 in `sao_window`), since that check simulates
   a netlist without assertions through port-level benches. `make formal`
   proves the invariant that makes it harmless on `sao_window` by
-  k-induction and fails on the mutant.
-- `make formal` counts the mutant as caught when its proof ends
-  UNKNOWN (sby return code 4, runs 9 and 10): on the mutant the base case
-  passes to depth 4 and only the induction step fails. That shows the
-  invariant no longer closes by induction, not a failing trace from reset.
+  k-induction, and proves the mutant false by property-directed
+  reachability (a counterexample 740 cycles from the start).
 - The sign-off's record of figures (`runs/signoff.csv`) holds run 7's
-  figures. Run 10's are within its tolerance, so the record check passes,
+  figures. Run 12's are within its tolerance, so the record check passes,
   but the record was not renewed.
 
 ## Use
@@ -148,9 +151,9 @@ generated result and is never committed.
 | `make sim`, `make window` | top-level testbench runs and the window-path testbench on the RTL |
 | `make function` | `signoff run --only lock,design,bench` |
 | `make synth floorplan place cts route final` | the flow, one stage after another |
-| `make eco` | repair on the routed database (`flow/eco.tcl`), the stage between `route` and `final`; it copies the database unchanged when its extraction shows nothing to repair |
+| `make eco` | repair on the routed database, the stage between `route` and `final`: extraction, repair (`flow/eco.tcl`), detailed route (`flow/eco_route.tcl`), extraction again and a Vt-swap trim (`flow/eco_trim.tcl`) whose swaps a plain session applies to the routed database, keeping every wire (`flow/eco_swap.tcl`); it copies the database unchanged when its extraction shows nothing to repair |
 | `make handoff` | builds the hand-off views from the final database into `build/handoff` and checks the LEF abstract and the Liberty models |
-| `make formal` | the strip-read proof of the window sequencer, and its failure on the `strip_pending` mutant |
+| `make formal` | the strip-read proof of the window sequencer (k-induction), and the mutant `strip_pending` held at 1 proved false with a counterexample (abc pdr) |
 | `make layout-picture` | redraws `doc/layout_units.png` from the final placement |
 | `make signoff` | rebuilds everything to GDS and runs the whole sign-off, the own checks (`make own-checks`) and `make handoff`, each whatever the others gave, and fails if any of them failed or the ECO stage failed |
 
