@@ -216,6 +216,6 @@ sign-off's bench check runs. ``make sim`` also runs the case
 |     |                                              |          |                                            | 6 of 6 and parasitics 3 of 3 items |
 |     |                                              |          |                                            | passed, slack 36 of 36 (setup +5.7 |
 |     |                                              |          |                                            | ps at SS, hold +8.7 ps at FF), and |
-|     |                                              |          |                                            | LVS 7 of 7 once the GDS was        |
-|     |                                              |          |                                            | written. No clean run yet.         |
+|     |                                              |          |                                            | LVS 7 of 7 and DRC 3 of 3 once the |
+|     |                                              |          |                                            | GDS was written. No clean run yet. |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+

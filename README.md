@@ -32,7 +32,8 @@ database. Commit `22b160c` applies the swaps in a plain session that
 keeps every wire and checks it. With it, on run 12's routed database and
 with the final stage run again, the sign-off's routing, parasitics and
 slack checks passed (setup +5.7 ps at SS, hold +8.7 ps at FF, every net
-annotated), and so did LVS once the GDS was written. This checks the changed stage on one database:
+annotated), and so did LVS and DRC once the GDS was written. This checks
+the changed stage on one database:
 no clean `make signoff` of `22b160c` has been run. Run 10, on commit
 `e615eb6`, had failed only setup (-0.02 ps), which the trim repairs.
 Every own check and every hand-off check passed on run 12's final
