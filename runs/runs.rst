@@ -59,4 +59,6 @@ the clock leaf change, all 12 passed again in 16 min 47 s. On commit ``669afc6``
 code and flow are those of ``e615eb6`` (the commit of run 10), all 12
 passed in 13 min 40 s, beside the own checks and hand-off of run 10. On commits
 ``1396073`` and ``782ea85`` (the code of runs 11 and 12) all 12 passed,
-in 13 min 39 s and 14 min 6 s, beside the first stages of runs 11 and 12.
+in 13 min 39 s and 14 min 6 s, beside the first stages of runs 11 and 12. On
+``b5ec317``, which adds the split trim of ``22b160c``, all 12 passed in
+13 min 20 s on an otherwise idle machine.
