@@ -32,15 +32,18 @@ Run   RTL          Stage        WNS, ps    TNS, ns    Hold     Overflow   DRC   
 11    ``4c10d17``  clock tree   --         --         --       --         --    91,161       run11_12_release.rst
 12    ``4c10d17``  global route +10.0      0          --       0          --    91,161       run11_12_release.rst
 12    ``4c10d17``  sign-off     +5.7       0          0        0          0     91,161       run11_12_release.rst
+13    ``4c10d17``  global route +10.0      0          3,562    0          --    91,161       run13_release.rst
+13    ``4c10d17``  sign-off     +5.7       0          0        0          0     91,161       run13_release.rst
 ===== ============ ============ ========== ========== ======== ========== ===== ============ ==================================
 
 Run 11 was stopped in global routing (its port chains, see the record).
 Run 12's sign-off slack was timed with five nets open and unannotated
 (the trim's database lost their wires; fixed in ``22b160c``), and its
-global-route WNS is the hook's own figure.
+global-route WNS is the hook's own figure. Run 13, on commit ``a2aff9b``
+(the code and flow of ``b5ec317``), is release 1.0: SIGNOFF PASS.
 
 Cells are those of the flat synthesis. Hold is the number of hold
-violations reported after the tree (global route rows of runs 7 to 9: hold buffers in the
+violations reported after the tree (global route rows of runs 7 to 9 and 13: hold buffers in the
 database; sign-off rows: endpoints missing hold at FF), and DRC counts the router's markers and the judged deck markers.
 Run 5 and 6 timing is mode flow for the tree and global route and the
 sign-off's own for the sign-off rows. Area: every run keeps the outline at
