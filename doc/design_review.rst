@@ -73,12 +73,12 @@ sign-off's bench check runs. ``make sim`` also runs the case
 |     | beside a macro launches in 43 to 50 ps at    |          | Since run 7 each SRAM clock is a chain of  | of them on SRAM inputs; one tap    |
 |     | FF, 10 to 17 ps short on each of the 2,078   |          | its own, aimed 25 ps ahead at FF.          | 134 ps late. Run 7: every tap 15   |
 |     | SRAM inputs.                                 |          |                                            | to 40 ps ahead at FF; no SRAM      |
-|     |                                              |          |                                            | input misses hold at sign-off. Run |
-|     |                                              |          |                                            | 10 (make hold-classes): 2,832      |
-|     |                                              |          |                                            | buffers after the tree and 3,739   |
-|     |                                              |          |                                            | in the final database, none on an  |
-|     |                                              |          |                                            | SRAM input; hold +8.7 ps at FF at  |
-|     |                                              |          |                                            | sign-off.                          |
+|     |                                              |          |                                            | input misses hold at sign-off.     |
+|     |                                              |          |                                            | Runs 10 and 13 (make               |
+|     |                                              |          |                                            | hold-classes): 2,832 buffers after |
+|     |                                              |          |                                            | the tree and 3,739 in the final    |
+|     |                                              |          |                                            | database, none on an SRAM input;   |
+|     |                                              |          |                                            | hold +8.7 ps at FF at sign-off.    |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
 | 11  | Seven separate macro pairs with 2 um halos   | Minor    | The pairs abut back to back, which makes   | The floorplan check in CI passes,  |
 |     | need 346 um against a core of about 347 um,  |          | the row 322 um long. The fit is checked    | with a macro row of 318.3 um in a  |
@@ -91,10 +91,11 @@ sign-off's bench check runs. ``make sim`` also runs the case
 |     |                                              |          | tracks.                                    | same as runs 7 and 8). Reserved    |
 |     |                                              |          |                                            | tracks: floorplan check passes on  |
 |     |                                              |          |                                            | the final database, 0 hits in the  |
-|     |                                              |          |                                            | GDS (run 9). Run 12 sign-off: the  |
-|     |                                              |          |                                            | same (0 DRC markers, 2.77% and     |
-|     |                                              |          |                                            | 2.22%, 0 hits on the reserved      |
-|     |                                              |          |                                            | tracks, floorplan check passes).   |
+|     |                                              |          |                                            | GDS (run 9). Runs 12 and 13        |
+|     |                                              |          |                                            | (release 1.0) sign-off: the same   |
+|     |                                              |          |                                            | (0 DRC markers, 2.77% and 2.22%, 0 |
+|     |                                              |          |                                            | hits on the reserved tracks,       |
+|     |                                              |          |                                            | floorplan check passes).           |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
 | 13  | With scan_en held at 1, OpenSTA passes no    | Minor    | The flow's constraints leave scan_en free. | Runs 8 and 9 sign-off: shift-mode  |
 |     | clock edge through the clock gates, so the   |          | Case analysis holds it only in the         | hold is met at every corner, in    |
@@ -172,14 +173,15 @@ sign-off's bench check runs. ``make sim`` also runs the case
 |     | 10 to 20 ps ahead of the mean from placement |          | The global-route hook adds a stage to a    | at SS (the chain registers late,   |
 |     | estimates, came out 30 to 60 ps ahead at     |          | chain still more than 20 ps ahead, and the | not early) against 47.05 ps, and   |
 |     | sign-off (57.6 ps at SS against 47.05 ps),   |          | ECO one to a chain more than 40 ps ahead   | hold met at every corner and mode  |
-|     | and their registers' paths into the staged   |          | at the extraction.                         | (+7.2 ps at FF). Runs 9, 10 and    |
-|     | words missed hold by 8.5 ps at FF.           |          |                                            | 12: 46.5, 46.95 and 46.95 ps. Run  |
-|     |                                              |          |                                            | 11 aimed the chains 5 ps after the |
-|     |                                              |          |                                            | mean: the chains on a leaf net     |
-|     |                                              |          |                                            | could not follow (38.6 to 42.1 ps  |
-|     |                                              |          |                                            | late at the tree against 34 to 38  |
-|     |                                              |          |                                            | in run 10), and it was stopped;    |
-|     |                                              |          |                                            | the aim stays at 15 ps.            |
+|     | and their registers' paths into the staged   |          | at the extraction.                         | (+7.2 ps at FF). Runs 9, 10, 12    |
+|     | words missed hold by 8.5 ps at FF.           |          |                                            | and 13: 46.5, 46.95, 46.95 and     |
+|     |                                              |          |                                            | 46.95 ps. Run 11 aimed the chains  |
+|     |                                              |          |                                            | 5 ps after the mean: the chains on |
+|     |                                              |          |                                            | a leaf net could not follow (38.6  |
+|     |                                              |          |                                            | to 42.1 ps late at the tree        |
+|     |                                              |          |                                            | against 34 to 38 in run 10), and   |
+|     |                                              |          |                                            | it was stopped; the aim stays at   |
+|     |                                              |          |                                            | 15 ps. Open: 0.1 ps of margin.     |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
 | 25  | The ECO's detailed route never completed:    | Serious  | The ECO extracts the routed database in a  | Run 8: 180 cells added, 0 markers  |
 |     | 2.7 and 1.7 million markers in runs 6 and 7, |          | session of its own, repairs, and then      | in 53 minutes (a full detailed     |
@@ -190,12 +192,14 @@ sign-off's bench check runs. ``make sim`` also runs the case
 |     |                                              |          |                                            | markers in 38 minutes, but the     |
 |     |                                              |          |                                            | full reroute moved an untouched    |
 |     |                                              |          |                                            | path to -0.02 ps of setup, which   |
-|     |                                              |          |                                            | fails the sign-off. The            |
-|     |                                              |          |                                            | touched-net route                  |
+|     |                                              |          |                                            | fails the sign-off. Run 13: 180    |
+|     |                                              |          |                                            | cells, 0 markers in 34 minutes.    |
+|     |                                              |          |                                            | The touched-net route              |
 |     |                                              |          |                                            | (flow/eco_route.tcl) stopped with  |
 |     |                                              |          |                                            | DRT-1231 on both tries in the lab  |
 |     |                                              |          |                                            | on run 10's database and is not    |
-|     |                                              |          |                                            | the default; see row 27.           |
+|     |                                              |          |                                            | the default; see row 27. Open: the |
+|     |                                              |          |                                            | ECO is a full detailed route.      |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
 | 26  | Run 8: a register hung alone on a net of     | Minor    | The leaf split also takes a net with one   | On the run 8 global-route database |
 |     | leaf buffers of the u_input word gate, which |          | register (commit 57f1d41).                 | the split finds exactly this net   |
@@ -212,10 +216,13 @@ sign-off's bench check runs. ``make sim`` also runs the case
 |     |                                              |          | (flow/eco_trim.tcl). The swaps are applied | swapped cells' nets (routing, lvs, |
 |     |                                              |          | in a plain session that checks every wire  | parasitics failed). With 22b160c   |
 |     |                                              |          | (flow/eco_swap.tcl, 22b160c).              | on run 12's routed database and    |
-|     |                                              |          |                                            | the final stage run again: routing |
-|     |                                              |          |                                            | 6 of 6 and parasitics 3 of 3 items |
-|     |                                              |          |                                            | passed, slack 36 of 36 (setup +5.7 |
-|     |                                              |          |                                            | ps at SS, hold +8.7 ps at FF), and |
-|     |                                              |          |                                            | LVS 7 of 7 and DRC 3 of 3 once the |
-|     |                                              |          |                                            | GDS was written. No clean run yet. |
+|     |                                              |          |                                            | the final stage run again:         |
+|     |                                              |          |                                            | routing, parasitics, slack, LVS    |
+|     |                                              |          |                                            | and DRC passed. Run 13 (make       |
+|     |                                              |          |                                            | signoff on a clean clone of        |
+|     |                                              |          |                                            | a2aff9b, release 1.0): the same 2  |
+|     |                                              |          |                                            | swaps applied with every wire      |
+|     |                                              |          |                                            | kept; SIGNOFF PASS with setup +5.7 |
+|     |                                              |          |                                            | ps at SS and hold +8.7 ps at FF,   |
+|     |                                              |          |                                            | routing 6 of 6, LVS 7 of 7.        |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+

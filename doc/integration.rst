@@ -15,13 +15,14 @@ its M8 and M9 straps.
 
 ``make handoff`` builds the views listed below from the final database of
 the current flow variant into ``build/handoff``. None of them is committed.
-The figures in these notes come from flow run 9, whose sign-off passed every
-check of the design and failed only on a pending row that its fix had
-made stale (section 9). Setup (+4.5 ps at SS) and hold (+9.1 ps at FF) are
-met at every corner and in both modes, the port registers of ``clk`` lie
-within 47.05 ps of the mean clock arrival, and the clock slew is within
-its limit. The hand-off check of the timing model fails at SS on one input
-and passes at TT and FF (section 5.3). The routing probe of section 3 was
+The figures in these notes come from flow run 13, which built release 1.0
+of the block with ``make signoff`` on a clean checkout of commit
+``a2aff9b`` and an empty build folder. Its sign-off gave SIGNOFF PASS
+(section 9). Setup (+5.7 ps at SS) and hold (+8.7 ps at FF) are met at
+every corner and in both modes, the port registers of ``clk`` lie within
+47.05 ps of the mean clock arrival, and the clock slew is within its limit
+(42.9 ps at TT against 60 ps). The hand-off check of the timing model
+passes at every corner (section 5.3). The routing probe of section 3 was
 made on run 6 and not repeated. Each figure names its run.
 
 =================== ========================================= =====================================================
@@ -58,7 +59,7 @@ pins and put its reserved tracks 0.172 um off the chip's grid. Mirrored about
 the x axis, it would put its south pins on the north edge.
 
 Every signal pin is a 0.192 um stub at the die edge. The table gives the pins
-by side (run 9).
+by side (run 13).
 
 ======= ======= ========= =========================== =======================================
 Side    Pins    Layers    Span along the edge, um     Interfaces
@@ -94,7 +95,7 @@ The M7 strips carry a design-rule width of 0.032 um. The technology LEF sets
 ``USEMINSPACING OBS OFF``, so without it a strip would count as a wide shape
 and ask 0.072 um of the chip's wire, where the reserved track leaves
 0.032 um. The design-rule width holds because every M7 shape of the block is
-0.032 um wide (run 9, 3,120 shapes in the GDS). The block's own M7 wires
+0.032 um wide (run 13, 3,125 shapes in the GDS). The block's own M7 wires
 and the M7 pads of its power grid lie on the two tracks between each pair
 of reserved tracks.
 
@@ -107,7 +108,7 @@ block's west or east edge. The chip should therefore give its frame-store
 bus route guides or route it in advance.
 
 ``scripts/check_lef.py`` reads the abstract back against the pin table of the
-layout. On run 9 it passes: the macro is the die, all 548 pins lie as placed
+layout. On run 13 it passes: the macro is the die, all 548 pins lie as placed
 on their sides and layers, VDD and VSS are on M8 and M9 only, no pin or
 obstruction reaches a reserved track over the whole height, and M1 to M9
 are covered but for the pin openings and the reserved tracks. The raw
@@ -117,7 +118,7 @@ abstract of ``write_abstract_lef``, which obstructs all of M7, fails it.
 ===========
 
 VDD and VSS are pins on M8 and M9 straps 1.6 um wide, at a pitch of 21.6 um
-in each direction. The table gives the straps (run 9).
+in each direction. The table gives the straps (run 13).
 
 ======= ======= ======== ================================== ==================
 Supply  Layer   Straps   Position of the first, um          Extent, um
@@ -131,7 +132,7 @@ VSS     M8      9        y 3.029 (horizontal)               x 1.08 to 381.78
 The block draws about 248 mA at 0.70 V in the sustained workload (section 8,
 an estimate). Its static drop, with every M9 strap held at the ideal supply,
 is 19.4 mV (2.77%) on VDD and 15.5 mV (2.22%) on VSS, both worst at an
-up-parameter SRAM in the north-east corner (run 9 sign-off). These are
+up-parameter SRAM in the north-east corner (run 13 sign-off). These are
 estimates, because they rest on the SRAM power. Of the 3% limit per rail
 they leave 0.23% (1.6 mV) on VDD and 0.78% (5.5 mV) on VSS for the chip's own
 grid down to the straps. The chip must feed every M9
@@ -150,17 +151,17 @@ them and needs no phase relation. The table gives the insertion delay from
 each clock pin to the block's clock sinks, earliest and latest, as the
 timing model states it with an ideal edge at the pin, and the mean arrival
 at the block's registers that sign-off measured with a BUFx2 driving the pin
-and the 5% derates (run 9).
+and the 5% derates (run 13).
 
 ======== ======== ================ ================ ====================
 Clock    Corner   Earliest, ps     Latest, ps       Mean, sign-off, ps
 ======== ======== ================ ================ ====================
-clk      SS       267              447              401
-clk      TT       206              358              296
-clk      FF       170              306              236
+clk      SS       268              442              401
+clk      TT       207              353              296
+clk      FF       170              301              236
 fab_clk  SS       105              144              158
 fab_clk  TT       78               103              114
-fab_clk  FF       63               82               89
+fab_clk  FF       63               81               89
 ======== ======== ================ ================ ====================
 
 5.2 Port budgets
@@ -168,10 +169,10 @@ fab_clk  FF       63               82               89
 
 The block's constraints give each interface the following share of the
 period outside the block, counted from the mean clock arrival at the
-block's registers. The port registers lie at most 46.5 ps (clk) and 14.9 ps
-(fab_clk) from that mean (run 9, SS). The clk figure is within the limit of
-47.05 ps at all 391 port registers, with 0.6 ps to spare. The worst of them
-(``u_input.port_data[84]``) is clocked after the mean.
+block's registers. The port registers lie at most 46.95 ps (clk) and
+14.97 ps (fab_clk) from that mean (run 13, SS). The clk figure is within
+the limit of 47.05 ps at all 391 port registers, with 0.1 ps to spare. The
+worst of them (``u_input.port_data[84]``) is clocked after the mean.
 
 ==================== ============= ========= ==========
 Interface            Ports         Clock     Budget
@@ -198,33 +199,34 @@ with flat timing of the layout.
 
 ``write_timing_model`` leaves out the derates and writes only the late clock
 to output. Without derates the model therefore matches the layout's input
-checks, within 0.005 ps at every corner on run 9, and with the sign-off derates it
-reads more slack than the layout at the inputs and for hold at the outputs.
-The check fails when an input check differs by more than 0.5 ps without
-derates, or when with the derates any check is more optimistic than the
-limit of its corner or more pessimistic than 15 ps.
+checks, within 0.005 ps at every corner on run 13, and with the sign-off
+derates it reads more slack than the layout at the inputs and for hold at
+the outputs. The check fails when an input check differs by more than
+0.5 ps without derates, or when with the derates any check is more
+optimistic than the limit of its corner or more pessimistic than 15 ps.
 
-On run 9 the check fails at SS. With the derates, the setup check of
-``sf_ready`` reads 38.9 ps more slack in the model than in the layout,
-against the limit of 35 ps, and every other check is within its limits.
-``make handoff`` checks every corner before it fails, and the TT and FF
-models pass. The table gives the limits and the run 9 figures, in model
-slack minus flat slack.
+On run 13 the check passes at every corner. With the derates, the setup
+check of ``sf_ready`` is the most optimistic check at each corner. At SS it
+reads 33.8 ps more slack in the model than in the layout, against the
+limit of 35 ps, and at TT and FF it reads 25.3 ps and 20.5 ps more. The
+table gives the limits and the run 13 figures, in model slack minus flat
+slack.
 
 ======= ======= ================ ================ ==================== ====================
 Corner  Limit   Input setup      Input hold       Output, late         Output, early
 ======= ======= ================ ================ ==================== ====================
-SS      35 ps   +7.0 to +38.9    +7.1 to +31.3    -10.9 to -0.2        +8.6 to +28.9
-TT      30 ps   +5.2 to +28.9    +5.3 to +23.6    -7.4 to -0.1         +5.9 to +19.6
-FF      25 ps   +4.2 to +23.2    +4.2 to +19.3    -5.6 to -0.1         +4.3 to +14.2
+SS      35 ps   +7.0 to +33.8    +7.1 to +31.4    -10.9 to -0.2        +8.5 to +28.9
+TT      30 ps   +5.2 to +25.3    +5.3 to +23.7    -7.4 to -0.1         +5.8 to +19.6
+FF      25 ps   +4.2 to +20.5    +4.2 to +19.3    -5.6 to -0.1         +4.3 to +14.2
 ======= ======= ================ ================ ==================== ====================
 
 The chip must keep the limit of its corner as extra slack on every path to
 and from the block that it times with the model, or time those paths flat
 with the netlist and SPEF. A model written with the driving cells left in,
-as a bad input, fails the check by up to 62.9 ps without derates (run 9). ``rst_n`` is not compared: it is
-asynchronous, and the block bounds it by a maximum delay that ignores clock
-latency, while the model gives it setup arcs that include the latency.
+as a bad input, fails the check by up to 50.1 ps at the inputs without
+derates (run 13). ``rst_n`` is not compared: it is asynchronous, and the
+block bounds it by a maximum delay that ignores clock latency, while the
+model gives it setup arcs that include the latency.
 
 No path through an SRAM reaches a port, so the model's checks rest on no
 SRAM view. The clock insertion delays of section 5.1 and the model's clock
@@ -259,7 +261,7 @@ cycle after it rises is taken.
 Scan is full, with eight chains. Chain 0 holds the ``fab_clk`` registers and
 chains 1 to 7 the ``clk`` registers, so no chain crosses a clock. The block's
 scan flip-flop has only an inverted output, and three chains hold an odd
-number of inversions. The table gives the chains (run 9).
+number of inversions. The table gives the chains (run 13).
 
 ====== ========= ========= ===========================
 Chain  Clock     Length    ``scan_out`` against input
@@ -287,7 +289,7 @@ must be 0.
 
 In the sustained workload of the block's testbench at TT, the block draws
 173.3 mW, of which the SRAM macros take 136.2 mW, the clock network 14.8 mW
-and leakage 2.2 mW (run 9 sign-off). The figure is an estimate: the SRAM
+and leakage 2.2 mW (run 13 sign-off). The figure is an estimate: the SRAM
 power comes from the kit's typical-only views, and the activity from a
 simulation without cell delays, which leaves glitches out.
 
@@ -297,17 +299,16 @@ simulation without cell delays, which leaves glitches out.
 The following were not checked for the hand-off, and the chip must cover
 them or accept them.
 
-* The sign-off of run 9 failed only because ``signoff/pending`` still
-  listed the clock slew miss of run 8, which run 9 had fixed (42.6 ps at
-  TT against 60 ps); the sign-off asks for such a row to be removed. The
-  port skew passes with 0.6 ps to spare (section 5.2).
-* The run 9 timing model at SS is optimistic by up to 38.9 ps on the setup
-  check of ``sf_ready``, beyond its limit of 35 ps. The TT and FF models
-  pass their checks (section 5.3).
-* Run 10, the clean run of the next commit, missed setup at SS by 0.02 ps
-  on one path inside ``u_search`` after its ECO, so no release has been
-  made. Its hand-off checks all passed, the SS model with at most 33.8 ps
-  of optimism on ``sf_ready``. The figures of these notes are run 9's.
+* The sign-off of run 13 passed 29 checks, and five had nothing to judge
+  (frozen, antenna, rebuilt, levels and faults). The kit has no antenna
+  rules, so sign-off made no antenna check on the block. The port skew
+  passes with 0.1 ps to spare (section 5.2). The SS timing model is
+  33.8 ps optimistic on ``sf_ready``, against its limit of 35 ps
+  (section 5.3).
+* Sign-off ran the DRC deck on 156 of the die's 780 windows (run 13), with
+  the SRAM macros as black boxes taken as their LEF pins. It found no
+  marker in the rules that it judges, and did not judge 53,306 markers in
+  14 rules that stock blocks also break.
 * The abstract was read back by the block's own check and tried in one
   routing probe (section 3), whose script is not part of the project. No
   chip-level DRC has been run with it, and it holds no antenna values, so the
@@ -324,7 +325,7 @@ them or accept them.
   which the comparison replaces by ideal edges and 4 fF loads.
 * ASAP7 has no LVS deck. Sign-off traced the GDS against the database, and
   ran its gate-level simulation on a netlist that is byte for byte the
-  hand-off netlist without supplies (run 9). No device was extracted, and
+  hand-off netlist without supplies (run 13). No device was extracted, and
   the netlist with supplies was compared with no layout.
 * Dynamic drop and current density were not analysed. The ASAP7 technology
   LEF states no current limits.
