@@ -129,6 +129,20 @@ rows: setup slack 3.784 to 5.729 ps, hold slack -8.496 to +8.664 ps (run
 7's record), cell area 15,330.1 to 15,340.2 um2, power 173.132 to
 173.337 mW, wire length 678,421 to 687,516 um.
 
+Release bars
+============
+
+After the record, ``signoff run signoff/sao_engine.toml --release`` on
+the same clone and build folder (its own output folder, 14 threads), which
+applies the release bars and compares the figures with the renewed
+record::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS sao_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its ``report.json`` reads verdict PASS with release true, and the same
+figures as the run's own sign-off (setup +5.729 ps, hold +8.664 ps).
+
 What stays open
 ===============
 

@@ -28,7 +28,9 @@ rebuilt, levels and faults do not apply to this block. Every own check
 (four-state simulation, SLVT share, scan shift on the final netlist,
 bus-plan table, reserved M7 tracks in the GDS, floorplan check, formal
 proof) and every hand-off check passed, and `make signoff` ended with
-status 0. The code and flow of `a2aff9b` are those of `b5ec317`; the
+status 0. On the same build, `signoff run --release` (the release
+bars, against the record renewed from run 13) also gave SIGNOFF PASS
+with 29 checks. The code and flow of `a2aff9b` are those of `b5ec317`; the
 commits after `a2aff9b` change documents and records only. Every figure
 in the table below is run 13's unless another run is named. What stays
 open is listed under known weaknesses: the port skew passes with 0.1 ps
