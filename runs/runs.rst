@@ -64,4 +64,6 @@ passed in 13 min 40 s, beside the own checks and hand-off of run 10. On commits
 ``1396073`` and ``782ea85`` (the code of runs 11 and 12) all 12 passed,
 in 13 min 39 s and 14 min 6 s, beside the first stages of runs 11 and 12. On
 ``b5ec317``, which adds the split trim of ``22b160c``, all 12 passed in
-13 min 20 s on an otherwise idle machine.
+13 min 20 s on an otherwise idle machine. On ``88b6d11``, the documents of release 1.0
+(code and flow of ``b5ec317``), all 12 passed in 13 min 15 s on an
+otherwise idle machine.
