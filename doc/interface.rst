@@ -57,7 +57,8 @@ scan_out        out   8       south  both     Scan chain outputs
 
 Every functional output is driven directly by a flip-flop. Every input goes
 directly to its first flip-flop, with two exceptions. ``ec_ready`` and
-``sf_ready`` only enable the load of their own link's output register, and
+``sf_ready`` only drive their own link's valid flags, release flag and
+output-register load enable, and
 the AHB-Lite address-phase decode (``hsel``, ``htrans[1]``, ``hready``) feeds
 the data-phase registers, including the one that drives ``hreadyout``.
 ``scan_out`` is tied low in RTL and is driven by the scan chains after

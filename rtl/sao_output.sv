@@ -44,6 +44,7 @@ module sao_output (
 
   for (genvar link = 0; link < 2; link++) begin : g_link
     logic [1:0]   used;
+    logic         released;
     logic         head_valid;
     logic [127:0] head_data;
     logic         spare_valid;
@@ -54,13 +55,21 @@ module sao_output (
 
     // ---------------------------------------------------------------- entry count
     // Entries reserved by a pass plus entries holding a beat, at most two.
+    // A beat taken by the link frees its entry one cycle later, so that the
+    // ready input stays beside its port and the credit to the pass start
+    // leaves from a register.
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        released <= 1'b0;
+      else
+        released <= link_ready[link] & head_valid;
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n)
         used <= 2'd0;
-      else if (link_ready[link])
-        used <= used + 2'(pass_start) - 2'(head_valid);
       else
-        used <= used + 2'(pass_start);
+        used <= used + 2'(pass_start) - 2'(released);
     end
 
     assign full[link] = used[1];
@@ -113,7 +122,7 @@ module sao_output (
     // ---------------------------------------------------------------- checks
     always_ff @(posedge clk) begin
       if (rst_n && reset_seen && dec_valid)
-        assert (used > 2'(head_valid) + 2'(spare_valid));
+        assert (used > 2'(head_valid) + 2'(spare_valid) + 2'(released));
       if (rst_n && reset_seen && pass_start)
         assert (!full[link]);
     end
