@@ -15,7 +15,7 @@ export TMPDIR := /tmp
 
 .PHONY: all ci test cases cases-check model-test lint sim window function mutants coverage \
         synth floorplan place cts route eco final early floorplan-check ci-flow ci-sim ci-function check-tests m7-gds-test m7-gds layout-final formal signoff views clean \
-        handoff handoff-test layout-picture hold-classes
+        handoff handoff-test layout-picture hold-classes eco-hold-test ready-paths
 
 all: final
 
@@ -195,7 +195,19 @@ hold-classes:
 	  test "$$(tail -n 1 build/checks/hold/$$stage.txt)" = PASS || exit 1; \
 	done
 
-own-checks: fourstate vt scan bus-table m7-gds layout-final formal
+# The ECO holds wires by writing them as FIXED for its route: every clock
+# wire of the final database must come back exactly, and a removed or a
+# shortened held wire must be named
+eco-hold-test:
+	CHECK_ODB=$(CURDIR)/$(RESULTS)/6_final.odb $(FLOW) script scripts/test_clock_wires.tcl
+	test "$$(tail -n 1 $(REPORTS)/test_clock_wires.txt)" = PASS
+
+# Paths from the ready inputs of the output links, with the flow's constraints
+ready-paths:
+	$(FLOW) script scripts/ready_paths.tcl
+	cat $(REPORTS)/ready_paths.txt
+
+own-checks: fourstate vt scan bus-table m7-gds layout-final formal eco-hold-test ready-paths
 
 # ---------------------------------------------------------------- hand-off views
 HANDOFF         := build/handoff

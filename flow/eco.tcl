@@ -52,9 +52,11 @@ sao::summary $report before
 # ----------------------------------------------------------------------------- nothing to repair
 # A detailed route with nothing to route still builds its workers over the
 # whole die for three iterations, so a clean database is written unchanged.
-# The worst slacks are taken over both corners.
-set hold_floor_ps 2.0
-if {[sta::worst_slack_cmd max] >= 0.0
+# The worst slacks are taken over both corners, against the release's
+# margins of 5 ps of setup at SS and of hold at FF.
+set setup_floor_ps 5.0
+set hold_floor_ps 5.0
+if {[sta::worst_slack_cmd max] * 1e12 >= $setup_floor_ps
     && [sta::worst_slack_cmd min] * 1e12 >= $hold_floor_ps
     && [sta::max_slew_violation_count] == 0
     && [sta::max_capacitance_violation_count] == 0

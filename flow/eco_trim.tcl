@@ -61,10 +61,11 @@ set after [sao::figures]
 sao::summary $report after $after
 lassign $after setup setups hold holds slew cap
 
-# The trim acts below this setup slack, and aims this far above zero
-set trim_below_ps 2.0
-set trim_margin_ps 5.0
-set hold_floor_ps 2.0
+# The trim acts below the release's setup margin of 5 ps and aims 3 ps
+# above it, since the route moves paths by a few picoseconds
+set trim_below_ps 7.0
+set trim_margin_ps 8.0
+set hold_floor_ps 5.0
 
 if {$setup >= $trim_below_ps} {
     puts $report "trim: none needed"

@@ -54,20 +54,19 @@ check() {
     fi
 }
 
-# The ECO's detailed route: the touched nets first. When the router stops
-# with DRT-1231 on a pin that has no access point, that pin's net loses its
-# wire as well and the route starts again from the edited database, up to
-# ECO_ROUTE_TRIES times; then every signal wire is routed again. On run
-# 10's database each stop came in the third iteration, 24 minutes in, and
-# two tries stopped on different pins, so the default is no try: every
-# signal wire is routed again on the kept guides, as in runs 9 and 10, and
-# eco_trim.tcl repairs what that moves.
+# The ECO's detailed route: the touched nets first, with every other wire
+# held as FIXED, so that the router neither rips up nor rewrites it. When
+# the router stops with DRT-1231 on a pin that has no access point, that
+# pin's net loses its wire as well and the route starts again from the
+# edited database, up to ECO_ROUTE_TRIES times. If the touched route does
+# not complete, every signal wire is routed again on the kept guides with
+# the clock wires held, and eco_trim.tcl repairs what that moves.
 eco_route() {
-    local results=$1 log tries=${ECO_ROUTE_TRIES:-0} attempt pin
+    local results=$1 log tries=${ECO_ROUTE_TRIES:-2} attempt pin
     shift
     log=${results/\/results\/asap7\//\/logs\/asap7\/}/eco_route.log
     for ((attempt = 1; attempt <= tries; attempt++)); do
-        script "$root/flow/eco_route.tcl" ECO_REROUTE=touched "$@" || true
+        script "$root/flow/eco_route.tcl" ECO_REROUTE=touched ECO_HOLD=kept "$@" || true
         [[ -s $results/5_4_eco_routed.odb ]] && return 0
         pin=$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$log" | tail -n 1)
         if [[ -z $pin ]] || grep -qxF -- "$pin" "$results/5_4_eco_retry.txt" 2>/dev/null; then
@@ -79,7 +78,7 @@ eco_route() {
     if ((tries > 0)); then
         echo "run.sh: ECO route of the touched nets did not complete, every signal wire is routed again" >&2
     fi
-    script "$root/flow/eco_route.tcl" ECO_REROUTE=all "$@" || true
+    script "$root/flow/eco_route.tcl" ECO_REROUTE=all ECO_HOLD=clock "$@" || true
 }
 
 mkdir -p "$work"
