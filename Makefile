@@ -204,8 +204,12 @@ ASAP7_DIR       := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 HANDOFF_ENV     := HANDOFF_RESULTS=$(abspath $(RESULTS)) HANDOFF_DIR=$(abspath $(HANDOFF))
 HANDOFF_LIBS    := --library $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib --library $(ASAP7_DIR)/lib/NLDM/fakeram7_128x64.lib
 
-# The check on the raw abstract and on the model with driving cells must fail.
+# The check on the raw abstract must fail, and so must the model check on
+# write_timing_model's own output and on a model written with driving cells.
 # The model check runs at every corner before the target fails on any of them.
+HANDOFF_MODEL = $(PYTHON) scripts/liberty_model.py --constraints $(HANDOFF)/work/model.sdc
+HANDOFF_CHECK = $(PYTHON) scripts/check_liberty.py --constraints $(HANDOFF)/work $(HANDOFF_LIBS)
+
 handoff:
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs $(HANDOFF)/work
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/sao_engine.gds
@@ -221,7 +225,11 @@ handoff:
 	  $(HANDOFF_ENV) $(FLOW) script flow/handoff_liberty.tcl NUM_CORES=$(HANDOFF_THREADS) \
 	    HANDOFF_CORNER=$$corner RUN_LOG_NAME_STEM=handoff_liberty_$$corner; \
 	  test "$$(tail -n 1 $(HANDOFF)/logs/liberty_$$corner.txt)" = PASS || exit 1; \
+	  $(HANDOFF_MODEL) $(HANDOFF)/work/sao_engine_$${corner}_raw.lib $(HANDOFF)/work/flat_$$corner.tsv \
+	    --output $(HANDOFF)/sao_engine_$$corner.lib --report $(HANDOFF)/logs/liberty_model_$$corner.txt >/dev/null || exit 1; \
 	done
+	$(HANDOFF_MODEL) $(HANDOFF)/work/sao_engine_SS_driving_cell_raw.lib $(HANDOFF)/work/flat_SS_driving_cell.tsv \
+	  --output $(HANDOFF)/work/sao_engine_SS_driving_cell.lib --report $(HANDOFF)/logs/liberty_model_driving_cell.txt >/dev/null
 	$(PYTHON) scripts/handoff_lef.py $(HANDOFF)/work/sao_engine.raw.lef $(HANDOFF)/sao_engine.lef \
 	  --tech $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef
 	$(PYTHON) scripts/check_lef.py $(HANDOFF)/sao_engine.lef $(HANDOFF)/work/layout_pins.tsv \
@@ -230,12 +238,17 @@ handoff:
 	  --report $(HANDOFF)/logs/check_lef_raw.txt >/dev/null
 	grep -q '^FAIL  reserved_m7 ' $(HANDOFF)/logs/check_lef_raw.txt
 	status=0; for corner in SS FF TT; do \
-	  $(PYTHON) scripts/check_liberty.py $(HANDOFF)/sao_engine_$$corner.lib $(HANDOFF)/work/flat_$$corner.tsv \
-	    --constraints $(HANDOFF)/work $(HANDOFF_LIBS) --report $(HANDOFF)/logs/check_liberty_$$corner.txt || status=1; \
+	  $(HANDOFF_CHECK) $(HANDOFF)/sao_engine_$$corner.lib $(HANDOFF)/work/flat_$$corner.tsv \
+	    --clocks $(HANDOFF)/work/clocks_$$corner.tsv --report $(HANDOFF)/logs/check_liberty_$$corner.txt || status=1; \
 	done; \
-	! $(PYTHON) scripts/check_liberty.py $(HANDOFF)/work/sao_engine_SS_driving_cell.lib $(HANDOFF)/work/flat_SS.tsv \
-	  --constraints $(HANDOFF)/work $(HANDOFF_LIBS) --report $(HANDOFF)/logs/check_liberty_driving_cell.txt >/dev/null \
-	  && grep -q '^failures .* without derates' $(HANDOFF)/logs/check_liberty_driving_cell.txt && exit $$status
+	! $(HANDOFF_CHECK) $(HANDOFF)/work/sao_engine_SS_raw.lib $(HANDOFF)/work/flat_SS.tsv \
+	  --clocks $(HANDOFF)/work/clocks_SS.tsv --report $(HANDOFF)/logs/check_liberty_raw.txt >/dev/null \
+	  && grep -q '^failures .* optimistic by more than' $(HANDOFF)/logs/check_liberty_raw.txt \
+	  && ! grep -q 'clock insertion differs' $(HANDOFF)/logs/check_liberty_raw.txt \
+	  && ! $(HANDOFF_CHECK) $(HANDOFF)/work/sao_engine_SS_driving_cell.lib $(HANDOFF)/work/flat_SS.tsv \
+	  --clocks $(HANDOFF)/work/clocks_SS.tsv --report $(HANDOFF)/logs/check_liberty_driving_cell.txt >/dev/null \
+	  && grep -q '^failures .* clock insertion differs by more than' $(HANDOFF)/logs/check_liberty_driving_cell.txt \
+	  && exit $$status
 
 handoff-test:
 	scripts/test_check_lef.sh

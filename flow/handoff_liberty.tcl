@@ -1,11 +1,12 @@
 # =============================================================================
-# handoff_liberty.tcl  Timing model and flat port timing, one corner
+# handoff_liberty.tcl  Timing model sources and flat port timing, one corner
 # =============================================================================
 
 # Run in openroad through the flow's environment, once for each corner
 # (HANDOFF_CORNER SS, FF or TT), after handoff_sdc.tcl has written the func
 # constraints. Only one corner is loaded: with several, write_timing_model
-# gives every view the slow clock-to-output.
+# gives every view the slow clock-to-output. liberty_model.py then writes the
+# model from the files that this script leaves in the work folder.
 
 set corner  $::env(HANDOFF_CORNER)
 set results [expr {[info exists ::env(HANDOFF_RESULTS)] ? $::env(HANDOFF_RESULTS) : $::env(RESULTS_DIR)}]
@@ -13,7 +14,8 @@ set folder  [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "$::
 set work    $folder/work
 set report  $folder/logs/liberty_$corner.txt
 file mkdir $work $folder/logs
-file delete -force $report $folder/sao_engine_$corner.lib $work/flat_$corner.tsv
+file delete -force $report $folder/sao_engine_$corner.lib $work/sao_engine_${corner}_raw.lib \
+    $work/flat_$corner.tsv $work/clocks_$corner.tsv
 
 # =============================================================================
 # Layout at one corner
@@ -64,10 +66,13 @@ close $target
 read_sdc $work/model.sdc
 
 # =============================================================================
-# Timing model
+# Timing model without derates
 # =============================================================================
 
-write_timing_model -library_name sao_engine_$corner -cell_name sao_engine $folder/sao_engine_$corner.lib
+# write_timing_model sets the derates aside and keeps only the late clock to
+# output. Its ports, bus types, clock insertion and load tables are kept, and
+# liberty_model.py puts the derated port arcs into them.
+write_timing_model -library_name sao_engine_$corner -cell_name sao_engine $work/sao_engine_${corner}_raw.lib
 
 # =============================================================================
 # Flat port timing
@@ -96,18 +101,48 @@ proc port_slacks {port} {
     return $values
 }
 
+proc write_flat_table {path corner port_clock slacks} {
+    set table [open $path w]
+    puts $table "# corner $corner, slack in ps with the sign-off derates (ocv) and without (nominal)"
+    puts $table [join {port clock direction ocv_max_rise ocv_max_fall ocv_min_rise ocv_min_fall
+                       nominal_max_rise nominal_max_fall nominal_min_rise nominal_min_fall} \t]
+    dict for {port clock} $port_clock {
+        puts $table [join [list $port $clock [get_property [get_ports $port] direction] {*}[dict get $slacks $port]] \t]
+    }
+    close $table
+}
+
 # With the sign-off derates, then without
 set slacks {}
 dict for {port clock} $port_clock { dict set slacks $port [port_slacks [get_ports $port]] }
 unset_timing_derate
 dict for {port clock} $port_clock { dict lappend slacks $port {*}[port_slacks [get_ports $port]] }
+write_flat_table $work/flat_$corner.tsv $corner $port_clock $slacks
 
-set table [open $work/flat_$corner.tsv w]
-puts $table "# corner $corner, slack in ps with the sign-off derates (ocv) and without (nominal)"
-puts $table [join {port clock direction ocv_max_rise ocv_max_fall ocv_min_rise ocv_min_fall
-                   nominal_max_rise nominal_max_fall nominal_min_rise nominal_min_fall} \t]
-dict for {port clock} $port_clock {
-    puts $table [join [list $port $clock [get_property [get_ports $port] direction] {*}[dict get $slacks $port]] \t]
+# =============================================================================
+# Clock insertion without derates
+# =============================================================================
+
+# Earliest and latest clock arrival at the register clock pins, which the
+# model's clock tree path arcs must repeat.
+set table [open $work/clocks_$corner.tsv w]
+puts $table "# corner $corner, clock insertion in ps at the register clock pins, without derates"
+puts $table [join {clock registers min_rise min_fall max_rise max_fall} \t]
+foreach clock [get_clocks *] {
+    set name [get_full_name $clock]
+    set pins [all_registers -clock $name -clock_pins]
+    set scale [expr {[get_property $clock period] / [$clock period]}]
+    lassign [lmap edge [$clock waveform] { expr {$edge * $scale} }] rise_edge fall_edge
+    set values {}
+    foreach side {min max} {
+        foreach edge {rise fall} {
+            set arrivals [lmap pin $pins { get_property $pin arrival_${side}_$edge }]
+            set arrivals [lsearch -all -inline -not -regexp $arrivals {(?i)inf}]
+            set edge_time [set ${edge}_edge]
+            lappend values [expr {[llength $arrivals] ? [tcl::mathfunc::$side {*}$arrivals] - $edge_time : "INF"}]
+        }
+    }
+    puts $table [join [list $name [llength $pins] {*}$values] \t]
 }
 close $table
 
@@ -115,19 +150,31 @@ close $table
 # Bad input for the model check
 # =============================================================================
 
-# The same model with the driving cells put back, which the model check must
-# reject.
+# The whole model again with the driving cells put back, which the model
+# check must reject. The derates of the model constraints come back first.
 if {$corner eq "SS"} {
+    set source [open $work/model.sdc]
+    foreach line [split [read $source] \n] {
+        if {[string match set_timing_derate* $line]} { eval $line }
+    }
+    close $source
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
-    write_timing_model -library_name sao_engine_$corner -cell_name sao_engine $work/sao_engine_${corner}_driving_cell.lib
+    write_timing_model -library_name sao_engine_$corner -cell_name sao_engine $work/sao_engine_${corner}_driving_cell_raw.lib
+    set slacks {}
+    dict for {port clock} $port_clock { dict set slacks $port [port_slacks [get_ports $port]] }
+    unset_timing_derate
+    dict for {port clock} $port_clock { dict lappend slacks $port {*}[port_slacks [get_ports $port]] }
+    write_flat_table $work/flat_${corner}_driving_cell.tsv $corner $port_clock $slacks
 }
 
 set out [open $report w]
 puts $out "corner    $corner"
 puts $out "database  $results/6_final.odb"
 puts $out "spef      $results/6_final.spef"
-puts $out "model     $folder/sao_engine_$corner.lib"
+puts $out "model     $work/sao_engine_${corner}_raw.lib, without derates"
+puts $out "flat      $work/flat_$corner.tsv, $work/clocks_$corner.tsv"
 puts $out "ports     [dict size $port_clock]"
-set model $folder/sao_engine_$corner.lib
-puts $out [expr {[file exists $model] && [file size $model] > 0 ? "PASS" : "FAIL"}]
+set written [list $work/sao_engine_${corner}_raw.lib $work/flat_$corner.tsv $work/clocks_$corner.tsv]
+set missing [lmap path $written { expr {[file exists $path] && [file size $path] > 0 ? [continue] : $path} }]
+puts $out [expr {[llength $missing] ? "FAIL" : "PASS"}]
 close $out

@@ -13,21 +13,19 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 
-# Limits in ps on the model's slack minus the flat slack of the layout, with
-# every port timed from zero delay against its own clock. write_timing_model
-# leaves out the derates and keeps only the late clock-to-output, so with the
-# sign-off derates the model reads more slack than the layout by about 5% of
-# a port's clock and data delay.
-NOMINAL_INPUT = 0.5
-OPTIMISM      = {"SS": 35.0, "TT": 30.0, "FF": 25.0}
-PESSIMISM     = 15.0
+# Limits in ps on the model's slack minus the flat slack of the layout with
+# the sign-off derates, every port timed from zero delay against its own
+# clock, and on the model's clock insertion against the layout's without
+# derates. The integration notes derive them.
+OPTIMISM   = {"SS": 5.0, "TT": 5.0, "FF": 5.0}
+PESSIMISM  = 5.0
+INSERTION  = 0.5
 
 # The block's constraints bound rst_n by set_max_delay without clock latency,
 # while the model's setup arcs for it include the latency.
 EXCEPTED = {"rst_n": "asynchronous reset, bounded by set_max_delay -ignore_clock_latency"}
 
-COLUMNS = ["ocv_max_rise", "ocv_max_fall", "ocv_min_rise", "ocv_min_fall",
-           "nominal_max_rise", "nominal_max_fall", "nominal_min_rise", "nominal_min_fall"]
+COLUMNS = ["ocv_max_rise", "ocv_max_fall", "ocv_min_rise", "ocv_min_fall"]
 SHOWN = 20
 
 
@@ -183,7 +181,7 @@ def read_slacks(path):
         fields = line.split("\t")
         if len(fields) == 11:
             del fields[1]
-        if len(fields) != 10:
+        if len(fields) not in (6, 10):
             raise CheckError(f"{path}:{number}: {len(fields)} fields")
         try:
             values = [float(field) for field in fields[2:]]
@@ -191,21 +189,44 @@ def read_slacks(path):
             raise CheckError(f"{path}:{number}: cannot read '{line}'")
         if any(math.isnan(value) for value in values) or fields[1] not in ("input", "output"):
             raise CheckError(f"{path}:{number}: cannot read '{line}'")
-        rows[fields[0]] = (fields[1], values)
+        rows[fields[0]] = (fields[1], values[:len(COLUMNS)])
     if not rows:
         raise CheckError(f"{path}: no port")
     return rows
 
 
-def model_slacks(model, model_path, constraints, libraries, work):
-    wrapper = work / f"{model_path.stem}_wrapper.v"
-    output = work / f"{model_path.stem}_slacks.tsv"
-    log = work / f"{model_path.stem}_sta.log"
+def read_clocks(path):
+    if not path.is_file():
+        raise CheckError(f"clock table {path} not found")
+    rows = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#") or line.startswith("clock\t"):
+            continue
+        fields = line.split("\t")
+        try:
+            if len(fields) != 6:
+                raise ValueError
+            values = [float(field) for field in fields[2:]]
+        except ValueError:
+            raise CheckError(f"{path}:{number}: cannot read '{line}'")
+        for (side, edge), value in zip([(side, edge) for side in ("min", "max") for edge in ("rise", "fall")], values):
+            rows[(fields[0], side, edge)] = value
+    if not rows:
+        raise CheckError(f"{path}: no clock")
+    return rows
+
+
+def model_slacks(model, model_path, constraints, libraries, work, driving_cell):
+    stem = model_path.stem + (f"_{driving_cell}" if driving_cell else "")
+    wrapper = work / f"{stem}_wrapper.v"
+    output = work / f"{stem}_slacks.tsv"
+    log = work / f"{stem}_sta.log"
     write_wrapper(model, wrapper)
     output.unlink(missing_ok=True)
     environment = dict(os.environ, CHECK_LIBERTY=" ".join(str(path) for path in [model_path, *libraries]),
                        CHECK_WRAPPER=str(wrapper), CHECK_MODEL_SDC=str(constraints / "model.sdc"),
-                       CHECK_PORT_DELAYS=str(constraints / "port_delays.sdc"), CHECK_OUTPUT=str(output))
+                       CHECK_PORT_DELAYS=str(constraints / "port_delays.sdc"), CHECK_OUTPUT=str(output),
+                       CHECK_DRIVING_CELL=driving_cell or "")
     command = ["sta", "-no_splash", "-exit", str(ROOT / "scripts" / "check_liberty.tcl")]
     with open(log, "w") as handle:
         result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, env=environment, timeout=600)
@@ -220,11 +241,7 @@ def model_slacks(model, model_path, constraints, libraries, work):
 # Comparison
 # =============================================================================
 
-def limit_failure(basis, direction, delta, optimism):
-    if basis == "nominal":
-        if direction == "input" and abs(delta) > NOMINAL_INPUT:
-            return f"differs by more than {NOMINAL_INPUT} ps without derates"
-        return None
+def limit_failure(delta, optimism):
     if delta > optimism:
         return f"optimistic by more than {optimism} ps"
     if delta < -PESSIMISM:
@@ -232,8 +249,23 @@ def limit_failure(basis, direction, delta, optimism):
     return None
 
 
-def compare(flat, model, optimism, lines):
-    failures, excepted, unconstrained = [], [], 0
+def compare_insertion(clocks, model, lines, failures):
+    lines.append("")
+    lines.append("clock insertion without derates, ps: model, layout registers")
+    for key in sorted(clocks):
+        clock, side, edge = key
+        value = model["insertion"].get(key)
+        if value is None:
+            failures.append(f"{clock} {side} {edge}: no clock insertion in the model")
+            continue
+        delta = value - clocks[key]
+        lines.append(f"  {clock:<8} {side} {edge:<4} {value:>9.2f} {clocks[key]:>9.2f} {delta:>+8.2f}")
+        if not math.isfinite(delta) or abs(delta) > INSERTION:
+            failures.append(f"{clock} {side} {edge}: clock insertion differs by more than {INSERTION} ps ({delta:+.2f} ps)")
+
+
+def compare(flat, model, optimism, lines, failures):
+    excepted, unconstrained = [], 0
     worst = {}
     for port, (direction, flat_values) in sorted(flat.items()):
         if port in EXCEPTED:
@@ -246,7 +278,7 @@ def compare(flat, model, optimism, lines):
             failures.append(f"{port}: {direction} in the layout, {model[port][0]} in the model")
             continue
         for column, flat_slack, model_slack in zip(COLUMNS, flat_values, model[port][1]):
-            basis, side, edge = column.split("_")
+            _, side, edge = column.split("_")
             if math.isinf(flat_slack) and math.isinf(model_slack):
                 unconstrained += 1
                 continue
@@ -255,24 +287,27 @@ def compare(flat, model, optimism, lines):
                 failures.append(f"{port} {column}: timed only in {where}")
                 continue
             delta = model_slack - flat_slack
-            key = (basis, direction, side)
+            key = (direction, side)
             low, high = worst.get(key, ((math.inf, ""), (-math.inf, "")))
             worst[key] = (min(low, (delta, f"{port} {edge}")), max(high, (delta, f"{port} {edge}")))
-            problem = limit_failure(basis, direction, delta, optimism)
+            problem = limit_failure(delta, optimism)
             if problem:
                 failures.append(f"{port} {column}: {problem} ({delta:+.2f} ps)")
 
     lines.append("")
-    lines.append("model slack minus flat slack, ps (positive: the model is optimistic)")
-    lines.append(f"  {'basis':<8} {'ports':<7} {'check':<6} {'most pessimistic':>34} {'most optimistic':>34}")
-    for (basis, direction, side), (low, high) in sorted(worst.items()):
+    lines.append("model slack minus flat slack with the derates, ps (positive: the model is optimistic)")
+    lines.append(f"  {'ports':<7} {'check':<6} {'most pessimistic':>34} {'most optimistic':>34}")
+    for (direction, side), (low, high) in sorted(worst.items()):
         check = "setup" if side == "max" else "hold"
-        lines.append(f"  {basis:<8} {direction:<7} {check:<6} {low[0]:>+9.2f} {low[1]:<24} {high[0]:>+9.2f} {high[1]:<24}")
+        lines.append(f"  {direction:<7} {check:<6} {low[0]:>+9.2f} {low[1]:<24} {high[0]:>+9.2f} {high[1]:<24}")
     if not worst:
         failures.append("all ports: no port was compared")
     lines.append(f"checks    {len(worst)} groups, {unconstrained} untimed in both")
     for port in excepted:
         lines.append(f"not compared  {port}: {EXCEPTED[port]}")
+
+
+def summarize(failures, lines):
     causes = {}
     for failure in failures:
         cause = re.sub(r" \([^)]*\)$", "", failure.split(": ", 1)[1])
@@ -300,21 +335,32 @@ def run(args, lines):
     flat_path = Path(args.flat)
     flat = read_slacks(flat_path)
     lines.append(f"flat      {flat_path}, {len(flat)} ports")
+    clocks_path = Path(args.clocks)
+    clocks = read_clocks(clocks_path)
+    lines.append(f"clocks    {clocks_path}")
 
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
-    model_rows = model_slacks(model, model_path, Path(args.constraints), [Path(path) for path in args.library], work)
-    lines.append(f"limits    inputs without derates within {NOMINAL_INPUT} ps; with the sign-off derates "
-                 f"at most {OPTIMISM[corner]} ps optimistic and {PESSIMISM} ps pessimistic")
-    return compare(flat, model_rows, OPTIMISM[corner], lines)
+    model_rows = model_slacks(model, model_path, Path(args.constraints), [Path(path) for path in args.library], work,
+                              args.driving_cell)
+    if args.driving_cell:
+        lines.append(f"driver    {args.driving_cell} at every input of the model and of the layout")
+    lines.append(f"limits    with the sign-off derates at most {OPTIMISM[corner]} ps optimistic and "
+                 f"{PESSIMISM} ps pessimistic; clock insertion within {INSERTION} ps")
+    failures = []
+    compare_insertion(clocks, model, lines, failures)
+    compare(flat, model_rows, OPTIMISM[corner], lines, failures)
+    return summarize(failures, lines)
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("model", help="Liberty timing model")
     parser.add_argument("flat", help="flat port slacks from handoff_liberty.tcl")
+    parser.add_argument("--clocks", required=True, help="flat clock insertion from handoff_liberty.tcl")
     parser.add_argument("--constraints", required=True, help="folder with model.sdc and port_delays.sdc")
     parser.add_argument("--library", action="append", default=[], help="further Liberty file the constraints name")
+    parser.add_argument("--driving-cell", help="library cell driving every input, in the flat table as well")
     parser.add_argument("--cell", default="sao_engine")
     parser.add_argument("--work", default=str(ROOT / "build" / "handoff" / "work"))
     parser.add_argument("--report", help="report file")

@@ -14,10 +14,10 @@ failed=0
 
 # ----------------------------------------------------------------------------- synthetic model
 # One input with 50 ps setup and 20 ps hold, one output and a two-bit output
-# bus with 100 ps clock-to-output, and rst_n, which the check leaves out.
-# The flat table is written by hand for a 1,000 ps clock: with the derates
-# the layout reads 20 ps less setup slack and 15 ps less hold slack at the
-# input than the model, and 2 ps more and 10 ps less at the outputs.
+# bus with 100 ps late and 90 ps early clock to output, and rst_n, which the
+# check leaves out. The arcs carry the derates already, as the block's model
+# does. The flat table is written by hand for a 1,000 ps clock and agrees
+# with the clean model, and so does the clock table with its insertion.
 if ! "$python" - "$out" <<'EOF'
 import sys
 from pathlib import Path
@@ -29,16 +29,24 @@ def check(kind, value):
             f'        rise_constraint(scalar) {{\n          values("{value}");\n        }}\n'
             f'        fall_constraint(scalar) {{\n          values("{value}");\n        }}\n      }}\n')
 
-def clocked(value):
+def clocked(value, mode):
     tables = "".join(f'        {table}(scalar) {{\n          values("{number}");\n        }}\n'
                      for table, number in (("cell_rise", value), ("rise_transition", 10),
                                            ("cell_fall", value), ("fall_transition", 10)))
-    return f'      timing() {{\n        related_pin : "clk";\n        timing_type : rising_edge;\n{tables}      }}\n'
+    selection = f'        mode(path_timing, "{mode}");\n' if mode else ""
+    return (f'      timing() {{\n        related_pin : "clk";\n        timing_type : rising_edge;\n'
+            f'{selection}{tables}      }}\n')
+
+def insertion(kind, value):
+    tables = "".join(f'        {table}(scalar) {{\n          values("{value}");\n        }}\n'
+                     for table in ("cell_rise", "cell_fall"))
+    return (f'      timing() {{\n        timing_sense : positive_unate;\n'
+            f'        timing_type : {kind}_clock_tree_path;\n{tables}      }}\n')
 
 def pin(name, direction, arcs=""):
     return f'    pin("{name}") {{\n      direction : {direction};\n      capacitance : 1.0;\n{arcs}    }}\n'
 
-def model(library="sao_engine_SS", setup=50, hold=20, output=100, hold_arc=True):
+def model(library="sao_engine_SS", setup=50, hold=20, output=100, early=90, hold_arc=True, latest=400):
     header = "\n".join([
         f"library ({library}) {{", "  delay_model : table_lookup;", '  time_unit : "1ps";',
         "  capacitive_load_unit (1,fF);", '  voltage_unit : "1V";', '  current_unit : "1mA";',
@@ -50,21 +58,28 @@ def model(library="sao_engine_SS", setup=50, hold=20, output=100, hold_arc=True)
         "  nom_process : 1.0;", "  nom_temperature : 100.0;", "  nom_voltage : 0.63;",
         '  type ("out_d") {', "    base_type : array;", "    data_type : bit;", "    bit_width : 2;",
         "    bit_from : 1;", "    bit_to : 0;", "  }", '  cell ("sao_engine") {', "    area : 1.0",
-        "    is_macro_cell : true;", ""])
-    body = pin("clk", "input", "      clock : true;\n")
+        "    is_macro_cell : true;",
+        "    mode_definition(path_timing) {", "      mode_value(late) {", "      }",
+        "      mode_value(early) {", "      }", "    }", ""])
+    arcs = clocked(output, "late" if early is not None else "")
+    if early is not None:
+        arcs += clocked(early, "early")
+    body = pin("clk", "input", "      clock : true;\n" + insertion("min", 300) + insertion("max", latest))
     body += pin("in_a", "input", check("setup", setup) + (check("hold", hold) if hold_arc else ""))
     body += pin("in_u", "input")
     body += pin("rst_n", "input", check("setup", -300))
-    body += pin("out_b", "output", clocked(output))
+    body += pin("out_b", "output", arcs)
     body += '    bus("out_d") {\n      bus_type : out_d;\n      direction : output;\n'
-    body += pin("out_d[1]", "output", clocked(output)) + pin("out_d[0]", "output", clocked(output))
+    body += pin("out_d[1]", "output", arcs) + pin("out_d[0]", "output", arcs)
     body += "    }\n  }\n}\n"
     return header + body
 
 (out / "clean.lib").write_text(model())
-(out / "setup_shifted.lib").write_text(model(setup=49))
-(out / "output_late.lib").write_text(model(output=120))
+(out / "setup_shifted.lib").write_text(model(setup=44))
+(out / "output_late.lib").write_text(model(output=110))
+(out / "late_only.lib").write_text(model(early=None))
 (out / "no_hold_arc.lib").write_text(model(hold_arc=False))
+(out / "insertion_late.lib").write_text(model(latest=425))
 (out / "no_corner.lib").write_text(model(library="sao_engine"))
 (out / "truncated.lib").write_text(model()[:900])
 
@@ -79,16 +94,18 @@ def model(library="sao_engine_SS", setup=50, hold=20, output=100, hold_arc=True)
     + [f"set_input_delay 0 -clock [get_clocks {{clk}}] [get_ports {{{port}}}]" for port in ("in_a", "in_u", "rst_n")]
     + [f"set_output_delay 0 -clock [get_clocks {{clk}}] [get_ports {{{port}}}]" for port in ("out_b", "out_d[0]", "out_d[1]")]
     + [""]))
+(out / "clocks.tsv").write_text("# corner SS\nclock\tregisters\tmin_rise\tmin_fall\tmax_rise\tmax_fall\n"
+                                "clk\t4\t300\t300\t400\t400\n")
 
 columns = "port\tclock\tdirection\tocv_max_rise\tocv_max_fall\tocv_min_rise\tocv_min_fall\t" \
           "nominal_max_rise\tnominal_max_fall\tnominal_min_rise\tnominal_min_fall"
 rows = {
-    "in_a": "input\t930\t930\t-35\t-35\t950\t950\t-20\t-20",
+    "in_a": "input\t950\t950\t-20\t-20\t960\t960\t-10\t-10",
     "in_u": "input\tINF\tINF\tINF\tINF\tINF\tINF\tINF\tINF",
     "rst_n": "input\t800\t800\tINF\tINF\t800\t800\tINF\tINF",
-    "out_b": "output\t897\t897\t85\t85\t900\t900\t90\t90",
-    "out_d[0]": "output\t897\t897\t85\t85\t900\t900\t90\t90",
-    "out_d[1]": "output\t897\t897\t85\t85\t900\t900\t90\t90",
+    "out_b": "output\t900\t900\t90\t90\t905\t905\t95\t95",
+    "out_d[0]": "output\t900\t900\t90\t90\t905\t905\t95\t95",
+    "out_d[1]": "output\t900\t900\t90\t90\t905\t905\t95\t95",
 }
 
 def flat(name, changes={}, extra=""):
@@ -97,7 +114,7 @@ def flat(name, changes={}, extra=""):
     (out / name).write_text("\n".join(lines) + "\n" + extra)
 
 flat("flat.tsv")
-flat("hold_optimistic.tsv", {"in_a": "input\t930\t930\t-56\t-56\t950\t950\t-20\t-20"})
+flat("hold_optimistic.tsv", {"in_a": "input\t950\t950\t-26\t-26\t960\t960\t-10\t-10"})
 flat("extra_port.tsv", extra="in_c\tclk\tinput\t900\t900\t0\t0\t900\t900\t0\t0\n")
 flat("unreadable.tsv", extra="in_c\tclk\tinput\t900\tslow\t0\t0\t900\t900\t0\t0\n")
 EOF
@@ -108,11 +125,11 @@ fi
 
 # ----------------------------------------------------------------------------- cases
 # A failing case must also name its cause in the report.
-while read -r name model flat want cause; do
+while read -r name model flat clocks want cause; do
     report=$out/$name.txt
     rm -f "$report"
-    "$python" "$root/scripts/check_liberty.py" "$out/$model" "$out/$flat" --constraints "$out" \
-        --work "$out/work" --report "$report" >/dev/null 2>&1
+    "$python" "$root/scripts/check_liberty.py" "$out/$model" "$out/$flat" --clocks "$out/$clocks" \
+        --constraints "$out" --work "$out/work" --report "$report" >/dev/null 2>&1
     status=$?
     got=$(tail -n 1 "$report" 2>/dev/null)
     code=1
@@ -129,16 +146,19 @@ while read -r name model flat want cause; do
         failed=$((failed + 1))
     fi
 done <<EOF
-clean            clean.lib          flat.tsv             PASS
-setup_shifted    setup_shifted.lib  flat.tsv             FAIL  differs by more than 0.5 ps without derates
-output_late      output_late.lib    flat.tsv             FAIL  pessimistic by more than 15.0 ps
-no_hold_arc      no_hold_arc.lib    flat.tsv             FAIL  timed only in the layout
-hold_optimistic  clean.lib          hold_optimistic.tsv  FAIL  optimistic by more than 35.0 ps
-extra_port       clean.lib          extra_port.tsv       FAIL  not a port of the model
-unreadable_flat  clean.lib          unreadable.tsv       FAIL  cannot read
-no_corner        no_corner.lib      flat.tsv             FAIL  names no corner
-truncated        truncated.lib      flat.tsv             FAIL  error
-missing_model    absent.lib         flat.tsv             FAIL  not found
+clean            clean.lib           flat.tsv             clocks.tsv  PASS
+setup_shifted    setup_shifted.lib   flat.tsv             clocks.tsv  FAIL  in_a ocv_max_rise: optimistic by more than 5.0 ps
+output_late      output_late.lib     flat.tsv             clocks.tsv  FAIL  out_b ocv_max_rise: pessimistic by more than 5.0 ps
+late_only        late_only.lib       flat.tsv             clocks.tsv  FAIL  out_b ocv_min_rise: optimistic by more than 5.0 ps
+no_hold_arc      no_hold_arc.lib     flat.tsv             clocks.tsv  FAIL  timed only in the layout
+hold_optimistic  clean.lib           hold_optimistic.tsv  clocks.tsv  FAIL  in_a ocv_min_rise: optimistic by more than 5.0 ps
+insertion_late   insertion_late.lib  flat.tsv             clocks.tsv  FAIL  clock insertion differs by more than 0.5 ps
+extra_port       clean.lib           extra_port.tsv       clocks.tsv  FAIL  not a port of the model
+unreadable_flat  clean.lib           unreadable.tsv       clocks.tsv  FAIL  cannot read
+no_clocks        clean.lib           flat.tsv             absent.tsv  FAIL  clock table
+no_corner        no_corner.lib       flat.tsv             clocks.tsv  FAIL  names no corner
+truncated        truncated.lib       flat.tsv             clocks.tsv  FAIL  error
+missing_model    absent.lib          flat.tsv             clocks.tsv  FAIL  not found
 EOF
 
 echo "$passed passed, $failed failed"
