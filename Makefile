@@ -207,6 +207,9 @@ HANDOFF_LIBS    := --library $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib --library
 # The check on the raw abstract must fail, and so must the model check on
 # write_timing_model's own output and on a model written with driving cells.
 # The model check runs at every corner before the target fails on any of them.
+# The last comparison, with the constraints' driver at every input of the
+# model and of the layout, is a listed miss (sao_engine Integration Notes, section 9)
+# and must only run to its verdict.
 HANDOFF_MODEL = $(PYTHON) scripts/liberty_model.py --constraints $(HANDOFF)/work/model.sdc
 HANDOFF_CHECK = $(PYTHON) scripts/check_liberty.py --constraints $(HANDOFF)/work $(HANDOFF_LIBS)
 
@@ -226,7 +229,8 @@ handoff:
 	    HANDOFF_CORNER=$$corner RUN_LOG_NAME_STEM=handoff_liberty_$$corner; \
 	  test "$$(tail -n 1 $(HANDOFF)/logs/liberty_$$corner.txt)" = PASS || exit 1; \
 	  $(HANDOFF_MODEL) $(HANDOFF)/work/sao_engine_$${corner}_raw.lib $(HANDOFF)/work/flat_$$corner.tsv \
-	    --output $(HANDOFF)/sao_engine_$$corner.lib --report $(HANDOFF)/logs/liberty_model_$$corner.txt >/dev/null || exit 1; \
+	    --slews $(HANDOFF)/work/slew_$$corner.tsv --output $(HANDOFF)/sao_engine_$$corner.lib \
+	    --report $(HANDOFF)/logs/liberty_model_$$corner.txt >/dev/null || exit 1; \
 	done
 	$(HANDOFF_MODEL) $(HANDOFF)/work/sao_engine_SS_driving_cell_raw.lib $(HANDOFF)/work/flat_SS_driving_cell.tsv \
 	  --output $(HANDOFF)/work/sao_engine_SS_driving_cell.lib --report $(HANDOFF)/logs/liberty_model_driving_cell.txt >/dev/null
@@ -249,6 +253,10 @@ handoff:
 	  --clocks $(HANDOFF)/work/clocks_SS.tsv --report $(HANDOFF)/logs/check_liberty_driving_cell.txt >/dev/null \
 	  && grep -q '^failures .* clock insertion differs by more than' $(HANDOFF)/logs/check_liberty_driving_cell.txt \
 	  && exit $$status
+	$(HANDOFF_CHECK) $(HANDOFF)/sao_engine_SS.lib $(HANDOFF)/work/flat_SS_driving_cell.tsv \
+	  --library $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz --driving-cell BUFx2_ASAP7_75t_L \
+	  --clocks $(HANDOFF)/work/clocks_SS.tsv --report $(HANDOFF)/logs/check_liberty_SS_driver.txt >/dev/null || true
+	grep -qx 'PASS\|FAIL' <(tail -n 1 $(HANDOFF)/logs/check_liberty_SS_driver.txt)
 
 handoff-test:
 	scripts/test_check_lef.sh

@@ -30,7 +30,7 @@ View                File                                      Source
 =================== ========================================= =====================================================
 Layout              ``sao_engine.gds``                        the flow's final GDS
 Abstract            ``sao_engine.lef``                        ``write_abstract_lef``, opened by ``handoff_lef.py``
-Timing model        ``sao_engine_SS.lib``, ``_TT``, ``_FF``   ``write_timing_model``, functional mode
+Timing model        ``sao_engine_SS.lib``, ``_TT``, ``_FF``   ``liberty_model.py``, functional mode
 Netlist             ``sao_engine.v``                          ``write_verilog``
 Netlist, supplies   ``sao_engine.pg.v``                       ``write_verilog -include_pwr_gnd``
 Parasitics          ``sao_engine_SS.spef``, ``_TT``, ``_FF``  the flow's OpenRCX extraction with the platform rules
@@ -190,43 +190,100 @@ Scan data (shift)    ``scan_*``    both      2.0 ns
 
 The timing model of each corner is written from the final layout with its
 extracted parasitics, in a session with that corner alone and from the
-functional constraints without driving cells. A driving cell on the clock
-pin would add its own delay to every arc. ``scripts/check_liberty.py``
-times the model in a wrapper under the same constraints as the flat layout,
-with every port at zero delay against its own clock, and compares the slack
-of each port's setup and hold checks and of each output's clock to output
-with flat timing of the layout.
+functional constraints without driving cells and port delays. A driving
+cell on the clock pin would add its own delay to every arc. Every arc at a
+port carries the sign-off derates (5% early and late on cells and nets),
+and every output has a late and an early clock to output. The chip must
+therefore read the model without derates of its own on the block's
+instance, as in this example for an instance ``u_sao_engine``:
 
-``write_timing_model`` leaves out the derates and writes only the late clock
-to output. Without derates the model therefore matches the layout's input
-checks, within 0.005 ps at every corner on run 13, and with the sign-off
-derates it reads more slack than the layout at the inputs and for hold at
-the outputs. The check fails when an input check differs by more than
-0.5 ps without derates, or when with the derates any check is more
-optimistic than the limit of its corner or more pessimistic than 15 ps.
+.. code-block:: tcl
 
-On run 13 the check passes at every corner. With the derates, the setup
-check of ``sf_ready`` is the most optimistic check at each corner. At SS it
-reads 33.8 ps more slack in the model than in the layout, against the
-limit of 35 ps, and at TT and FF it reads 25.3 ps and 20.5 ps more. The
-table gives the limits and the run 13 figures, in model slack minus flat
-slack.
+   set_timing_derate -cell_delay -early 1.0 [get_cells u_sao_engine]
+   set_timing_derate -cell_delay -late  1.0 [get_cells u_sao_engine]
 
-======= ======= ================ ================ ==================== ====================
-Corner  Limit   Input setup      Input hold       Output, late         Output, early
-======= ======= ================ ================ ==================== ====================
-SS      35 ps   +7.0 to +33.8    +7.1 to +31.4    -10.9 to -0.2        +8.5 to +28.9
-TT      30 ps   +5.2 to +25.3    +5.3 to +23.7    -7.4 to -0.1         +5.8 to +19.6
-FF      25 ps   +4.2 to +20.5    +4.2 to +19.3    -5.6 to -0.1         +4.3 to +14.2
-======= ======= ================ ================ ==================== ====================
+Derated again, the model would read each clock to output 5% later for
+setup and 5% earlier for hold than the layout does. The setup and hold
+values are timing checks, which a cell delay derate leaves alone. The late
+and the early arc of an output differ only in their value of the mode
+``path_timing`` (``late`` and ``early``), because a Liberty reader keeps
+only one arc of the same pins, edge and role otherwise. The chip must leave
+both values active, which is the default when no mode is selected.
 
-The chip must keep the limit of its corner as extra slack on every path to
-and from the block that it times with the model, or time those paths flat
-with the netlist and SPEF. A model written with the driving cells left in,
-as a bad input, fails the check by up to 50.1 ps at the inputs without
-derates (run 13). ``rst_n`` is not compared: it is asynchronous, and the
-block bounds it by a maximum delay that ignores clock latency, while the
-model gives it setup arcs that include the latency.
+``write_timing_model`` sets the constraints' derates aside and writes only
+the late clock to output. ``scripts/liberty_model.py`` keeps that file's
+ports, pin capacitances, clock insertion and load tables, and writes every
+arc at a port's own clock again from flat timing of the layout in the same
+session. There each port is timed from zero delay against its own clock,
+with the derates and without clock uncertainty, at slews of 0, 15, 30 and
+60 ps on the clock pins and then on the other inputs. The table gives how
+each arc follows from the flat slack.
+
+====================== ============================== ===================================
+Arc                    Value                          Tables
+====================== ============================== ===================================
+Setup                  period minus the setup slack   clock slew and input slew
+Hold                   minus the hold slack           clock slew and input slew
+Late clock to output   period minus the setup slack   clock slew and load
+Early clock to output  the hold slack                 clock slew and load
+====================== ============================== ===================================
+
+The setup and hold values are those of the worst register that the port
+reaches. The two slews are measured one at a time, and their effects are
+added. An output's arrival is the value at the constraints' load (4 fF and
+the pin's capacitance), and the load dependence of ``write_timing_model``'s
+table, which follows the block's output driver, is scaled by the late or
+early derate. ``rst_n`` keeps ``write_timing_model``'s arcs without
+derates, because it is asynchronous and the block bounds it by a maximum
+delay that ignores clock latency. The late arcs of ``scan_out``, whose
+setup is a false path in the functional mode, are ``write_timing_model``'s
+times 1.05.
+
+``scripts/check_liberty.py`` times the model in a wrapper, used as above,
+under the same constraints as the flat layout with every port at zero delay
+against its own clock and ideal edges. It compares the slack of each port's
+setup and hold checks, rise and fall, with the flat layout's, and the
+model's clock insertion with the earliest and latest clock arrival at the
+layout's registers without derates.
+
+The limits follow from the construction. At the comparison's conditions
+the model repeats the flat slack, so a difference can come only from the
+way the model is written or read. The model may be at most 5 ps
+optimistic, and the chip must keep those 5 ps as margin on every path that
+it times with the model. The check therefore fails when any check is more
+than 5 ps optimistic. It also fails when a check is more than 5 ps
+pessimistic, since that much would be taken from the port budgets of
+section 5.2 without cause. The clock insertion is written by
+``write_timing_model`` from the same timing and must agree within 0.5 ps.
+
+On run 13 the check passes at every corner. The table gives the figures of
+``make handoff`` on the run 13 database, as the largest difference between
+the model's slack and the layout's over every compared check, and the same
+comparison with the constraints' BUFx2 at every input of both, which is run
+at SS only.
+
+======= ======= ========== ==================== ================================
+Corner  Limit   Checks     Largest difference   BUFx2 at every input
+======= ======= ========== ==================== ================================
+SS      5 ps    1,924      0.0001 ps            +10.4 ps to -10.3 ps
+TT      5 ps    1,924      0.0001 ps            not run
+FF      5 ps    1,924      0.0001 ps            not run
+======= ======= ========== ==================== ================================
+
+The check is also run on two bad inputs, which it must fail. The first is
+``write_timing_model``'s own output at SS, which reads up to 33.8 ps more
+setup slack at the inputs (``sf_ready``) and 54.9 ps more hold slack at the
+outputs than the layout. The second is a model written in the same way
+from a session with the constraints' driving cells, whose clock insertion
+reads up to 49.1 ps late.
+
+With a driver at the ports the model is no longer within 5 ps. At SS, with
+the constraints' BUFx2 at every input of both the model and the layout,
+clocks included, the model reads up to 10.4 ps more slack than the layout
+(hold at ``smp_ready``) and up to 10.3 ps less (setup at ``sf_valid``). The
+chip must keep 10.4 ps instead of 5 ps on paths whose ports are driven this
+weakly, or time the paths to and from the block flat with the netlist and
+SPEF (section 9).
 
 No path through an SRAM reaches a port, so the model's checks rest on no
 SRAM view. The clock insertion delays of section 5.1 and the model's clock
@@ -302,9 +359,7 @@ them or accept them.
 * The sign-off of run 13 passed 29 checks, and five had nothing to judge
   (frozen, antenna, rebuilt, levels and faults). The kit has no antenna
   rules, so sign-off made no antenna check on the block. The port skew
-  passes with 0.1 ps to spare (section 5.2). The SS timing model is
-  33.8 ps optimistic on ``sf_ready``, against its limit of 35 ps
-  (section 5.3).
+  passes with 0.1 ps to spare (section 5.2).
 * Sign-off ran the DRC deck on 156 of the die's 780 windows (run 13), with
   the SRAM macros as black boxes taken as their LEF pins. It found no
   marker in the rules that it judges, and did not judge 53,306 markers in
@@ -318,11 +373,19 @@ them or accept them.
   kit's stock libraries passes no clock through a clock gate whose test enable
   is held at 1, so it leaves the gated registers untimed in shift mode, which
   sign-off times with its own library views.
-* The model's optimism on hold at the outputs and on both checks at the
-  inputs (section 5.3) is bounded by the check where it passes, not
-  removed.
-* The port timing at the chip depends on the chip's own drivers and loads,
-  which the comparison replaces by ideal edges and 4 fF loads.
+* With the constraints' BUFx2 at every input of the model and of the
+  layout, the model reads up to 10.4 ps more slack than the layout at SS
+  (section 5.3), over the 5 ps limit. This comparison is a listed miss, and
+  its cause has not been found in full. The model's arcs follow the slews at
+  its pins, but the chip times each driver into the model's pin capacitance
+  as one lumped load, while in the layout the driver sees the wire behind
+  the pin.
+* Apart from that comparison, the check replaces the chip's drivers and
+  loads by ideal edges and 4 fF loads. The model's tables cover slews up to
+  60 ps and loads from 1.44 to 92.16 fF, and a reader extrapolates beyond
+  them.
+* ``rst_n`` keeps ``write_timing_model``'s arcs without derates and is not
+  compared (section 5.3).
 * ASAP7 has no LVS deck. Sign-off traced the GDS against the database, and
   ran its gate-level simulation on a netlist that is byte for byte the
   hand-off netlist without supplies (run 13). No device was extracted, and

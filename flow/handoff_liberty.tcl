@@ -15,7 +15,7 @@ set work    $folder/work
 set report  $folder/logs/liberty_$corner.txt
 file mkdir $work $folder/logs
 file delete -force $report $folder/sao_engine_$corner.lib $work/sao_engine_${corner}_raw.lib \
-    $work/flat_$corner.tsv $work/clocks_$corner.tsv
+    $work/flat_$corner.tsv $work/clocks_$corner.tsv $work/slew_$corner.tsv
 
 # =============================================================================
 # Layout at one corner
@@ -115,6 +115,35 @@ proc write_flat_table {path corner port_clock slacks} {
 # With the sign-off derates, then without
 set slacks {}
 dict for {port clock} $port_clock { dict set slacks $port [port_slacks [get_ports $port]] }
+
+# The same with the derates at a few slews on the clock pins and then on
+# the other inputs, so that the model's arcs follow the slews of the chip.
+# Both tables above start from ideal edges.
+set clock_ports [get_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]]
+set clock_names [lmap port $clock_ports { get_full_name $port }]
+set data_ports [get_ports [lmap port [all_inputs] {
+    expr {[get_full_name $port] in $clock_names ? [continue] : [get_full_name $port]}
+}]]
+set table [open $work/slew_$corner.tsv w]
+puts $table "# corner $corner, slack in ps with the sign-off derates and a slew on the clock pins or the other inputs"
+puts $table [join {port clock_slew input_slew ocv_max_rise ocv_max_fall ocv_min_rise ocv_min_fall} \t]
+proc write_slew_rows {table port_clock clock_slew input_slew} {
+    dict for {port clock} $port_clock {
+        puts $table [join [list $port $clock_slew $input_slew {*}[port_slacks [get_ports $port]]] \t]
+    }
+}
+foreach slew {15 30 60} {
+    set_input_transition $slew $clock_ports
+    write_slew_rows $table $port_clock $slew 0
+}
+set_input_transition 0 $clock_ports
+foreach slew {15 30 60} {
+    set_input_transition $slew $data_ports
+    write_slew_rows $table $port_clock 0 $slew
+}
+set_input_transition 0 $data_ports
+close $table
+
 unset_timing_derate
 dict for {port clock} $port_clock { dict lappend slacks $port {*}[port_slacks [get_ports $port]] }
 write_flat_table $work/flat_$corner.tsv $corner $port_clock $slacks
@@ -172,9 +201,10 @@ puts $out "corner    $corner"
 puts $out "database  $results/6_final.odb"
 puts $out "spef      $results/6_final.spef"
 puts $out "model     $work/sao_engine_${corner}_raw.lib, without derates"
-puts $out "flat      $work/flat_$corner.tsv, $work/clocks_$corner.tsv"
+puts $out "flat      $work/flat_$corner.tsv, $work/slew_$corner.tsv, $work/clocks_$corner.tsv"
 puts $out "ports     [dict size $port_clock]"
-set written [list $work/sao_engine_${corner}_raw.lib $work/flat_$corner.tsv $work/clocks_$corner.tsv]
+set written [list $work/sao_engine_${corner}_raw.lib $work/flat_$corner.tsv $work/slew_$corner.tsv \
+                 $work/clocks_$corner.tsv]
 set missing [lmap path $written { expr {[file exists $path] && [file size $path] > 0 ? [continue] : $path} }]
 puts $out [expr {[llength $missing] ? "FAIL" : "PASS"}]
 close $out
