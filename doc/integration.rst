@@ -215,8 +215,8 @@ the late clock to output. ``scripts/liberty_model.py`` keeps that file's
 ports, pin capacitances, clock insertion and load tables, and writes every
 arc at a port's own clock again from flat timing of the layout in the same
 session. There each port is timed from zero delay against its own clock,
-with the derates and without clock uncertainty, at slews of 0, 15, 30 and
-60 ps on the clock pins and then on the other inputs. The table gives how
+with the derates and without clock uncertainty, at slews of 0, 15, 30, 60
+and 120 ps on the clock pins and then on the other inputs. The table gives how
 each arc follows from the flat slack.
 
 ====================== ============================== ===================================
@@ -265,7 +265,7 @@ at SS only.
 ======= ======= ========== ==================== ================================
 Corner  Limit   Checks     Largest difference   BUFx2 at every input
 ======= ======= ========== ==================== ================================
-SS      5 ps    1,924      0.0001 ps            +10.4 ps to -10.3 ps
+SS      5 ps    1,924      0.0001 ps            +8.1 ps to -7.8 ps
 TT      5 ps    1,924      0.0001 ps            not run
 FF      5 ps    1,924      0.0001 ps            not run
 ======= ======= ========== ==================== ================================
@@ -279,9 +279,9 @@ reads up to 49.1 ps late.
 
 With a driver at the ports the model is no longer within 5 ps. At SS, with
 the constraints' BUFx2 at every input of both the model and the layout,
-clocks included, the model reads up to 10.4 ps more slack than the layout
-(hold at ``smp_ready``) and up to 10.3 ps less (setup at ``sf_valid``). The
-chip must keep 10.4 ps instead of 5 ps on paths whose ports are driven this
+clocks included, the model reads up to 8.1 ps more slack than the layout
+(hold at ``sf_valid``) and up to 7.8 ps less (setup at ``sf_valid``). The
+chip must keep 8.1 ps instead of 5 ps on paths whose ports are driven this
 weakly, or time the paths to and from the block flat with the netlist and
 SPEF (section 9).
 
@@ -374,15 +374,16 @@ them or accept them.
   is held at 1, so it leaves the gated registers untimed in shift mode, which
   sign-off times with its own library views.
 * With the constraints' BUFx2 at every input of the model and of the
-  layout, the model reads up to 10.4 ps more slack than the layout at SS
+  layout, the model reads up to 8.1 ps more slack than the layout at SS
   (section 5.3), over the 5 ps limit. This comparison is a listed miss, and
   its cause has not been found in full. The model's arcs follow the slews at
   its pins, but the chip times each driver into the model's pin capacitance
   as one lumped load, while in the layout the driver sees the wire behind
-  the pin.
+  the pin. The BUFx2 at ``clk`` gives 92.7 ps at the model's pin and
+  103.7 ps at the layout's.
 * Apart from that comparison, the check replaces the chip's drivers and
   loads by ideal edges and 4 fF loads. The model's tables cover slews up to
-  60 ps and loads from 1.44 to 92.16 fF, and a reader extrapolates beyond
+  120 ps and loads from 1.44 to 92.16 fF, and a reader extrapolates beyond
   them.
 * ``rst_n`` keeps ``write_timing_model``'s arcs without derates and is not
   compared (section 5.3).

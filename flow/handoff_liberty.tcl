@@ -112,7 +112,7 @@ proc write_flat_table {path corner port_clock slacks} {
     close $table
 }
 
-# With the sign-off derates, then without
+# With the sign-off derates
 set slacks {}
 dict for {port clock} $port_clock { dict set slacks $port [port_slacks [get_ports $port]] }
 
@@ -132,18 +132,19 @@ proc write_slew_rows {table port_clock clock_slew input_slew} {
         puts $table [join [list $port $clock_slew $input_slew {*}[port_slacks [get_ports $port]]] \t]
     }
 }
-foreach slew {15 30 60} {
+foreach slew {15 30 60 120} {
     set_input_transition $slew $clock_ports
     write_slew_rows $table $port_clock $slew 0
 }
 set_input_transition 0 $clock_ports
-foreach slew {15 30 60} {
+foreach slew {15 30 60 120} {
     set_input_transition $slew $data_ports
     write_slew_rows $table $port_clock 0 $slew
 }
 set_input_transition 0 $data_ports
 close $table
 
+# Without derates
 unset_timing_derate
 dict for {port clock} $port_clock { dict lappend slacks $port {*}[port_slacks [get_ports $port]] }
 write_flat_table $work/flat_$corner.tsv $corner $port_clock $slacks
@@ -181,6 +182,8 @@ close $table
 
 # The whole model again with the driving cells put back, which the model
 # check must reject. The derates of the model constraints come back first.
+# The flat table with the driving cells also serves the comparison with a
+# driver at every input of the model.
 if {$corner eq "SS"} {
     set source [open $work/model.sdc]
     foreach line [split [read $source] \n] {

@@ -16,7 +16,7 @@ ROOT = Path(__file__).resolve().parent.parent
 # Limits in ps on the model's slack minus the flat slack of the layout with
 # the sign-off derates, every port timed from zero delay against its own
 # clock, and on the model's clock insertion against the layout's without
-# derates. The integration notes derive them.
+# derates, as section 5.3 of the sao_engine Integration Notes derives them.
 OPTIMISM   = {"SS": 5.0, "TT": 5.0, "FF": 5.0}
 PESSIMISM  = 5.0
 INSERTION  = 0.5

@@ -54,9 +54,10 @@ def read_constraints(path):
         if match:
             periods[match.group(1)] = float(match.group(2))
             continue
-        match = re.match(r"set_load -pin_load (\S+) \[get_ports \{(\S+)\}\]$", line)
+        match = re.match(r"set_load -pin_load (\S+) \[get_ports \{([^}]+)\}\]$", line)
         if match:
-            loads[match.group(2)] = float(match.group(1))
+            for port in match.group(2).split():
+                loads[port] = float(match.group(1))
             continue
         # Global derates only. The derates by library cell name the SRAMs,
         # which no port path passes.

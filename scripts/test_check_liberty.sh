@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # =============================================================================
-# test_check_liberty.sh  Timing model check against synthetic models
+# test_check_liberty.sh  Timing model writer and check on synthetic models
 # =============================================================================
 
 set -uo pipefail
@@ -114,6 +114,39 @@ def flat(name, changes={}, extra=""):
     (out / name).write_text("\n".join(lines) + "\n" + extra)
 
 flat("flat.tsv")
+
+# A model as write_timing_model writes it, without derates and with one
+# clock to output over the load, for liberty_model.py. Its flat table,
+# slew table and constraints agree with the clean model above.
+def loaded(name, values):
+    return (f'        {name}(template_1) {{\n          index_1("1.0, 2.0, 4.0, 8.0");\n'
+            f'          values("{", ".join(str(value) for value in values)}");\n        }}\n')
+
+def raw_output():
+    tables = "".join(loaded(table, values) for table, values in (
+        ("cell_rise", (91, 92, 94, 98)), ("rise_transition", (10, 11, 12, 14)),
+        ("cell_fall", (91, 92, 94, 98)), ("fall_transition", (10, 11, 12, 14))))
+    return f'      timing() {{\n        related_pin : "clk";\n        timing_type : rising_edge;\n{tables}      }}\n'
+
+raw = model(early=None).replace("  cell (", '  comment : "";\n  lu_table_template(template_1) {\n'
+                                '    variable_1 : total_output_net_capacitance;\n'
+                                '    index_1("1.0, 2.0, 4.0, 8.0");\n  }\n  cell (', 1)
+raw = raw.replace("\n".join(["    mode_definition(path_timing) {", "      mode_value(late) {", "      }",
+                             "      mode_value(early) {", "      }", "    }", ""]), "")
+raw = raw.replace(clocked(100, ""), raw_output()).replace(check("setup", 50), check("setup", 44))
+(out / "raw.lib").write_text(raw)
+(out / "raw_no_setup.lib").write_text(raw.replace(check("setup", 44), "", 1))
+slews = ["port\tclock_slew\tinput_slew\tocv_max_rise\tocv_max_fall\tocv_min_rise\tocv_min_fall"]
+for clock_slew, input_slew in ((15, 0), (30, 0), (0, 15), (0, 30)):
+    shift = (clock_slew - input_slew) / 10
+    slews += [f"in_a\t{clock_slew}\t{input_slew}\t{950 + shift}\t{950 + shift}\t{-20 - shift}\t{-20 - shift}",
+              f"in_u\t{clock_slew}\t{input_slew}\tINF\tINF\tINF\tINF",
+              f"rst_n\t{clock_slew}\t{input_slew}\t800\t800\tINF\tINF"]
+    slews += [f"{port}\t{clock_slew}\t{input_slew}\t{900 - clock_slew / 10}\t{900 - clock_slew / 10}\t"
+              f"{90 + clock_slew / 10}\t{90 + clock_slew / 10}" for port in ("out_b", "out_d[0]", "out_d[1]")]
+(out / "slews.tsv").write_text("\n".join(slews) + "\n")
+(out / "slews_short.tsv").write_text("\n".join(slews[:-3]) + "\n")
+
 flat("hold_optimistic.tsv", {"in_a": "input\t950\t950\t-26\t-26\t960\t960\t-10\t-10"})
 flat("extra_port.tsv", extra="in_c\tclk\tinput\t900\t900\t0\t0\t900\t900\t0\t0\n")
 flat("unreadable.tsv", extra="in_c\tclk\tinput\t900\tslow\t0\t0\t900\t900\t0\t0\n")
@@ -159,6 +192,41 @@ no_clocks        clean.lib           flat.tsv             absent.tsv  FAIL  cloc
 no_corner        no_corner.lib       flat.tsv             clocks.tsv  FAIL  names no corner
 truncated        truncated.lib       flat.tsv             clocks.tsv  FAIL  error
 missing_model    absent.lib          flat.tsv             clocks.tsv  FAIL  not found
+EOF
+
+# ----------------------------------------------------------------------------- model writer
+# liberty_model.py writes the clean model's arcs from the raw model, and
+# must refuse a raw model or a slew table that disagrees with the layout.
+while read -r name raw slews want cause; do
+    report=$out/$name.txt
+    rm -f "$report" "$out/$name.lib"
+    "$python" "$root/scripts/liberty_model.py" "$out/$raw" "$out/flat.tsv" --slews "$out/$slews" \
+        --constraints "$out/model.sdc" --output "$out/$name.lib" --report "$report" >/dev/null 2>&1
+    status=$?
+    if [[ $want == PASS && $status -eq 0 ]]; then
+        "$python" "$root/scripts/check_liberty.py" "$out/$name.lib" "$out/flat.tsv" --clocks "$out/clocks.tsv" \
+            --constraints "$out" --work "$out/work" --report "$out/${name}_check.txt" >/dev/null 2>&1
+        status=$?
+        report=$out/${name}_check.txt
+    fi
+    got=$(tail -n 1 "$report" 2>/dev/null)
+    code=1
+    [[ $want == PASS ]] && code=0
+    reason=ok
+    if [[ -n $cause ]] && ! grep -qF -- "$cause" "$report" 2>/dev/null; then
+        reason="no '$cause' in the report"
+    fi
+    if [[ $got == "$want" && $status -eq $code && $reason == ok ]]; then
+        echo "ok    $name: $got${cause:+ ($cause)}"
+        passed=$((passed + 1))
+    else
+        echo "MISS  $name: '${got:-no report}' with exit $status, expected $want ($reason)"
+        failed=$((failed + 1))
+    fi
+done <<EOF
+written          raw.lib             slews.tsv            PASS
+no_setup_arc     raw_no_setup.lib    slews.tsv            FAIL  in_a: setup_rising only in the layout
+short_slews      raw.lib             slews_short.tsv      FAIL  lacks a slew
 EOF
 
 echo "$passed passed, $failed failed"
