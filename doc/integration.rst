@@ -375,8 +375,8 @@ them or accept them.
   sign-off times with its own library views.
 * With the constraints' BUFx2 at every input of the model and of the
   layout, the model reads up to 8.1 ps more slack than the layout at SS
-  (section 5.3), over the 5 ps limit. This comparison is a listed miss, and
-  its cause has not been found in full. The model's arcs follow the slews at
+  (section 5.3), over the 5 ps limit. This comparison is a listed miss. It
+  was run at SS only, and its cause has not been found in full. The model's arcs follow the slews at
   its pins, but the chip times each driver into the model's pin capacitance
   as one lumped load, while in the layout the driver sees the wire behind
   the pin. The BUFx2 at ``clk`` gives 92.7 ps at the model's pin and
@@ -387,6 +387,9 @@ them or accept them.
   them.
 * ``rst_n`` keeps ``write_timing_model``'s arcs without derates and is not
   compared (section 5.3).
+* The model was read by OpenSTA only. No other timer was tried with its
+  ``path_timing`` mode, which keeps the late and the early clock to output
+  apart.
 * ASAP7 has no LVS deck. Sign-off traced the GDS against the database, and
   ran its gate-level simulation on a netlist that is byte for byte the
   hand-off netlist without supplies (run 13). No device was extracted, and
