@@ -34,16 +34,21 @@ Run   RTL          Stage        WNS, ps    TNS, ns    Hold     Overflow   DRC   
 12    ``4c10d17``  sign-off     +5.7       0          0        0          0     91,161       run11_12_release.rst
 13    ``4c10d17``  global route +10.0      0          3,562    0          --    91,161       run13_release.rst
 13    ``4c10d17``  sign-off     +5.7       0          0        0          0     91,161       run13_release.rst
+14    ``fbe8500``  global route -1.3       -0.001     4,296    0          --    91,589       run14_release.rst
+14    ``fbe8500``  sign-off     +8.2       0          0        0          0     91,589       run14_release.rst
 ===== ============ ============ ========== ========== ======== ========== ===== ============ ==================================
 
 Run 11 was stopped in global routing (its port chains, see the record).
 Run 12's sign-off slack was timed with five nets open and unannotated
 (the trim's database lost their wires; fixed in ``22b160c``), and its
 global-route WNS is the hook's own figure. Run 13, on commit ``a2aff9b``
-(the code and flow of ``b5ec317``), is release 1.0: SIGNOFF PASS.
+(the code and flow of ``b5ec317``), is release 1.0: SIGNOFF PASS. Run 14,
+on commit ``590ea96``, is release 1.0.1: SIGNOFF PASS, with new RTL in
+``u_output`` (hence the new cell count), an ECO that holds the wires it
+keeps, and a timing model with the derates in its arcs.
 
 Cells are those of the flat synthesis. Hold is the number of hold
-violations reported after the tree (global route rows of runs 7 to 9 and 13: hold buffers in the
+violations reported after the tree (global route rows of runs 7 to 9, 13 and 14: hold buffers in the
 database; sign-off rows: endpoints missing hold at FF), and DRC counts the router's markers and the judged deck markers.
 Run 5 and 6 timing is mode flow for the tree and global route and the
 sign-off's own for the sign-off rows. Area: every run keeps the outline at
@@ -66,4 +71,6 @@ in 13 min 39 s and 14 min 6 s, beside the first stages of runs 11 and 12. On
 ``b5ec317``, which adds the split trim of ``22b160c``, all 12 passed in
 13 min 20 s on an otherwise idle machine. On ``88b6d11``, the documents of release 1.0
 (code and flow of ``b5ec317``), all 12 passed in 13 min 15 s on an
-otherwise idle machine.
+otherwise idle machine. On ``f80d521``, the code and flow of
+release 1.0.1 (``590ea96``) with the route-input script, all 12 passed in
+21 min 18 s, beside the sign-off of run 14.
