@@ -226,3 +226,36 @@ sign-off's bench check runs. ``make sim`` also runs the case
 |     |                                              |          |                                            | ps at SS and hold +8.7 ps at FF,   |
 |     |                                              |          |                                            | routing 6 of 6, LVS 7 of 7.        |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| 28  | A rebuild of release 1.0: sf_ready reached   | Serious  | A release flag registers ready and         | make sim 13 of 13, sign-off bench  |
+|     | u_output.g_link[1].used[1] over 329 um with  |          | head_valid, and the entry count takes it a | 16 of 16 (774 cycles a CTU,        |
+|     | 12.7 ps of setup at SS, and its bus-plan     |          | cycle later, so the ready inputs reach     | latency 258), mutants 30 of 30 and |
+|     | segment fell from 85 to 13 ps. The entry     |          | only the valid flags, the release flag and | 19 of 20, coverage 99.8% and       |
+|     | count feeds the pass start in the west, so   |          | the load enable, and the credit leaves     | 99.3%. Run 14: sf_ready +225.5 ps  |
+|     | one input path had to meet both its budget   |          | from a register (fbe8500).                 | of setup to its release flag (run  |
+|     | and its hold at a minimum input delay of 0.  |          |                                            | 13: +105.9 ps to used[1]),         |
+|     |                                              |          |                                            | bus-plan segments 223 ps           |
+|     |                                              |          |                                            | (sf_ready) and 108 ps (ec_ready).  |
+|     |                                              |          |                                            | Open: the release flags were       |
+|     |                                              |          |                                            | placed about 240 um from the       |
+|     |                                              |          |                                            | ports.                             |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| 29  | The timing model was optimistic under the    | Serious  | scripts/liberty_model.py writes every arc  | On run 13's results and in run 14: |
+|     | sign-off derates by about 10% of the         |          | at a port's own clock from flat timing     | within 0.00 ps on every port check |
+|     | capturing clock insertion: 33.79 ps at SS in |          | with the derates, with a late and an early | at SS, TT and FF; the raw model    |
+|     | run 13 against 35 ps, 38.9 ps in run 9 and   |          | clock to output and slew tables to 120 ps. | and the model with driving cells   |
+|     | 38.82 ps in the rebuild, which failed. Its   |          | The integration notes (section 5.3) derive | fail. Open: with a BUFx2 at every  |
+|     | output hold arcs were 28.93 ps optimistic at |          | the 5 ps limits and tell the chip not to   | input 7.5 ps optimistic at SS in   |
+|     | SS, as only the late clock to output was     |          | derate the block again (341a8d6).          | run 14 (signoff/pending).          |
+|     | written.                                     |          |                                            |                                    |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| 30  | The ECO's full reroute removed every         | Serious  | Every wire that the route keeps is written | Lab on run 13's database: touched  |
+|     | non-special wire, the clock nets' included,  |          | as FIXED, which the router neither rips up | route 0 markers, 0 of 100,319 held |
+|     | so clock arrivals and the port skew were     |          | nor rewrites, and as ROUTED after it; a    | wires changed; fallback 0 markers, |
+|     | rolled again after the tree was judged. The  |          | held wire that changed fails the stage.    | 0 of 2,746 clock wires changed.    |
+|     | touched-net route stopped with DRT-1231 on   |          | The touched nets are routed with every     | Run 14: touched route 0 markers, 0 |
+|     | untouched pins (run 8, twice on run 10's     |          | other wire held, and the fallback reroutes | of 101,364 held wires changed, 27  |
+|     | database).                                   |          | the signal wires with the clock wires held | min, port skew 40.97 ps (run 13:   |
+|     |                                              |          | (flow/clock_wires.tcl, flow/eco_route.tcl, | 46.95 ps). make eco-hold-test      |
+|     |                                              |          | 0645990).                                  | names a removed and a shortened    |
+|     |                                              |          |                                            | held wire.                         |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+

@@ -15,13 +15,14 @@ its M8 and M9 straps.
 
 ``make handoff`` builds the views listed below from the final database of
 the current flow variant into ``build/handoff``. None of them is committed.
-The figures in these notes come from flow run 13, which built release 1.0
+The figures in these notes come from flow run 14, which built release 1.0.1
 of the block with ``make signoff`` on a clean checkout of commit
-``a2aff9b`` and an empty build folder. Its sign-off gave SIGNOFF PASS
-(section 9). Setup (+5.7 ps at SS) and hold (+8.7 ps at FF) are met at
+``590ea96`` and an empty build folder. Its sign-off gave SIGNOFF PASS
+(section 9). Setup (+8.2 ps at SS) and hold (+6.6 ps at FF) are met at
 every corner and in both modes, the port registers of ``clk`` lie within
 47.05 ps of the mean clock arrival, and the clock slew is within its limit
-(42.9 ps at TT against 60 ps). The hand-off check of the timing model
+(41.0 ps at TT against 60 ps). The outline, the pins and their order are
+those of release 1.0. The hand-off check of the timing model
 passes at every corner (section 5.3). The routing probe of section 3 was
 made on run 6 and not repeated. Each figure names its run.
 
@@ -59,7 +60,7 @@ pins and put its reserved tracks 0.172 um off the chip's grid. Mirrored about
 the x axis, it would put its south pins on the north edge.
 
 Every signal pin is a 0.192 um stub at the die edge. The table gives the pins
-by side (run 13).
+by side (run 14).
 
 ======= ======= ========= =========================== =======================================
 Side    Pins    Layers    Span along the edge, um     Interfaces
@@ -95,7 +96,7 @@ The M7 strips carry a design-rule width of 0.032 um. The technology LEF sets
 ``USEMINSPACING OBS OFF``, so without it a strip would count as a wide shape
 and ask 0.072 um of the chip's wire, where the reserved track leaves
 0.032 um. The design-rule width holds because every M7 shape of the block is
-0.032 um wide (run 13, 3,125 shapes in the GDS). The block's own M7 wires
+0.032 um wide (run 14, 3,135 shapes in the GDS). The block's own M7 wires
 and the M7 pads of its power grid lie on the two tracks between each pair
 of reserved tracks.
 
@@ -108,7 +109,7 @@ block's west or east edge. The chip should therefore give its frame-store
 bus route guides or route it in advance.
 
 ``scripts/check_lef.py`` reads the abstract back against the pin table of the
-layout. On run 13 it passes: the macro is the die, all 548 pins lie as placed
+layout. On run 14 it passes: the macro is the die, all 548 pins lie as placed
 on their sides and layers, VDD and VSS are on M8 and M9 only, no pin or
 obstruction reaches a reserved track over the whole height, and M1 to M9
 are covered but for the pin openings and the reserved tracks. The raw
@@ -132,7 +133,7 @@ VSS     M8      9        y 3.029 (horizontal)               x 1.08 to 381.78
 The block draws about 248 mA at 0.70 V in the sustained workload (section 8,
 an estimate). Its static drop, with every M9 strap held at the ideal supply,
 is 19.4 mV (2.77%) on VDD and 15.5 mV (2.22%) on VSS, both worst at an
-up-parameter SRAM in the north-east corner (run 13 sign-off). These are
+up-parameter SRAM in the north-east corner (run 14 sign-off). These are
 estimates, because they rest on the SRAM power. Of the 3% limit per rail
 they leave 0.23% (1.6 mV) on VDD and 0.78% (5.5 mV) on VSS for the chip's own
 grid down to the straps. The chip must feed every M9
@@ -151,17 +152,17 @@ them and needs no phase relation. The table gives the insertion delay from
 each clock pin to the block's clock sinks, earliest and latest, as the
 timing model states it with an ideal edge at the pin, and the mean arrival
 at the block's registers that sign-off measured with a BUFx2 driving the pin
-and the 5% derates (run 13).
+and the 5% derates (run 14).
 
 ======== ======== ================ ================ ====================
 Clock    Corner   Earliest, ps     Latest, ps       Mean, sign-off, ps
 ======== ======== ================ ================ ====================
-clk      SS       268              442              401
-clk      TT       207              353              296
-clk      FF       170              301              236
-fab_clk  SS       105              144              158
-fab_clk  TT       78               103              114
-fab_clk  FF       63               81               89
+clk      SS       263              455              392
+clk      TT       199              361              289
+clk      FF       162              307              230
+fab_clk  SS       105              142              154
+fab_clk  TT       78               101              111
+fab_clk  FF       63               79               87
 ======== ======== ================ ================ ====================
 
 5.2 Port budgets
@@ -169,10 +170,10 @@ fab_clk  FF       63               81               89
 
 The block's constraints give each interface the following share of the
 period outside the block, counted from the mean clock arrival at the
-block's registers. The port registers lie at most 46.95 ps (clk) and
-14.97 ps (fab_clk) from that mean (run 13, SS). The clk figure is within
-the limit of 47.05 ps at all 391 port registers, with 0.1 ps to spare. The
-worst of them (``u_input.port_data[84]``) is clocked after the mean.
+block's registers. The port registers lie at most 40.97 ps (clk) and
+13.07 ps (fab_clk) from that mean (run 14, SS). The clk figure is within
+the limit of 47.05 ps at all 389 port registers, with 6.1 ps to spare. The
+worst of them (``u_input.port_valid``) is clocked after the mean.
 
 ==================== ============= ========= ==========
 Interface            Ports         Clock     Budget
@@ -256,8 +257,8 @@ pessimistic, since that much would be taken from the port budgets of
 section 5.2 without cause. The clock insertion is written by
 ``write_timing_model`` from the same timing and must agree within 0.5 ps.
 
-On run 13 the check passes at every corner. The table gives the figures of
-``make handoff`` on the run 13 database, as the largest difference between
+On run 14 the check passes at every corner. The table gives the figures of
+``make handoff`` on the run 14 database, as the largest difference between
 the model's slack and the layout's over every compared check, and the same
 comparison with the constraints' BUFx2 at every input of both, which is run
 at SS only.
@@ -265,23 +266,25 @@ at SS only.
 ======= ======= ========== ==================== ================================
 Corner  Limit   Checks     Largest difference   BUFx2 at every input
 ======= ======= ========== ==================== ================================
-SS      5 ps    1,924      0.0001 ps            +8.1 ps to -7.8 ps
-TT      5 ps    1,924      0.0001 ps            not run
-FF      5 ps    1,924      0.0001 ps            not run
+SS      5 ps    1,924      below 0.005 ps       +7.5 ps to -7.1 ps
+TT      5 ps    1,924      below 0.005 ps       not run
+FF      5 ps    1,924      below 0.005 ps       not run
 ======= ======= ========== ==================== ================================
 
 The check is also run on two bad inputs, which it must fail. The first is
-``write_timing_model``'s own output at SS, which reads up to 33.8 ps more
-setup slack at the inputs (``sf_ready``) and 54.9 ps more hold slack at the
-outputs than the layout. The second is a model written in the same way
+``write_timing_model``'s own output at SS, which reads up to 31.1 ps more
+setup slack at the inputs (``smp_data[114]``) and 55.7 ps more hold slack
+at the outputs (``sf_valid``) than the layout (run 13: 33.8 ps at
+``sf_ready`` and 54.9 ps). The second is a model written in the same way
 from a session with the constraints' driving cells, whose clock insertion
-reads up to 49.1 ps late.
+reads up to 50.2 ps late.
 
 With a driver at the ports the model is no longer within 5 ps. At SS, with
 the constraints' BUFx2 at every input of both the model and the layout,
-clocks included, the model reads up to 8.1 ps more slack than the layout
-(hold at ``sf_valid``) and up to 7.8 ps less (setup at ``sf_valid``). The
-chip must keep 8.1 ps instead of 5 ps on paths whose ports are driven this
+clocks included, the model reads up to 7.5 ps more slack than the layout
+(hold at ``smp_ready``) and up to 7.1 ps less (setup at ``ec_valid``; run
+13's layout: 8.1 and 7.8 ps at ``sf_valid``). The
+chip must keep 7.5 ps instead of 5 ps on paths whose ports are driven this
 weakly, or time the paths to and from the block flat with the netlist and
 SPEF (section 9).
 
@@ -317,19 +320,19 @@ cycle after it rises is taken.
 
 Scan is full, with eight chains. Chain 0 holds the ``fab_clk`` registers and
 chains 1 to 7 the ``clk`` registers, so no chain crosses a clock. The block's
-scan flip-flop has only an inverted output, and three chains hold an odd
-number of inversions. The table gives the chains (run 13).
+scan flip-flop has only an inverted output, and one chain holds an odd
+number of inversions. The table gives the chains (run 14).
 
 ====== ========= ========= ===========================
 Chain  Clock     Length    ``scan_out`` against input
 ====== ========= ========= ===========================
 0      fab_clk   96        same
 1      clk       2,486     same
-2      clk       2,485     inverted
+2      clk       2,486     same
 3      clk       2,486     same
 4      clk       2,485     inverted
 5      clk       2,486     same
-6      clk       2,485     inverted
+6      clk       2,486     same
 7      clk       2,486     same
 ====== ========= ========= ===========================
 
@@ -345,8 +348,8 @@ must be 0.
 ========
 
 In the sustained workload of the block's testbench at TT, the block draws
-173.3 mW, of which the SRAM macros take 136.2 mW, the clock network 14.8 mW
-and leakage 2.2 mW (run 13 sign-off). The figure is an estimate: the SRAM
+173.2 mW, of which the SRAM macros take 136.2 mW, the clock network 14.6 mW
+and leakage 2.2 mW (run 14 sign-off). The figure is an estimate: the SRAM
 power comes from the kit's typical-only views, and the activity from a
 simulation without cell delays, which leaves glitches out.
 
@@ -356,13 +359,12 @@ simulation without cell delays, which leaves glitches out.
 The following were not checked for the hand-off, and the chip must cover
 them or accept them.
 
-* The sign-off of run 13 passed 29 checks, and five had nothing to judge
+* The sign-off of run 14 passed 29 checks, and five had nothing to judge
   (frozen, antenna, rebuilt, levels and faults). The kit has no antenna
-  rules, so sign-off made no antenna check on the block. The port skew
-  passes with 0.1 ps to spare (section 5.2).
-* Sign-off ran the DRC deck on 156 of the die's 780 windows (run 13), with
+  rules, so sign-off made no antenna check on the block.
+* Sign-off ran the DRC deck on 156 of the die's 780 windows (run 14), with
   the SRAM macros as black boxes taken as their LEF pins. It found no
-  marker in the rules that it judges, and did not judge 53,306 markers in
+  marker in the rules that it judges, and did not judge 52,430 markers in
   14 rules that stock blocks also break.
 * The abstract was read back by the block's own check and tried in one
   routing probe (section 3), whose script is not part of the project. No
@@ -374,13 +376,13 @@ them or accept them.
   is held at 1, so it leaves the gated registers untimed in shift mode, which
   sign-off times with its own library views.
 * With the constraints' BUFx2 at every input of the model and of the
-  layout, the model reads up to 8.1 ps more slack than the layout at SS
+  layout, the model reads up to 7.5 ps more slack than the layout at SS
   (section 5.3), over the 5 ps limit. This comparison is a listed miss. It
   was run at SS only, and its cause has not been found in full. The model's arcs follow the slews at
   its pins, but the chip times each driver into the model's pin capacitance
   as one lumped load, while in the layout the driver sees the wire behind
   the pin. The BUFx2 at ``clk`` gives 92.7 ps at the model's pin and
-  103.7 ps at the layout's.
+  103.7 ps at the layout's (run 13's layout).
 * Apart from that comparison, the check replaces the chip's drivers and
   loads by ideal edges and 4 fF loads. The model's tables cover slews up to
   120 ps and loads from 1.44 to 92.16 fF, and a reader extrapolates beyond

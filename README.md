@@ -9,9 +9,9 @@ merge with the left and up CTUs, and sends one decision per CTU to the
 entropy coder and one to the SAO filter. It is one flat block in ASAP7 with
 16 SRAM macros, closed at 941 ps (1.0625 GHz) at the SS corner.
 
-![Final layout of run 13 (release 1.0) by unit, with the SRAM macros and the pins](doc/layout_units.png)
+![Final layout of run 14 (release 1.0.1) by unit, with the SRAM macros and the pins](doc/layout_units.png)
 
-The picture is the final placement of run 13, drawn by
+The picture is the final placement of run 14, drawn by
 `scripts/layout_units.py` (`make layout-picture`) from its final
 database. Cells that synthesis
 left without a unit name are given the unit of the nets they touch, which
@@ -20,58 +20,67 @@ is `doc/spec.rst`, the port and register datasheet is `doc/interface.rst`,
 the review table is `doc/design_review.rst`, and the integration notes for
 the chip team are `doc/integration.rst`.
 
-**Release 1.0 is commit `a2aff9b`, signed off by run 13.** Run 13 is
-`make signoff` on a clean clone of `a2aff9b` with an empty build folder
-and 14 threads, from synthesis to the hand-off views (2 h 42 min). Its
+**Release 1.0.1 is commit `590ea96`, signed off by run 14.** Run 14 is
+`make signoff` on a clean clone of `590ea96` with an empty build folder
+and 14 threads, from synthesis to the hand-off views (2 h 59 min). Its
 sign-off gave SIGNOFF PASS: 29 checks passed, and frozen, antenna,
 rebuilt, levels and faults do not apply to this block. Every own check
 (four-state simulation, SLVT share, scan shift on the final netlist,
 bus-plan table, reserved M7 tracks in the GDS, floorplan check, formal
-proof) and every hand-off check passed, and `make signoff` ended with
-status 0. On the same build, `signoff run --release` (the release
-bars, against the record renewed from run 13) also gave SIGNOFF PASS
-with 29 checks. The code and flow of `a2aff9b` are those of `b5ec317`; the
-commits after `a2aff9b` change documents and records only. Every figure
-in the table below is run 13's unless another run is named. What stays
-open is listed under known weaknesses: the port skew passes with 0.1 ps
-to spare, and the ECO stage is a full detailed route.
+proof, held-wire encoding, ready paths) and every hand-off check passed,
+and `make signoff` ended with status 0. The commits after `590ea96`
+add a report script (`scripts/route_inputs.sh`) and change documents
+and records only.
+
+Against release 1.0 (`a2aff9b`, run 13) the output links free a taken
+beat's queue entry one cycle later, so the ready inputs no longer reach
+the entry count; the ECO routes only the nets that its edits touch and
+holds every other wire, the clock wires included, exactly as it was;
+and the timing model carries the sign-off derates in its arcs and an
+early clock to output for hold, within 0.00 ps of the flat layout at
+every corner. The pins, their order and the outline are those of
+release 1.0. Every figure in the table below is run 14's unless another
+run is named. What stays open is listed under known weaknesses.
 
 ## Targets and results
 
 Every figure names the run that gave it. Runs are listed in
-`runs/runs.rst`; run 13 is recorded in `runs/run13_release.rst`, runs 11
+`runs/runs.rst`; run 14 is recorded in `runs/run14_release.rst`, run 13
+in `runs/run13_release.rst`, runs 11
 and 12 in `runs/run11_12_release.rst`, runs 9 and 10 in
 `runs/run09_10_release.rst`. SRAM-based figures rest on the kit's
 abstract, typical-only fakeram views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained CTU period | at most 800 cycles (6,144/LANES + 32), 1,085 for 8K120 | 774 cycles | testbench run `workload` (run 13 sign-off, bench) |
-| Decision latency | at most 768 cycles after the last sample | at most 258 cycles; header-only CTUs in a row 539 cycles inside the deadline | testbench, checked in every run (run 13 sign-off, bench) |
+| Sustained CTU period | at most 800 cycles (6,144/LANES + 32), 1,085 for 8K120 | 774 cycles | testbench run `workload` (run 14 sign-off, bench) |
+| Decision latency | at most 768 cycles after the last sample | at most 258 cycles; header-only CTUs in a row 537 cycles inside the deadline | testbench, checked in every run (run 14 sign-off, bench) |
 | Window read latency | at most 6 cycles | 6 cycles | `make window` |
 | Lanes | 6 to 10, planned 8 | 8 | `sao_pkg` |
-| Testbench | every run passes | 12 of 12 in the sign-off, 13 of 13 in `make sim` | run 13 sign-off, bench; `make sim` on the same RTL with run 7 |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | run 13 sign-off, mutants |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | run 13 sign-off, coverage |
-| Standard cells | about 50,000 (ceiling 100,000) | 91,161 after synthesis (86,505 logic), 100,952 placed | run 13 sign-off, size and placement |
-| Die | 2:1, at most 73,291 um2 | 382.86 x 191.43 um (73,291 um2), utilization 49.9% | run 13 sign-off, placement |
-| Setup at SS, routed | slack >= 0 | +5.7 ps (func, `u_stats.increment_sum[632]` to `u_stats.sum_acc[1056]`), +305 ps (shift) | run 13 sign-off, slack |
-| Hold, routed, every corner and mode | slack >= 0 | +8.7 ps at FF, +14.5 ps at TT, +22.3 ps at SS | run 13 sign-off, slack |
-| Port skew | at most 47.05 ps from the mean arrival | 46.95 ps at SS (late, `u_input.port_data[84]`), 0 of 391 port registers over | run 13 sign-off, clocks |
-| Clock slew | at most 60 ps at TT | 42.9 ps, 0 of 17,495 clock pins over | run 13 sign-off, clocks |
-| Electrical limits | within limits | 0 slew and 0 load misses | run 13 sign-off, electrical |
-| ECO on the routed database | the last tens of picoseconds | 180 cells added; setup -1.9 to -0.0 ps after the full reroute and +5.7 ps after 2 Vt swaps, hold -5.8 to +8.7 ps, slew misses 14 to 0, 0 markers; route 34 minutes | run 13, `make eco` report |
-| Hold buffers | as few as possible | 2,832 after the tree, 3,562 after global route, 3,739 in the final database (SRAM inputs 0, scan 310, ports 255, other 3,174; run 6: 6,288) | run 13, `make hold-classes` |
-| Routing | no marker | 0 markers, 0 open nets, 687.5 mm of wire | run 13 sign-off, routing |
-| DRC | no marker beyond the stock ones | 0 judged markers; the deck ran on 156 of the die's 780 windows, the SRAMs as black boxes, and 53,306 markers in 14 rules that stock blocks also break are not judged | run 13 sign-off, drc |
-| LVS, equivalence, RTL match, gate simulation | pass | pass | run 13 sign-off |
-| Static IR drop | at most 3% per rail | 2.77% VDD (19.4 mV), 2.22% VSS | run 13 sign-off, ir |
-| Power | reported | 173.3 mW, SRAMs 136.2 mW (estimate) | run 13 sign-off, power, workload at TT |
-| Reserved M7 tracks, final | no block shape on them | 0 hits on 1,995 reserved tracks in the GDS; floorplan check on the database passes | run 13, `scripts/check_m7_gds.py`, `scripts/check_floorplan.tcl` |
-| SLVT share, final | at most 25% of cells | 1.65% (1,670 cells) | run 13, `scripts/check_vt.py` on `6_final` |
-| Scan shift on the final netlist | every chain shifts a pattern with no mismatch | pass: 8 chains (96 and 2,485 to 2,486 stages), 0 mismatches | run 13, `scripts/scan_shift.sh` on `6_final` |
-| Bus-plan table, routed | every segment >= 0 at SS | pass: 17 buses, 53 segments, least 68 ps (statistics handoff, `u_stats` to `u_search`; run 9: 12 ps on `sf_ready`) | run 13, `scripts/bus_table.py` with the sign-off SS parasitics |
-| Hand-off views | LEF abstract and Liberty models checked | LEF: 548 pins as placed, supplies on M8 and M9 only, 1,995 reserved M7 tracks free; Liberty within the stated limits at every corner, at most 33.8 ps optimistic at SS against 35 ps (`sf_ready`; run 9: 38.9 ps, failed) | run 13, `make handoff` |
+| Testbench | every run passes | 12 of 12 in the sign-off, 13 of 13 in `make sim` | run 14 sign-off, bench; `make sim` on the RTL of `fbe8500` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | run 14 sign-off, mutants |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | run 14 sign-off, coverage |
+| Standard cells | about 50,000 (ceiling 100,000) | 91,589 after synthesis (86,887 logic), 102,500 placed | run 14 sign-off, size and placement |
+| Die | 2:1, at most 73,291 um2 | 382.86 x 191.43 um (73,291 um2), utilization 50.2% | run 14 sign-off, placement |
+| Setup at SS, routed | slack >= 0 | +8.2 ps (func, `u_search.g_eval[6].u_evaluator.step_carry` to `delta[24]`), +304 ps (shift) | run 14 sign-off, slack |
+| Hold, routed, every corner and mode | slack >= 0 | +6.6 ps at FF (`sf_ready` to `u_output.g_link[1].spare_valid`), +13.1 ps at TT, +14.6 ps at SS | run 14 sign-off, slack |
+| Port skew | at most 47.05 ps from the mean arrival | 40.97 ps at SS (late, `u_input.port_valid`), 0 of 389 port registers over (run 13: 46.95 ps) | run 14 sign-off, clocks |
+| Clock slew | at most 60 ps at TT | 41.0 ps, 0 of 17,497 clock pins over | run 14 sign-off, clocks |
+| Electrical limits | within limits | 0 slew and 0 load misses | run 14 sign-off, electrical |
+| ECO on the routed database | the last tens of picoseconds | 228 cells added, 32 Vt swaps and 3 resized; touched-net route with the other 101,364 wires held (0 changed, 0 markers, 27 minutes); setup -11.7 to -2.3 ps after the route and +8.2 ps after 12 Vt swaps, hold -4.3 to +7.8 ps | run 14, `make eco` report |
+| Hold buffers | as few as possible | 3,851 after the tree, 4,296 after global route, 4,520 in the final database (SRAM inputs 0, scan 298, ports 221, other 4,001; run 13: 3,739 final, run 6: 6,288) | run 14, `make hold-classes` |
+| Routing | no marker | 0 markers, 0 open nets, 695.6 mm of wire | run 14 sign-off, routing |
+| DRC | no marker beyond the stock ones | 0 judged markers; the deck ran on 156 of the die's 780 windows, the SRAMs as black boxes, and 52,430 markers in 14 rules that stock blocks also break are not judged | run 14 sign-off, drc |
+| LVS, equivalence, RTL match, gate simulation | pass | pass | run 14 sign-off |
+| Static IR drop | at most 3% per rail | 2.77% VDD (19.4 mV), 2.22% VSS | run 14 sign-off, ir |
+| Power | reported | 173.2 mW, SRAMs 136.2 mW (estimate) | run 14 sign-off, power, workload at TT |
+| Reserved M7 tracks, final | no block shape on them | 0 hits on 1,995 reserved tracks in the GDS; floorplan check on the database passes | run 14, `scripts/check_m7_gds.py`, `scripts/check_floorplan.tcl` |
+| SLVT share, final | at most 25% of cells | 1.90% (1,950 cells) | run 14, `scripts/check_vt.py` on `6_final` |
+| Scan shift on the final netlist | every chain shifts a pattern with no mismatch | pass: 8 chains (96 and 2,485 to 2,486 stages), 0 mismatches | run 14, `scripts/scan_shift.sh` on `6_final` |
+| Bus-plan table, routed | every segment >= 0 at SS | pass: 17 buses, 53 segments, least 42 ps (`u_input.bank_words` to `u_window`); ready inputs 223 ps (`sf_ready`) and 108 ps (`ec_ready`), against 13 ps on `sf_ready` in a rebuild of release 1.0 | run 14, `scripts/bus_table.py` with the sign-off SS parasitics |
+| Held-wire encoding, final | every clock wire kept exactly; a changed held wire named | pass: 2,731 clock wires back exactly after FIXED and ROUTED; a removed and a shortened wire named | run 14, `make eco-hold-test` |
+| Ready inputs | reach only registers beside the port, the count from registers | valid flags and load enable within 15 um of the ports; the release flags about 240 um away (`sf_ready` +225.5 ps, `ec_ready` +117.5 ps, flow constraints) | run 14, `make ready-paths` |
+| Hand-off views | LEF abstract and Liberty models checked | LEF: 548 pins as placed, supplies on M8 and M9 only, 1,995 reserved M7 tracks free; Liberty within 0.00 ps of the flat layout with the sign-off derates on every port check at SS, TT and FF, against 5 ps (run 13's model: 33.8 ps at SS); with a BUFx2 at every input 7.5 ps, a listed miss | run 14, `make handoff` |
 
 The cell count is well
 above the plan's estimate of 50,000; the specification (section 6) gives
@@ -83,55 +92,68 @@ the count by unit and why the lane count stays at 8. The die of
 
 These were found by probes, runs or reasoning and are not yet fixed.
 
-- The ECO stage reroutes every signal wire on the kept guides, a full
-  detailed route (34 minutes in run 13), and then repairs by Vt swap what that
-  moved (`flow/eco_trim.tcl` and `flow/eco_swap.tcl`; run 13: setup at the
-  ECO's extraction from -0.0 to +5.7 ps with 2 swaps). Rerouting only the nets
-  that the edits touch is built (`flow/eco_route.tcl`,
-  `ECO_ROUTE_TRIES=1`) but stopped with DRT-1231 (a pin without access
-  point) in the router's third iteration on both tries in the lab on run
-  10's database, 24 minutes each, on pins of cells that had no new or
-  moved neighbour; the cause was not found, so it is not the default.
-- The port skew is near its limit: 46.95 ps at SS against 47.05 ps (runs 10, 12 and 13; run 9: 46.5 ps). The sign-off judges a
-  port register's late arrival against a mean midway between the
-  registers' early and late arrivals, which takes about 27 ps of the
-  47.05 ps before any chain offset. The sample-port chains that hang one
-  BUFx8 off a leaf net cannot be aimed earlier: aimed 5 ps after the early
-  mean instead of 15 (run 11), they read 38.6 to 42.1 ps at the tree
-  stage against 34 to 38 ps in run 10, and run 11 was stopped.
-- Two runs of the same flow on the same inputs and thread count differ
-  from the clock tree stage on: the logs of the tree and the global route
-  of runs 9 and 10 are the same line for line, but their database files
-  differ from the tree on, and so do the detailed routes (25,361 and
-  25,622 markers after the first router iteration). The cause was not
-  found. Runs 12 and 13, at 14 threads, were the same bit for bit up to
-  the ECO's detailed route (the same database checksums).
-- The SS timing model is optimistic on the setup check of `sf_ready`
-  when both it and the flat layout are timed with the sign-off derates:
-  33.79 ps in run 13 against the hand-off check's limit of 35 ps (run 10:
-  33.8 ps; run 9: 38.9 ps, failed). The model carries no derates, and
-  `sf_ready` has the longest input path of the block (329 um to
-  `u_output`), so the figure follows that path's wiring. The integration
-  notes give the margin to keep at each corner.
-- The flow's global-route estimate reads setup and hold better than the
-  extraction: +10.0 ps for both at global route against -1.9 ps of setup and -5.8 ps
-  of hold at the ECO's extraction (runs 10, 12 and 13). The ECO closes the gap after routing.
-- The largest class of hold buffers lies between separately gated clock
-  branches, inside `u_window` and from `u_stats` to `u_search`. The tree
-  builder balances each gated branch on its own: at FF the `u_window`
-  branches spread from 231.8 to 267.7 ps against 245.1 ps for its ungated
-  registers (placement estimates, run 8 trial). The branches are not
-  balanced yet.
-- Detailed routing needs about 40 GB of the machine's 47 GB (run 13: 40.5 GB),
-  and nothing large can run beside it. The touched-net route in the lab
-  needed as much (38.3 GB for 371 nets), so the peak does not come from
-  the number of nets to route; its cause was not found.
+- Each release flag of the output links sits beside its entry count,
+  about 240 um west of its ready port (run 14), so `ec_ready` and
+  `sf_ready` still cross the die to one register each. The valid flags
+  and the output register's load enable sit within 15 um of the ports.
+  The hold of `sf_ready` to its spare flag is the block's worst hold at
+  FF (+6.6 ps).
+- The ECO's route holds every wire that it keeps by writing it as
+  FIXED, which the router neither rips up nor rewrites, and checks after
+  the route that each held wire is exactly what it was
+  (`flow/clock_wires.tcl`). The touched-net route needed no retry in
+  the lab on run 13's database or in run 14, so why the earlier touched
+  routes (run 8, twice on run 10's database) stopped with DRT-1231 on
+  untouched pins was not found: with every other wire held, the router
+  never has to reach an untouched pin again. The held route still builds
+  its workers over the whole die (27 minutes in run 14) and peaks at
+  44.8 GB of the machine's 47 GB, more than the detailed route
+  (40.0 GB) or the fallback with only the clock wires held (38.6 GB in
+  the lab). Nothing else can run beside it.
+- The timing model matches the flat layout with ideal edges at its
+  ports, but with the constraints' BUFx2 at every input of both it reads
+  up to 7.5 ps more slack than the layout at SS (run 14; 8.1 ps on run
+  13's layout), over the 5 ps limit. Three constructions were tried
+  (scalar arcs 13.6 ps, slew tables to 60 ps 10.4 ps, to 120 ps 8.1 ps
+  on run 13's layout). The likely cause, not proven, is that the chip
+  times a driver into the model's lumped pin capacitance, while in the
+  layout the driver sees the wire behind the pin. The comparison runs in
+  `make handoff`, reports FAIL, and stands in `signoff/pending`; the
+  integration notes (section 9) list it.
+- Run 14's clock tree has more skew than run 13's (116.5 against
+  95.9 ps at SS), and the hold buffers rose by about 1,000 at every
+  stage (4,520 in the final database). The netlist is new (428 cells
+  more from the same synthesis script); the cause within the tree was
+  not traced. The largest classes lie inside `u_search` and `u_window`
+  and between separately gated clock branches, which the tree builder
+  balances each on its own (at FF the `u_window` branches spread from
+  231.8 to 267.7 ps against 245.1 ps for its ungated registers,
+  placement estimates, run 8 trial).
+- The flow's global-route estimate reads setup better than the
+  extraction: -1.3 ps at global route against -11.7 ps at the ECO's
+  extraction (run 14; run 13: +10.0 against -1.9). The ECO closes the
+  gap after routing.
+- Repeatability: on this host (15 CPUs, AMD EPYC) at 14 threads, the
+  build folders of runs 10, 12 and 13 have the same checksums from
+  `3_place.odb` to `5_3_fillcell.odb`, the route's inputs and its result
+  included (`scripts/route_inputs.sh`), so the flow repeats there. Run 9,
+  on the same host, differed from the clock tree on (25,361 violations
+  after the first router iteration against 25,622), and a rebuild of
+  release 1.0 on another machine of the same kind, whose global-route
+  figures were run 13's, read 25,362. Neither kept its files, so their
+  route inputs were not compared by checksum and the cause is not
+  known. Run 14's checksums stand in its run record for the next
+  rebuild.
 - One control mutant survives the sign-off's mutants check
   (`strip_pending` held at 1 in `sao_window`), since that check simulates
   a netlist without assertions through port-level benches. `make formal`
   proves the invariant that makes it harmless on `sao_window` by
   k-induction, and proves the mutant false by property-directed
   reachability (a counterexample 740 cycles from the start).
+
+Margins of release 1.0.1 (run 14): setup at SS +8.2 ps (target +5),
+hold at FF +6.6 ps (+5), port skew 6.1 ps under its limit (1 ps), and
+every bus-plan segment at least 42 ps (25 ps). All four are met.
 
 ## Use
 
@@ -148,8 +170,10 @@ generated result and is never committed.
 | `make sim`, `make window` | top-level testbench runs and the window-path testbench on the RTL |
 | `make function` | `signoff run --only lock,design,bench` |
 | `make synth floorplan place cts route final` | the flow, one stage after another |
-| `make eco` | repair on the routed database, the stage between `route` and `final`: extraction, repair (`flow/eco.tcl`), detailed route (`flow/eco_route.tcl`), extraction again and a Vt-swap trim (`flow/eco_trim.tcl`) whose swaps a plain session applies to the routed database, keeping every wire (`flow/eco_swap.tcl`); it copies the database unchanged when its extraction shows nothing to repair |
+| `make eco` | repair on the routed database, the stage between `route` and `final`: extraction, repair (`flow/eco.tcl`), detailed route of the touched nets with every other wire held (`flow/eco_route.tcl`, `flow/clock_wires.tcl`; if it does not complete, every signal wire is routed again with the clock wires held), extraction again and a Vt-swap trim (`flow/eco_trim.tcl`) whose swaps a plain session applies to the routed database, keeping every wire (`flow/eco_swap.tcl`); it copies the database unchanged when its extraction shows nothing to repair |
 | `make handoff` | builds the hand-off views from the final database into `build/handoff` and checks the LEF abstract and the Liberty models |
+| `make eco-hold-test`, `make ready-paths` | the held-wire encoding on the final database, with a bad input; the paths from the ready inputs |
+| `scripts/route_inputs.sh RESULTS` | checksums of the route's inputs and results, with the host and thread count, to compare two builds |
 | `make formal` | the strip-read proof of the window sequencer (k-induction), and the mutant `strip_pending` held at 1 proved false with a counterexample (abc pdr) |
 | `make layout-picture` | redraws `doc/layout_units.png` from the final placement |
 | `make signoff` | rebuilds everything to GDS and runs the whole sign-off, the own checks (`make own-checks`) and `make handoff`, each whatever the others gave, and fails if any of them failed or the ECO stage failed |
