@@ -28,7 +28,9 @@ rebuilt, levels and faults do not apply to this block. Every own check
 (four-state simulation, SLVT share, scan shift on the final netlist,
 bus-plan table, reserved M7 tracks in the GDS, floorplan check, formal
 proof, held-wire encoding, ready paths) and every hand-off check passed,
-and `make signoff` ended with status 0. The commits after `590ea96`
+and `make signoff` ended with status 0. The hand-off's comparison of the
+timing model with a BUFx2 at every input, a listed miss that does not stop
+the target, reported FAIL (7.5 ps against 5 ps; see known weaknesses). The commits after `590ea96`
 add a report script (`scripts/route_inputs.sh`) and change documents
 and records only.
 
