@@ -143,6 +143,11 @@ The valid flags and the load enable sit within 15 um of the ports, but
 the placer put each release flag beside its entry count, about 240 um
 to the west, so the ready inputs still cross the die to one register.
 
+After the run, ``signoff run --record`` on the same build renewed
+``runs/signoff.csv`` (SIGNOFF PASS, 28 checks, record not judged), and
+``signoff run --release`` against the renewed record gave SIGNOFF PASS
+with 29 checks, release true, record 20 of 20.
+
 Own checks and hand-off
 =======================
 
@@ -214,5 +219,4 @@ What was not done
   first iteration kept no files here, so its route inputs were not
   compared by checksum with run 13's, and the cause of that difference
   and of run 9's is not known.
-- ``signoff run --release`` was not run on this build.
 - The tree's larger skew and the extra hold buffers were not traced.

@@ -73,4 +73,6 @@ in 13 min 39 s and 14 min 6 s, beside the first stages of runs 11 and 12. On
 (code and flow of ``b5ec317``), all 12 passed in 13 min 15 s on an
 otherwise idle machine. On ``f80d521``, the code and flow of
 release 1.0.1 (``590ea96``) with the route-input script, all 12 passed in
-21 min 18 s, beside the sign-off of run 14.
+21 min 18 s, beside the sign-off of run 14. On ``8e6fcf4``, the documents
+and record of release 1.0.1, all 12 passed in 22 min 4 s, beside
+``signoff run --release`` on run 14's build.

@@ -30,7 +30,9 @@ bus-plan table, reserved M7 tracks in the GDS, floorplan check, formal
 proof, held-wire encoding, ready paths) and every hand-off check passed,
 and `make signoff` ended with status 0. The hand-off's comparison of the
 timing model with a BUFx2 at every input, a listed miss that does not stop
-the target, reported FAIL (7.5 ps against 5 ps; see known weaknesses). The commits after `590ea96`
+the target, reported FAIL (7.5 ps against 5 ps; see known weaknesses).
+On the same build, `signoff run --release` (the release bars, against the
+record renewed from run 14) also gave SIGNOFF PASS with 29 checks. The commits after `590ea96`
 add a report script (`scripts/route_inputs.sh`) and change documents
 and records only.
 
