@@ -83,6 +83,7 @@ whole, including the rows below the picture's last line.
 ---------------
 
 The header fields are placed as in the table. All other bits are ignored.
+Bits 24 and 25 are used from release 1.1 and ignored by release 1.0.1.
 
 ========= ============ ==========================================================
 Bits      Field        Meaning
@@ -90,8 +91,19 @@ Bits      Field        Meaning
 [6:0]     col          CTU column, 0 to 119
 [14:8]    row          CTU row, 0 to 127
 [22:16]   valid_rows   Valid luma rows, 1 to 64
+[24]      left_cut     The left CTU lies in another slice or tile (release 1.1)
+[25]      up_cut       The up CTU lies in another slice or tile (release 1.1)
 [47:32]   lambda       Lagrange multiplier, unsigned, squared sample error per bit
 ========= ============ ==========================================================
+
+HEVC codes ``sao_merge_left_flag`` only when the left CTB lies in the same
+slice and tile as the current one, and ``sao_merge_up_flag`` only when the up
+CTB does. The deblocker must therefore set ``left_cut`` and ``up_cut`` at
+every slice and tile boundary. The cut bits change the merge alone (section
+8). They do not change sample availability, because the SAO filter works
+across slice and tile boundaries. The cut bits of a bad header or of a
+dropped CTU have no effect. A deblocker that drives both bits 0 sees
+the behaviour of release 1.0.1.
 
 ``valid_rows`` is 64 for every CTU except those of the picture's last CTU
 row, which has 32 valid rows at 4,320 lines. A header with ``col`` above 119,
@@ -217,6 +229,13 @@ and no left neighbour, and CTU (6,1) both.
 
 Every sample of a dropped CTU is excluded from every bin.
 
+In tile scan order the first CTU of a tile column follows the last CTU of
+the previous tile. With two tile columns (0 to 59 and 60 to 119), CTU
+(60, 5) follows (119, 4), so its ``left_avail`` is 0. Its column 0 then stays
+out of edge classes 0, 2 and 3, although the SAO filter uses column 63 of
+CTU (59, 5) there. This costs coding quality only, and the bitstream stays
+legal. Releases 1.0.1 and 1.1 behave alike.
+
 5. Statistics
 =============
 
@@ -335,8 +354,9 @@ Edge   2            edge class k                 best offsets of categories 1 to
 8. Merge
 ========
 
-With L = ``left_avail`` and ``merge_en``, and U = ``up_avail`` and
-``merge_en``, three costs are formed:
+With L = ``left_avail`` and ``merge_en`` and not ``left_cut``, and
+U = ``up_avail`` and ``merge_en`` and not ``up_cut``, three costs are formed
+(release 1.0.1 ignores the cut bits):
 
 * cost_new = J_Y + J_C, plus rate[38] if L, plus rate[38] if U
 * cost_left = dD(left parameters) + rate[39]
