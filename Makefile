@@ -16,7 +16,7 @@ export TMPDIR := /tmp
 .PHONY: all ci test cases cases-check model-test lint sim window function mutants coverage \
         synth floorplan place cts route eco final early floorplan-check ci-flow ci-sim ci-function check-tests m7-gds-test m7-gds layout-final formal signoff views clean \
         handoff handoff-test layout-picture hold-classes eco-hold-test ready-paths \
-        eco1-copy eco1-synth eco1 eco1-function eco1-checks eco1-signoff ci-eco1
+        eco1-copy eco1-synth eco1 eco1-function eco1-checks eco1-clock-wires eco1-signoff ci-eco1
 
 all: final
 
@@ -125,14 +125,18 @@ ci-eco1:
 test: ci
 
 # ---------------------------------------------------------------- sign-off
-# Every part runs whatever the sign-off's verdict, and the target fails if
-# any part failed or the ECO stage left the routed database unrepaired
-signoff: final
+# Release 1.0.1 is built and signed off first, then ECO 1 is applied to its
+# final database and release 1.1 is signed off. Every part runs whatever
+# the sign-off's verdict, and the target fails if any part failed or an
+# ECO stage left its database unrepaired.
+signoff:
+	$(MAKE) -j2 --output-sync=target final eco1-synth
 	status=0; \
 	signoff run signoff/sao_engine.toml --out build/signoff/sao_engine || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) handoff || status=1; \
 	if [ -e $(REPORTS)/5_4_eco_failed.txt ]; then cat $(REPORTS)/5_4_eco_failed.txt; status=1; fi; \
+	$(MAKE) eco1-signoff || status=1; \
 	exit $$status
 
 clean:
@@ -301,7 +305,7 @@ eco1-copy:
 # The released synthesis script on the patched RTL. The copy's dates are new
 # at every copy, so synthesis is redone only when its inputs' content changed.
 eco1-synth: eco1-copy
-	sum=$$(cat $(ECO1)/rtl/*.sv $(ECO1)/flow/* $(ECO1)/constraints/* 2>/dev/null | sha256sum | cut -c1-16); \
+	sum=$$(cat $(ECO1)/rtl/*.sv $(ECO1)/flow/config.mk $(ECO1)/flow/run.sh $(ECO1)/flow/unit_cells.tcl $(ECO1)/constraints/* | sha256sum | cut -c1-16); \
 	if [ -s $(ECO1_RESULTS)/1_2_yosys.v ] && [ "$$(cat $(ECO1_RESULTS)/synth_inputs.sha256 2>/dev/null)" = "$$sum" ]; then \
 	  echo "eco1: synthesis of the patched RTL is up to date"; \
 	else \
@@ -321,6 +325,12 @@ eco1-function:
 eco1-checks:
 	$(MAKE) -C $(ECO1) -k own-checks
 
+eco1-clock-wires:
+	START_ODB=$(abspath $(RESULTS))/6_final.odb CHECK_ODB=$(abspath $(ECO1_RESULTS))/6_final.odb \
+	  CHECK_LEAVES=$(abspath $(ECO1_RESULTS))/5_eco1_leaves.txt CHECK_REPORT=$(abspath $(ECO1_REPORTS))/eco1_clock_wires.txt \
+	  $(FLOW) script scripts/eco1_clock_wires.tcl
+	test "$$(tail -n 1 $(ECO1_REPORTS)/eco1_clock_wires.txt)" = PASS
+
 eco1-signoff: eco1
 	status=0; \
 	signoff run signoff/sao_engine_eco1.toml --out $(ECO1_SIGNOFF) || status=1; \
@@ -329,5 +339,7 @@ eco1-signoff: eco1
 	$(MAKE) -C $(ECO1) handoff || status=1; \
 	$(PYTHON) scripts/compare_lef_pins.py $(HANDOFF)/sao_engine.lef $(ECO1)/build/handoff/sao_engine.lef \
 	  --report $(ECO1)/build/handoff/logs/lef_pins_1.0.1.txt || status=1; \
+	$(PYTHON) scripts/compare_lef_pins.py $(HANDOFF)/sao_engine.lef $(HANDOFF)/sao_engine.lef --selftest \
+	  --report $(ECO1)/build/handoff/logs/lef_pins_selftest.txt >/dev/null || status=1; \
 	if [ -e $(ECO1_REPORTS)/eco1_failed.txt ]; then cat $(ECO1_REPORTS)/eco1_failed.txt; status=1; fi; \
 	exit $$status
