@@ -398,3 +398,30 @@ them or accept them.
   the netlist with supplies was compared with no layout.
 * Dynamic drop and current density were not analysed. The ASAP7 technology
   LEF states no current limits.
+
+10. Release 1.1
+===============
+
+Release 1.1 (change ECO 1) makes the merge follow slice and tile
+boundaries. The deblocker must drive header bit 24 (``left_cut``) to 1
+when the left CTU lies in another slice or tile, and bit 25 (``up_cut``)
+to 1 when the up CTU does, in every header beat (sao_engine Interface
+Specification, section 3.2). Release 1.0.1 ignores both bits, and release
+1.1 with both bits at 0 behaves as release 1.0.1. The table lists what
+differs between the two releases.
+
+===================== ================================== ==================================
+Item                  Release 1.0.1                      Release 1.1
+===================== ================================== ==================================
+Header bits 24 and 25 ignored                            ``left_cut`` and ``up_cut``
+Merge left and up     whenever the neighbour is          only within the same slice and
+                      available and ``merge_en`` is 1    tile as well
+Pins and outline      as placed in release 1.0           unchanged, compared with 1.0.1's
+                                                         LEF by ``make eco1-signoff``
+Database              run 14                             ECO 1 on run 14's database
+===================== ================================== ==================================
+
+Release 1.1 is not yet signed off, so its views are not yet handed off.
+The hand-off of 1.1 is built by ``make eco1-signoff`` from the ECO
+database into ``build/eco1/build/handoff``, with the same checks as
+release 1.0.1's.

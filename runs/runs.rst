@@ -36,6 +36,8 @@ Run   RTL          Stage        WNS, ps    TNS, ns    Hold     Overflow   DRC   
 13    ``4c10d17``  sign-off     +5.7       0          0        0          0     91,161       run13_release.rst
 14    ``fbe8500``  global route -1.3       -0.001     4,296    0          --    91,589       run14_release.rst
 14    ``fbe8500``  sign-off     +8.2       0          0        0          0     91,589       run14_release.rst
+15    ``47ca1fe``  ECO edit     +8.2       0          --       --         --    92,690       run15_eco1_lab.rst
+15    ``47ca1fe``  ECO route    --         --         --       --         16    92,690       run15_eco1_lab.rst
 ===== ============ ============ ========== ========== ======== ========== ===== ============ ==================================
 
 Run 11 was stopped in global routing (its port chains, see the record).
@@ -46,6 +48,10 @@ global-route WNS is the hook's own figure. Run 13, on commit ``a2aff9b``
 on commit ``590ea96``, is release 1.0.1: SIGNOFF PASS, with new RTL in
 ``u_output`` (hence the new cell count), an ECO that holds the wires it
 keeps, and a timing model with the derates in its arcs.
+Run 15 is ECO 1 (release 1.1) in a lab on run 14's final database: its
+cells are those of the resynthesized patched RTL, which the ECO copies
+cones from, its edit slack is the estimate with the start's extraction,
+and its route stopped at 16 markers.
 
 Cells are those of the flat synthesis. Hold is the number of hold
 violations reported after the tree (global route rows of runs 7 to 9, 13 and 14: hold buffers in the
@@ -75,4 +81,5 @@ otherwise idle machine. On ``f80d521``, the code and flow of
 release 1.0.1 (``590ea96``) with the route-input script, all 12 passed in
 21 min 18 s, beside the sign-off of run 14. On ``8e6fcf4``, the documents
 and record of release 1.0.1, all 12 passed in 22 min 4 s, beside
-``signoff run --release`` on run 14's build.
+``signoff run --release`` on run 14's build. On ``47ca1fe``, which adds the bench of the ECO 1 copy as a fourth
+stream, all 13 passed in 20 min 9 s, beside the ECO route labs.

@@ -1,0 +1,104 @@
+===========================================
+Run 15: ECO 1 on the release 1.0.1 database
+===========================================
+
+The stages of ECO 1 were run in a lab build on the final database of run
+14 (release 1.0.1), copied from its build folder, with the code of
+``8580413`` and the make targets of ``b5a5280``. This is not a clean
+``make signoff``: the database of 1.0.1 was not rebuilt, and the sign-off
+of release 1.1 was not reached, because the route did not complete.
+
+Function
+========
+
+The patch (``47ca1fe``) passed on its copy of the sources. The figures
+are those of the patched worktree and of a trial of the ECO's sign-off
+configuration with ``--only design,bench,faults``.
+
+===================================== ======================================
+Check                                 Result
+===================================== ======================================
+``make model-test``                   42 passed
+``make cases-check``                  passed
+``make sim``                          13 of 13, 774 cycles a CTU, latency 258
+``make window``                       passed, 6 cycles
+Sign-off bench                        16 of 16 items (12 runs)
+Sign-off mutants                      30 of 30, 19 of 20 in control
+Sign-off coverage                     99.82% of lines, 99.33% of branches
+Sign-off faults (ECO configuration)   4 of 4 fail the bench
+Bench on the RTL of 1.0.1             framing fails at ec beats 13, 16, 17,
+                                      19, 22, 24, 25 and 35
+Four-state and formal in the copy     passed
+===================================== ======================================
+
+The landing checks of ``47ca1fe`` passed, 13 of 13 in 20 min 9 s, with
+the bench of the patched copy as a fourth stream, beside the labs of the
+route.
+
+Edit
+====
+
+``flow/eco1_edit.tcl`` ran in 7 minutes at 4 threads. Its report
+(``eco1_edit.txt``)::
+
+    Cells added 106: 14 SDFHx1, 70 gates, 8 buffers, 14 HB4xp67
+    Cells removed by the sweep 6: _151221_, _151222_, _151223_, _151224_, hold20423, hold20424
+    Fillers removed under new cells 153
+    Nets touched 161, of which 7 clock nets
+    Scan chain lengths before 96 2486 2486 2486 2485 2486 2486 2486, after 96 2488 2488 2488 2487 2488 2488 2488
+    port_skew        PASS 40.96 ps, limit 47.05
+
+The 14 flops sit on six ``clk`` leaves and one leaf of the handoff gate,
+two to a leaf, none of which drives a port-chain buffer or a port
+register. Before routing, setup read +8.23 ps at SS and hold +7.83 ps at
+FF with the start's extraction on every released net; with global-route
+estimates on every touched net, hold read -0.02 ps
+(``u_input.port_data[159]/SI``), where the same estimate reads -3.14 ps on
+the unedited database. The new paths had at least +423 ps of setup and
++10.05 ps of hold. ``scripts/eco1_check.tcl`` passed: 14 new flops with
+their synthesized names, 159 start cells removed (153 fillers, 6 swept),
+no released cell moved, 161 nets changed and listed.
+
+Route
+=====
+
+The route of 1.0.1's ECO held every kept wire as FIXED and peaked at
+44.8 GB. Held as FIXED, a wire is a net to the router, and each worker
+of a batch (about a quarter of the die) keeps a copy of every net in its
+region until the batch ends. Fewer threads did not lower the peak (36.1 GB
+at 8 threads, stopped 10 to 20% into the first pass), nor did smaller
+workers (32.7 GB at 20% and rising). ``flow/eco1_route.sh`` therefore
+routes in a session read from DEF, where every held wire but the 113 on a
+non-default rule is a special wire, and splices the routed wiring into the
+edited database. On run 14's own ECO edit it took 28.6 minutes at 8
+threads, peaked at 28.2 GB, and ended with 0 markers and 0 of 101,364
+held wires changed.
+
+On the ECO 1 edit the route did not converge::
+
+    nets to route 161 (161 listed, 0 without a wire and not listed), 3248 guides
+    held: 102471 wires as special wires (1917639 boxes), 113 wires on a non-default rule as FIXED
+    route: detailed route 25.6 minutes
+    router markers 16
+    route minutes 26.4, peak 23.6 GB
+    FAIL
+
+The markers (15 shorts on M2, 1 on M3) stayed at 16 from the seventh
+iteration on, in a first attempt that was stopped in its tenth iteration
+after 31 minutes and in a second one limited to nine iterations. Each
+short joins a routed net with a held wire. Held wires of released nets
+run on M2, with their vias, over the footprints of new cells placed in
+filler space (for example ``net10986`` over ``eco1_129902`` at
+123.66, 78.03 um), and as special wires they cannot move, so the new
+cells' pins cannot be reached without a short. One of them is a clock
+wire (``clknet_leaf_15_u_window.g_column[1].column_clk``). The ECO of
+1.0.1 removed the wires of every net of the cells beside a new cell, and
+the route on run 14's edit converged for that reason.
+
+Open
+====
+
+- The edit must keep new cells off sites under held clock wires and
+  reroute every held signal net whose wire crosses a new cell.
+- The sign-off of release 1.1 (equivalence, frozen, timing, clocks, DRC,
+  LVS and the own checks on the ECO database) has not run.

@@ -46,6 +46,24 @@ every corner. The pins, their order and the outline are those of
 release 1.0. Every figure in the table below is run 14's unless another
 run is named. What stays open is listed under known weaknesses.
 
+**Release 1.1 (change ECO 1) is in progress and not signed off.** The
+deblocker marks slice and tile boundaries in header bits 24 and 25, and
+the merge offers left and up only within the same slice and tile
+(sao_engine Interface Specification, sections 3.2 and 8). The change is
+made as an ECO on the final database of release 1.0.1, whose RTL, flow
+and tests stay as they are: `eco/eco1/eco1.patch` changes a copy of the
+sources in `build/eco1`, `flow/eco1.sh` copies the changed logic into the
+1.0.1 database, places it in filler space with every released cell
+locked and routes only the touched nets, and
+`signoff/sao_engine_eco1.toml` signs it off (specification, section 12).
+`make signoff` builds and signs off 1.0.1 first, as before, and then
+applies ECO 1 and signs off 1.1. The patched copy passes the bench,
+mutants, coverage and its four faults, and the landing checks run its
+bench. In the lab on run 14's database (run 15) the edit passed, but the
+route of the touched nets did not complete (see known weaknesses), so
+`make signoff` ends with status 1 at this commit, after 1.0.1 has been
+signed off.
+
 ## Targets and results
 
 Every figure names the run that gave it. Runs are listed in
@@ -96,6 +114,19 @@ the count by unit and why the lane count stays at 8. The die of
 
 These were found by probes, runs or reasoning and are not yet fixed.
 
+- ECO 1's route of the touched nets did not complete in run 15: 16
+  shorts (15 on M2) stayed from the seventh iteration on. Held wires of
+  released nets run on M2 over new cells placed in filler space, and in
+  the route session they are fixed shapes, so the new cells' pins cannot
+  be reached without a short; one of them is a clock wire. The ECO of
+  1.0.1 removed the wires of every net of the cells beside a new cell,
+  and the edit of ECO 1 does not yet. Until it does, release 1.1 has no
+  routed database and its sign-off has not run.
+- In ECO 1 the `left_cut` bit of the second header-queue entry can
+  never change a decision: a header waits there only behind a CTU that it
+  ends, so its `left_avail` is 0. The flop stays, because the entry is
+  written as one header (found by reasoning while writing the cases).
+
 - Each release flag of the output links sits beside its entry count,
   about 240 um west of its ready port (run 14), so `ec_ready` and
   `sf_ready` still cross the die to one register each. The valid flags
@@ -113,7 +144,10 @@ These were found by probes, runs or reasoning and are not yet fixed.
   its workers over the whole die (27 minutes in run 14) and peaks at
   44.8 GB of the machine's 47 GB, more than the detailed route
   (40.0 GB) or the fallback with only the clock wires held (38.6 GB in
-  the lab). Nothing else can run beside it.
+  the lab). Nothing else can run beside it. ECO 1's route holds the
+  wires as special wires in a session read from DEF, which the router
+  does not copy into its workers: 28.2 GB on run 14's own ECO edit (run
+  15).
 - The timing model matches the flat layout with ideal edges at its
   ports, but with the constraints' BUFx2 at every input of both it reads
   up to 7.5 ps more slack than the layout at SS (run 14; 8.1 ps on run
@@ -169,7 +203,7 @@ generated result and is never committed.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks that CI runs (`.ci/run`) |
+| `make test` | the landing checks that CI runs (`.ci/run`), 13 in four streams, the bench of the ECO 1 copy among them |
 | `make model-test`, `make cases` | reference model tests; regenerate `tests/cases/` |
 | `make sim`, `make window` | top-level testbench runs and the window-path testbench on the RTL |
 | `make function` | `signoff run --only lock,design,bench` |
@@ -180,6 +214,8 @@ generated result and is never committed.
 | `scripts/route_inputs.sh RESULTS` | checksums of the route's inputs and results, with the host and thread count, to compare two builds |
 | `make formal` | the strip-read proof of the window sequencer (k-induction), and the mutant `strip_pending` held at 1 proved false with a counterexample (abc pdr) |
 | `make layout-picture` | redraws `doc/layout_units.png` from the final placement |
-| `make signoff` | rebuilds everything to GDS and runs the whole sign-off, the own checks (`make own-checks`) and `make handoff`, each whatever the others gave, and fails if any of them failed or the ECO stage failed |
+| `make eco1-copy`, `make eco1-function` | applies `eco/eco1/eco1.patch` to a copy of the sources in `build/eco1`; runs `signoff run signoff/sao_engine_eco1.toml --only lock,design,bench` on it |
+| `make eco1`, `make eco1-signoff` | resynthesizes the patched copy and applies ECO 1 to the final database of 1.0.1 (`flow/eco1.sh`: `flow/eco1_edit.tcl`, `scripts/eco1_check.tcl`, `flow/eco1_route.sh`, the flow's finish); signs off release 1.1, runs the own checks in the copy, compares the clock wires and the LEF pins with 1.0.1's and builds the hand-off views of 1.1 in `build/eco1/build/handoff` |
+| `make signoff` | rebuilds release 1.0.1 to GDS and runs its whole sign-off, the own checks (`make own-checks`) and `make handoff`, then `make eco1-signoff`, each whatever the others gave, and fails if any of them failed or an ECO stage failed |
 
 The block is flat, so its sign-off timing is its flat timing.
