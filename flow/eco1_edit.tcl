@@ -48,6 +48,7 @@ set setup_margin_ps   10.0
 set hold_margin_ps    $::env(HOLD_SLACK_MARGIN)
 set port_skew_limit_ps [expr {0.05 * 941.0}]
 set cells_ceiling     300
+set nets_ceiling      1000
 set flops_per_leaf    2
 set flops_per_chain   2
 set hold_master       HB4xp67_ASAP7_75t_L
@@ -824,6 +825,84 @@ dict for {name entry} $new_flops {
 }
 
 # =============================================================================
+# Wires near new cells
+# =============================================================================
+
+# Boxes of a wire on M1 and M2, and of its vias down to them, as
+# {x0 y0 x1 y1}. The path iterator reuses its shape, so each box is read
+# at once.
+proc sao::low_boxes {wire} {
+    set boxes {}
+    set iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $shape]} {
+            set box [$shape cget -shape]
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} { set via [$box getVia] }
+                set layer [[$via getBottomLayer] getName]
+            } else {
+                set layer [[$box getTechLayer] getName]
+            }
+            if {$layer in {M1 M2}} { lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+        }
+    }
+    return $boxes
+}
+
+# Boxes by placement row, each with a tag
+proc sao::row_index {entries} {
+    set index {}
+    foreach entry $entries {
+        lassign $entry x0 y0 x1 y1
+        for {set row [expr {$y0 / $::row_height}]} {$row <= ($y1 - 1) / $::row_height} {incr row} {
+            dict lappend index $row $entry
+        }
+    }
+    return $index
+}
+
+# Tag of the first indexed box that overlaps the given one, or nothing
+proc sao::overlap {index x0 y0 x1 y1} {
+    for {set row [expr {$y0 / $::row_height}]} {$row <= ($y1 - 1) / $::row_height} {incr row} {
+        if {![dict exists $index $row]} continue
+        foreach entry [dict get $index $row] {
+            lassign $entry ex0 ey0 ex1 ey1 tag
+            if {$x0 < $ex1 && $ex0 < $x1 && $y0 < $ey1 && $ey0 < $y1} { return $tag }
+        }
+    }
+    return ""
+}
+
+# A new cell's footprint reaches one M2 pitch beyond it on either side,
+# where its pin access can still reach a held wire
+set m2_pitch [[[$db getTech] findLayer M2] getPitch]
+proc sao::footprints {cells} {
+    set entries {}
+    foreach inst $cells {
+        set box [$inst getBBox]
+        lappend entries [list [expr {[$box xMin] - $::m2_pitch}] [$box yMin] \
+            [expr {[$box xMax] + $::m2_pitch}] [$box yMax] [$inst getName]]
+    }
+    return [sao::row_index $entries]
+}
+
+# Clock wires that the edits leave alone, which the route keeps exactly
+proc sao::held_clock_boxes {} {
+    set entries {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+        set name [$net getName]
+        if {![dict exists $::start_pins $name] || [dict get $::start_pins $name] ne [sao::pins $net]} continue
+        foreach box [sao::low_boxes [$net getWire]] { lappend entries [concat $box [list $name]] }
+    }
+    return [sao::row_index $entries]
+}
+
+# =============================================================================
 # Legalization
 # =============================================================================
 
@@ -831,7 +910,9 @@ dict for {name entry} $new_flops {
 # is LOCKED for the detailed placement and PLACED again after it. Fillers
 # inside a window round each new cell are taken out for the placement, and
 # those that no new cell covers afterwards go back exactly as they were.
-# Returns the fillers that new cells took.
+# A filler stays where a held clock wire runs on M1 or M2 within one M2
+# pitch of it, because the route cannot move that wire off a new cell's
+# pins. Returns the fillers that new cells took.
 proc sao::legalize {cells window_x window_y} {
     set block [ord::get_db_block]
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -848,6 +929,8 @@ proc sao::legalize {cells window_x window_y} {
         }
     }
 
+    set clock_boxes [sao::held_clock_boxes]
+    set under_clock 0
     set locked {}
     set taken_out {}
     foreach inst [$block getInsts] {
@@ -858,9 +941,14 @@ proc sao::legalize {cells window_x window_y} {
             set row [expr {$y / $row_height}]
             if {![dict exists $windows $row]} { set windows_here {} } else { set windows_here [dict get $windows $row] }
             set x1 [expr {$x + [$master getWidth]}]
+            set y1 [expr {$y + [$master getHeight]}]
             foreach box $windows_here {
                 lassign $box wx0 wy0 wx1 wy1
-                if {$x < $wx1 && $wx0 < $x1 && $y < $wy1 && $wy0 < $y + [$master getHeight]} {
+                if {$x < $wx1 && $wx0 < $x1 && $y < $wy1 && $wy0 < $y1} {
+                    if {[sao::overlap $clock_boxes [expr {$x - $::m2_pitch}] $y [expr {$x1 + $::m2_pitch}] $y1] ne ""} {
+                        incr under_clock
+                        break
+                    }
                     lappend taken_out [list [$inst getName] [$master getName] [list $x $y] [$inst getOrient]]
                     odb::dbInst_destroy $inst
                     set inst ""
@@ -960,7 +1048,8 @@ proc sao::legalize {cells window_x window_y} {
             }
         }
     }
-    puts "eco1_edit: [llength $cells] cells legalized, [llength $taken_out] fillers taken out, [llength $removed] kept out, $filled fill cells added"
+    puts "eco1_edit: [llength $cells] cells legalized, [llength $taken_out] fillers taken out, [llength $removed] kept out,\
+        $filled fill cells added, $under_clock fillers left under held clock wires"
     return $removed
 }
 
@@ -1233,6 +1322,23 @@ dict for {name state} $start_cells {
     }
 }
 
+# A held signal wire on M1 or M2 within a new cell's footprint would meet
+# the cell's pin access, and the route cannot move a held wire. Such nets
+# lose their wires and are routed again on the guides of the start.
+set footprints [sao::footprints $new_cells]
+set rerouted {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+    if {[dict exists $touched [$net getName]]} continue
+    foreach box [sao::low_boxes [$net getWire]] {
+        if {[sao::overlap $footprints {*}$box] ne ""} {
+            lappend rerouted [$net getName]
+            odb::dbWire_destroy [$net getWire]
+            break
+        }
+    }
+}
+
 # Every touched net leaves without a wire and with guides for the route
 set unrouted {}
 set touched_names [lsort [sao::nets_to_route $touched {}]]
@@ -1291,6 +1397,7 @@ sao::note "Cells removed by the sweep [dict size $swept]: [join [lsort [dict key
 sao::note "Fillers removed under new cells [llength $fillers_removed] (5_eco1_fillers.txt)"
 sao::note "Anchor inputs connected [set anchor_loads], on copies of [dict size $anchor_copies] existing signals"
 sao::note "Nets touched [llength $touched_names], of which $clock_nets clock nets (5_eco1_nets.txt)"
+sao::note "Held nets over new cells rerouted [llength $rerouted]: [join [lsort $rerouted] {, }]"
 sao::note ""
 sao::note "Clock leaves that gained a flop (5_eco1_leaves.txt). The clock arrival of one released sink of"
 sao::note "each, in ps, is given at the start and in the estimated view, as the extracted view keeps the"
@@ -1347,6 +1454,8 @@ dict for {name entry} $new_flops { dict incr per_chain [dict get $entry chain] }
 set chain_counts [dict values $per_chain]
 set clk_lengths [lrange $lengths_after 1 end]
 sao::check cells_added [expr {$added_count < $cells_ceiling}] "$added_count, under $cells_ceiling"
+sao::check nets_rerouted [expr {[llength $touched_names] <= $nets_ceiling}] \
+    "[llength $touched_names] nets to route, [llength $rerouted] of them held nets over new cells, at most $nets_ceiling"
 sao::check registers [expr {[dict size $new_flops] == [llength [lsearch -all -index 1 $eco1_targets new]]}] \
     "[dict size $new_flops] new, [llength [lsearch -all -index 1 $eco1_targets changed]] changed"
 sao::check released_cells [expr {![llength $moved] && ![llength $resized] && ![llength $lost]}] \

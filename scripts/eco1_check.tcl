@@ -303,6 +303,73 @@ foreach net [$block getNets] {
 item nets [expr {![llength $problems]}] "$touched changed, [dict size $listed] listed; [join [lrange $problems 0 5] {; }]"
 
 # =============================================================================
+# Held wires over new cells
+# =============================================================================
+
+# The route holds every unlisted wire as it is, so no such wire may have a
+# shape on M1 or M2, or a via down to them, within a new cell or one M2
+# pitch to its left or right, where the cell's pin access would short it.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set pitch [[[[ord::get_db] getTech] findLayer M2] getPitch]
+set low_layers {M1 M2}
+
+set footprints {}
+foreach inst [$block getInsts] {
+    if {[$start findInst [$inst getName]] ne "NULL"} continue
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    set box [$inst getBBox]
+    for {set row [expr {[$box yMin] / $row_height}]} {$row <= ([$box yMax] - 1) / $row_height} {incr row} {
+        dict lappend footprints $row [list [expr {[$box xMin] - $pitch}] [$box yMin] \
+            [expr {[$box xMax] + $pitch}] [$box yMax] [$inst getName]]
+    }
+}
+
+proc cell_under {x0 y0 x1 y1} {
+    for {set row [expr {$y0 / $::row_height}]} {$row <= ($y1 - 1) / $::row_height} {incr row} {
+        if {![dict exists $::footprints $row]} continue
+        foreach footprint [dict get $::footprints $row] {
+            lassign $footprint fx0 fy0 fx1 fy1 name
+            if {$x0 < $fx1 && $fx0 < $x1 && $y0 < $fy1 && $fy0 < $y1} { return $name }
+        }
+    }
+    return ""
+}
+
+set problems {}
+set over 0
+set iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $listed [$net getName]]} continue
+    set hit ""
+    $iterator begin [$net getWire]
+    while {$hit eq "" && [$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $shape]} {
+            set box [$shape cget -shape]
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} { set via [$box getVia] }
+                set layer [[$via getBottomLayer] getName]
+            } else {
+                set layer [[$box getTechLayer] getName]
+            }
+            if {$layer ni $low_layers} continue
+            set hit [cell_under [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            if {$hit ne ""} {
+                set hit "[$net getName] ([$net getSigType]) $layer at [$box xMin] [$box yMin] over $hit"
+                break
+            }
+        }
+    }
+    if {$hit ne ""} {
+        incr over
+        lappend problems $hit
+    }
+}
+item held_wires [expr {!$over}] "$over held nets over new cells; [join [lrange $problems 0 5] {; }]"
+
+# =============================================================================
 # Verdict
 # =============================================================================
 
