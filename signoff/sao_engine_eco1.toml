@@ -17,56 +17,21 @@ odb   = "$copy/build/flow/results/asap7/sao_engine/base/6_final.odb"
 gds   = "$copy/build/flow/results/asap7/sao_engine/base/6_final.gds"
 
 # ---------------------------------------------------------------- the change against 1.0.1
-# Every cell of release 1.0.1 stays where it is. The exceptions are the
-# fillers that the ECO takes out under its new cells and the released gates
-# that its sweep removes (the ECO stage lists both, 5_eco1_fillers.txt and
-# 5_eco1_swept.txt), and the 14 new flops, which are new sinks of the tree.
+# Every cell of release 1.0.1 stays where it is, but for the gates of the
+# old left_ok and up_ok logic that the ECO sweeps (5_eco1_swept.txt), and
+# the 14 new flops are new sinks of the tree. The check does not count
+# filler cells, so the fillers taken out under new cells
+# (5_eco1_fillers.txt) cannot be listed: a name that matches no change
+# fails it.
 [frozen]
 start  = "$start"
 keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
     "u_input.queue_cut*", "u_input.bank_cut*", "u_window.win_cut*", "u_stats.component_cut*",
     "u_stats.hand_cut*",
-    "_151221_", "_151222_", "_151223_", "_151224_", "hold20423", "hold20424",
-    "FILLER_233_1591", "FILLER_235_1620", "FILLER_254_1776", "FILLER_255_1777",
-    "FILLER_257_1816", "FILLER_257_1838", "FILLER_258_1821", "FILLER_258_1843",
-    "FILLER_258_1865", "FILLER_260_1871", "FILLER_260_1893", "FILLER_260_1903",
-    "FILLER_263_1818", "FILLER_263_1880", "FILLER_264_1789", "FILLER_264_1811",
-    "FILLER_264_1922", "FILLER_264_1932", "FILLER_264_1947", "FILLER_265_1789",
-    "FILLER_265_1811", "FILLER_265_1813", "FILLER_265_1833", "FILLER_265_1839",
-    "FILLER_266_1798", "FILLER_266_1804", "FILLER_272_2000", "FILLER_272_2028",
-    "FILLER_272_2034", "FILLER_275_1988", "FILLER_275_1998", "FILLER_276_2061",
-    "FILLER_276_2090", "FILLER_277_2017", "FILLER_277_2297", "FILLER_277_2319",
-    "FILLER_278_2274", "FILLER_278_2296", "FILLER_278_2302", "FILLER_279_2246",
-    "FILLER_279_2252", "FILLER_279_2261", "FILLER_279_2275", "FILLER_279_2281",
-    "FILLER_280_2233", "FILLER_280_2255", "FILLER_281_2171", "FILLER_281_2193",
-    "FILLER_281_2272", "FILLER_281_2294", "FILLER_282_2240", "FILLER_282_4348",
-    "FILLER_283_2424", "FILLER_283_3376", "FILLER_283_3386", "FILLER_283_5284",
-    "FILLER_283_5306", "FILLER_285_2222", "FILLER_285_2236", "FILLER_285_2270",
-    "FILLER_287_2251", "FILLER_287_2273", "FILLER_288_2265", "FILLER_289_2286",
-    "FILLER_289_2296", "FILLER_290_2012", "FILLER_290_2034", "FILLER_291_2007",
-    "FILLER_291_2029", "FILLER_291_2051", "FILLER_293_2284", "FILLER_305_2538",
-    "FILLER_305_2560", "FILLER_306_4439", "FILLER_307_2357", "FILLER_307_2359",
-    "FILLER_307_2363", "FILLER_307_3499", "FILLER_307_3505", "FILLER_307_5376",
-    "FILLER_307_5390", "FILLER_322_2586", "FILLER_322_2608", "FILLER_323_2575",
-    "FILLER_323_2597", "FILLER_323_2611", "FILLER_324_2513", "FILLER_324_2527",
-    "FILLER_326_2390", "FILLER_326_2426", "FILLER_327_2405", "FILLER_327_2427",
-    "FILLER_327_2513", "FILLER_332_6244", "FILLER_333_2452", "FILLER_333_2458",
-    "FILLER_333_2493", "FILLER_341_2534", "FILLER_341_2544", "FILLER_343_2408",
-    "FILLER_343_2430", "FILLER_343_2440", "FILLER_343_2442", "FILLER_347_2304",
-    "FILLER_347_2449", "FILLER_349_2645", "FILLER_350_2431", "FILLER_354_2660",
-    "FILLER_354_2682", "FILLER_356_2683", "FILLER_356_2689", "FILLER_356_2691",
-    "FILLER_366_3727", "FILLER_366_3741", "FILLER_366_3827", "FILLER_369_3807",
-    "FILLER_369_3821", "FILLER_369_3879", "FILLER_369_3885", "FILLER_370_4614",
-    "FILLER_370_4624", "FILLER_371_3926", "FILLER_372_4208", "FILLER_372_4495",
-    "FILLER_372_4517", "FILLER_372_5150", "FILLER_372_5172", "FILLER_372_5813",
-    "FILLER_373_4516", "FILLER_373_4538", "FILLER_373_4542", "FILLER_373_5155",
-    "FILLER_373_5177", "FILLER_373_5800", "FILLER_373_5822", "FILLER_374_4533",
-    "FILLER_374_5681", "FILLER_374_5695", "FILLER_375_5667", "FILLER_375_5689",
-    "FILLER_377_3808", "FILLER_378_3789", "FILLER_378_3811", "FILLER_378_3815",
-    "FILLER_378_3841", "FILLER_378_3863", "FILLER_379_3851"
+    "_151221_", "_151222_", "_151223_", "_151224_", "hold20423", "hold20424"
 ]
-reason = "ECO 1 removes 147 fillers under its new cells and 6 gates of the old left_ok and up_ok logic (4 gates, 2 hold buffers) that no longer drive anything, and adds 14 flops to the clock tree"
+reason = "ECO 1 removes 6 gates of the old left_ok and up_ok logic (4 gates, 2 hold buffers) that no longer drive anything, and adds 14 flops to the clock tree"
 
 [[goal]]
 figure = "cells_added"
