@@ -260,47 +260,51 @@ sign-off's bench check runs. ``make sim`` also runs the case
 |     |                                              |          | 0645990).                                  | names a removed and a shortened    |
 |     |                                              |          |                                            | held wire.                         |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
-| 31  | The ECO's touched-net route had never        | Serious  | ECO 1 routes only its touched nets, in a   | Run 15: on run 14's ECO edit 28.2  |
-|     | completed on some databases (DRT-1231 in run |          | session read from DEF in which every held  | GB, 0 markers, 0 of 101,364 held   |
-|     | 8 and on run 10's), its fallback rerouted    |          | wire is a special wire, and splices the    | wires changed, 28.6 min. On the    |
-|     | the clock nets, and the held route of run 14 |          | wiring into the edited database; a held    | ECO 1 edit 23.6 GB but 16 markers: |
-|     | peaked at 44.8 GB of 47 GB.                  |          | wire that changed fails the stage          | held M2 wires over new cells.      |
-|     |                                              |          | (flow/eco1_route.sh, 8580413). No fallback | Open: the edit must reroute them.  |
-|     |                                              |          | reroutes a clock wire.                     |                                    |
+| 31  | The ECO's touched-net route had never        | Serious  | ECO 1 routes only its touched nets, in a   | Run 15: 329 nets routed (168 held  |
+|     | completed on some databases (DRT-1231 in run |          | session read from DEF in which every held  | nets over new cells), 0 markers, 0 |
+|     | 8 and on run 10's), its fallback rerouted    |          | wire is a special wire, and splices the    | of 102,416 held wires changed,     |
+|     | the clock nets, and the held route of run 14 |          | wiring into the edited database; a held    | 22.4 min, 24.3 GB; on run 14's own |
+|     | peaked at 44.8 GB of 47 GB.                  |          | wire that changed fails the stage. Held    | ECO edit 28.2 GB. The first route  |
+|     |                                              |          | signal nets whose wires cross a new cell   | stopped at 16 shorts before the    |
+|     |                                              |          | are rerouted, and new cells stay off held  | fix.                               |
+|     |                                              |          | clock wires (8580413, 580e08b). No         |                                    |
+|     |                                              |          | fallback reroutes a clock wire.            |                                    |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
 | 32  | New flops on a port-chain leaf delay every   | Serious  | New flops go only on leaves that drive no  | Run 15: 7 leaves, none with a port |
 |     | sink of the leaf by some picoseconds,        |          | port-chain buffer or port register, two to | tap; port skew 40.96 ps before     |
-|     | against a worst port register of 46.95 ps    |          | a leaf, and the edit measures the port     | routing (run 14: 40.97 ps). Open:  |
-|     | (limit 47.05 ps).                            |          | skew against the sign-off mean before      | the sign-off clocks check on the   |
-|     |                                              |          | routing.                                   | ECO database.                      |
+|     | against a worst port register of 46.95 ps    |          | a leaf, and the edit measures the port     | routing (run 14: 40.97 ps);        |
+|     | (limit 47.05 ps).                            |          | skew against the sign-off mean before      | sign-off clocks check passed on    |
+|     |                                              |          | routing.                                   | the ECO database; only those 7     |
+|     |                                              |          |                                            | clock wires differ from 1.0.1.     |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
-| 33  | Stitching the new flops into the nearest     | Serious  | Each new flop joins the nearest clk chain  | Run 15: chains 96 and 2,487 to     |
-|     | chain puts eight u_input flops on one chain, |          | 1 to 7, two at most per chain, never chain | 2,488; floorplan check passed on   |
-|     | past the floorplan check's spread of two,    |          | 0, and shift hold is repaired on the new   | the edit and scan shift passed on  |
-|     | and may put a hand_desc flop on chain 0.     |          | paths.                                     | an earlier edit with the same      |
-|     |                                              |          |                                            | chains. Open: both on the ECO's    |
-|     |                                              |          |                                            | final database.                    |
+| 33  | Stitching the new flops into the nearest     | Serious  | Each new flop joins the nearest clk chain  | Run 15, ECO database: chains 96    |
+|     | chain puts eight u_input flops on one chain, |          | 1 to 7, two at most per chain, never chain | and 2,487 to 2,488, floorplan      |
+|     | past the floorplan check's spread of two,    |          | 0, and shift hold is repaired on the new   | check passed, scan shift through   |
+|     | and may put a hand_desc flop on chain 0.     |          | paths.                                     | all eight chains with 0            |
+|     |                                              |          |                                            | mismatches, sign-off slack passed  |
+|     |                                              |          |                                            | in shift mode.                     |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
-| 34  | The stage list missed the header queue and   | Minor    | The cut bits are captured with the header  | Bench run framing, case columns:   |
-|     | placed bank_desc wrongly; a capture at pop   |          | into companion registers at the exact      | two cut CTUs pass through the      |
-|     | would take a sample bit of a later beat.     |          | stages, 14 flops (queue 4, bank 4, window  | second queue entry, and the bench  |
-|     |                                              |          | 2, component 2, handoff 2), so every 1.0.1 | fails at those beats with that     |
-|     |                                              |          | register keeps its name (47ca1fe).         | entry inverted. Open: equivalence  |
-|     |                                              |          |                                            | of the ECO netlist.                |
+| 34  | The stage list missed the header queue and   | Minor    | The cut bits are captured with the header  | Bench run framing, case columns,   |
+|     | placed bank_desc wrongly; a capture at pop   |          | into companion registers at the exact      | fails at the two CTUs that pass    |
+|     | would take a sample bit of a later beat.     |          | stages, 14 flops (queue 4, bank 4, window  | through the second queue entry     |
+|     |                                              |          | 2, component 2, handoff 2), so every 1.0.1 | when that entry is inverted. Run   |
+|     |                                              |          | register keeps its name (47ca1fe).         | 15: equivalence of the ECO netlist |
+|     |                                              |          |                                            | with the resynthesized RTL passed. |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
 | 35  | In tile scan order the first CTU of a tile   | Minor    | Stated in the sao_engine Interface         | Datasheet text only.               |
 |     | column has left_avail 0, so its column 0     |          | Specification, section 4.4. Quality only,  |                                    |
 |     | stays out of edge classes 0, 2 and 3 while   |          | as in release 1.0.1; not changed by ECO 1. |                                    |
 |     | the filter uses that column.                 |          |                                            |                                    |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
-| 36  | The test plan needed a new bench run beyond  | Minor    | The cut cases run in bench run framing     | Run 15: sign-off faults 4 of 4 on  |
-|     | the twelve that the sign-off accepts, and    |          | (case columns), and four fault patches     | the patched copy; the bench on     |
+| 36  | The test plan needed a new bench run beyond  | Minor    | The cut cases run in bench run framing     | Sign-off faults 4 of 4 on the      |
+|     | the twelve that the sign-off accepts, and    |          | (case columns), and four fault patches     | patched copy (trial); the bench on |
 |     | relied on the random mutant draw.            |          | invert and drop each cut bit with fails =  | 1.0.1's RTL fails at the 8 CTUs    |
 |     |                                              |          | bench.                                     | that the cuts change.              |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
-| 37  | The frozen table left the placement claim    | Minor    | signoff/sao_engine_eco1.toml keeps         | Open: the frozen check of the ECO  |
-|     | unchecked.                                   |          | placement and clock_tree, with the 153     | sign-off has not run.              |
-|     |                                              |          | fillers removed under new cells, the 6     |                                    |
-|     |                                              |          | gates left dead and the 14 new flops as    |                                    |
-|     |                                              |          | exceptions, with their reason.             |                                    |
+| 37  | The frozen table left the placement claim    | Minor    | signoff/sao_engine_eco1.toml keeps         | Run 15: frozen failed only on the  |
+|     | unchecked.                                   |          | placement and clock_tree, with the 6 gates | listed fillers (names that match   |
+|     |                                              |          | left dead and the 14 new flops as          | no change); the configuration was  |
+|     |                                              |          | exceptions. The check does not count       | corrected after the run and has    |
+|     |                                              |          | fillers, so the 147 fillers taken out      | not run again.                     |
+|     |                                              |          | under new cells cannot be listed.          |                                    |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+

@@ -126,3 +126,56 @@ first six iterations)::
 
 The flow's finish (6.7 minutes) and GDS merge wrote the final database
 and GDS of release 1.1.
+
+Sign-off
+========
+
+``signoff run signoff/sao_engine_eco1.toml`` on the lab build gave
+SIGNOFF FAIL, with two checks failing::
+
+    FAIL  frozen       5 of 6 items passed, 282 s
+            fail listed: 147 frozen.except names that match no change: FILLER_233_1591, ...
+    PASS  equiv        6 of 6 items passed, 311 s
+    FAIL  electrical   11 of 13 items passed, 368 s
+            fail slew/func/SS: 8 pins over; worst eco1_hold20656/A 0.4532 ns (at most 0.32), _150846_/C 0.4374 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed, 376 s
+    PASS  clocks       16 of 16 items passed, 936 s
+    PASS  drc          3 of 3 items passed, 1199 s
+    PASS  goals        5 of 5 items passed, 0 s
+
+Every other check that ran passed: size, structure, placement, grid,
+crossings, design, bench, coverage, parasitics, corners, LVS, macros,
+gate simulation, exceptions, constrained, SDC, RTL, power, routing,
+mutants (the known ``strip_pending`` survivor) and IR drop. Lock was not
+applicable in the lab folder, which has no locked copy beside it. Setup
+read +6.8 ps at SS (``u_search.g_eval[1].u_evaluator.step_operand[0]`` to
+``delta[24]``; run 14: +8.2 ps) and hold +6.8 ps at FF (``sf_ready`` to
+``u_output.g_link[1].spare_valid``; run 14: +6.6 ps).
+
+The frozen check does not count filler cells, so the 147 listed fillers
+matched no change; the configuration now lists only the 6 swept gates and
+the 14 new flops. The slew misses lie on two nets: the outputs of
+``u_search.rate_index_restart`` (453 ps at a new hold buffer's input) and
+``u_search.result[505]`` (347 and 330 ps), SDFHx1 outputs that the copied
+cones load from far away. The edit repaired slew on estimated wires, which
+was not enough.
+
+The own checks ran in the patched copy on the ECO database: SLVT 1.90%,
+scan shift through all eight chains (96 and 2,487 to 2,488 stages, 0
+mismatches), 0 hits on the 1,995 reserved M7 tracks, the floorplan check,
+ready paths (``sf_ready`` hold +5.9 ps to its spare flag with the flow's
+constraints), four-state simulation and the formal proof passed, and the
+bus-plan table passed with 17 buses, 56 segments and at least 43 ps.
+The clock-wire comparison with release 1.0.1 passed: only the 7 listed
+leaves differ, and a shortened unlisted wire is named. The hand-off views
+of the ECO database passed their checks (LEF, Liberty at SS, TT and FF),
+the comparison with a BUFx2 at every input reported FAIL as in 1.0.1, and
+the LEF's outline and 548 pins equal release 1.0.1's.
+
+Open
+====
+
+- The slew misses on the two ``u_search`` outputs, then a clean
+  ``make signoff``.
+- Each fix above changes the edit, so the route and the sign-off must
+  run again.

@@ -57,12 +57,18 @@ sources in `build/eco1`, `flow/eco1.sh` copies the changed logic into the
 locked and routes only the touched nets, and
 `signoff/sao_engine_eco1.toml` signs it off (specification, section 12).
 `make signoff` builds and signs off 1.0.1 first, as before, and then
-applies ECO 1 and signs off 1.1. The patched copy passes the bench,
-mutants, coverage and its four faults, and the landing checks run its
-bench. In the lab on run 14's database (run 15) the edit passed, but the
-route of the touched nets did not complete (see known weaknesses), so
-`make signoff` ends with status 1 at this commit, after 1.0.1 has been
-signed off.
+applies ECO 1 and signs off 1.1. In run 15, a lab on run 14's database
+with the stages run one by one, the ECO added 106 cells, routed 329 nets
+with 0 markers while 102,416 held wires stayed exactly as they were
+(24.3 GB), and its sign-off passed equivalence, bench, gate simulation,
+timing (setup +6.8 ps at SS, hold +6.8 ps at FF), clocks, routing, DRC,
+LVS, IR drop, mutants and its goals. It failed electrical: 8 pins over
+the slew limit at SS (453 ps against 320 ps), on two flop outputs in
+`u_search` that the new logic loads from far away. Its frozen check
+failed on the listed fillers, which the check does not count, and the
+configuration no longer lists them. Until the slew misses are repaired
+and `make signoff` has run from a clean checkout, release 1.0.1 is the
+signed-off release.
 
 ## Targets and results
 
@@ -114,14 +120,19 @@ the count by unit and why the lane count stays at 8. The die of
 
 These were found by probes, runs or reasoning and are not yet fixed.
 
-- ECO 1's route of the touched nets did not complete in run 15: 16
-  shorts (15 on M2) stayed from the seventh iteration on. Held wires of
-  released nets run on M2 over new cells placed in filler space, and in
-  the route session they are fixed shapes, so the new cells' pins cannot
-  be reached without a short; one of them is a clock wire. The ECO of
-  1.0.1 removed the wires of every net of the cells beside a new cell,
-  and the edit of ECO 1 does not yet. Until it does, release 1.1 has no
-  routed database and its sign-off has not run.
+- ECO 1 misses the slew limit at SS on 8 pins (run 15): the cones that
+  it copies take inputs from existing flops, and two of them
+  (`u_search.rate_index_restart` and `u_search.result[505]`, SDFHx1
+  outputs) now drive new loads far away, 453 and 330 ps against 320 ps.
+  The edit's slew repair ran on estimated wires; a buffer beside each
+  such driver for the new branch is the likely fix, not yet made.
+- ECO 1's first route stopped at 16 shorts: held wires of released nets
+  ran on M2 over new cells, and the route cannot move them. The edit now
+  reroutes every held signal net with an M1 or M2 shape or via inside a
+  new cell's footprint (168 in run 15) and keeps new cells off held
+  clock wires. Its check reads wire paths and leaves patch rectangles
+  out, and its bad-input set has no case for this item yet; the failure
+  was seen only on the first edit's database (193 nets).
 - In ECO 1 the `left_cut` bit of the second header-queue entry can
   never change a decision: a header waits there only behind a CTU that it
   ends, so its `left_avail` is 0. The flop stays, because the entry is
@@ -146,8 +157,8 @@ These were found by probes, runs or reasoning and are not yet fixed.
   (40.0 GB) or the fallback with only the clock wires held (38.6 GB in
   the lab). Nothing else can run beside it. ECO 1's route holds the
   wires as special wires in a session read from DEF, which the router
-  does not copy into its workers: 28.2 GB on run 14's own ECO edit (run
-  15).
+  does not copy into its workers: 28.2 GB on run 14's own ECO edit and
+  24.3 GB on ECO 1 (run 15).
 - The timing model matches the flat layout with ideal edges at its
   ports, but with the constraints' BUFx2 at every input of both it reads
   up to 7.5 ps more slack than the layout at SS (run 14; 8.1 ps on run
