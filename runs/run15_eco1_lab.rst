@@ -131,7 +131,8 @@ Sign-off
 ========
 
 ``signoff run signoff/sao_engine_eco1.toml`` on the lab build gave
-SIGNOFF FAIL, with two checks failing::
+SIGNOFF FAIL: 26 checks passed, and frozen, electrical, faults and record
+failed::
 
     FAIL  frozen       5 of 6 items passed, 282 s
             fail listed: 147 frozen.except names that match no change: FILLER_233_1591, ...
@@ -151,6 +152,15 @@ applicable in the lab folder, which has no locked copy beside it. Setup
 read +6.8 ps at SS (``u_search.g_eval[1].u_evaluator.step_operand[0]`` to
 ``delta[24]``; run 14: +8.2 ps) and hold +6.8 ps at FF (``sf_ready`` to
 ``u_output.g_link[1].spare_valid``; run 14: +6.6 ps).
+
+Two faults (``drop_left_cut``, ``drop_up_cut``) failed because no bench
+item went from pass to fail: once the build passes 3 GB, the check's
+copies leave out built files over 1 MB, among them the patched copy's
+``columns`` case, so the framing run could not open it in the clean copy
+either. The two inverting faults still failed other runs. Each fault now
+names that file under ``needs``. Record failed because
+``runs/signoff.csv`` has no row for ``sao_engine_eco1`` yet, which
+``--record`` writes once release 1.1 passes.
 
 The frozen check does not count filler cells, so the 147 listed fillers
 matched no change; the configuration now lists only the 6 swept gates and

@@ -41,21 +41,27 @@ max    = 300
 figure = "nets_rerouted"
 max    = 1000
 
-# Each cut bit, inverted or dropped, must fail the bench
+# Each cut bit, inverted or dropped, must fail the bench. The copies that
+# the check makes leave out built files over 1 MB once the build is large,
+# and the patched copy's columns case is one of them.
 [[fault]]
 patch = "eco/eco1/faults/invert_left_cut.patch"
+needs = ["build/eco1/tests/cases/columns/stream.hex"]
 fails = "bench"
 
 [[fault]]
 patch = "eco/eco1/faults/drop_left_cut.patch"
+needs = ["build/eco1/tests/cases/columns/stream.hex"]
 fails = "bench"
 
 [[fault]]
 patch = "eco/eco1/faults/invert_up_cut.patch"
+needs = ["build/eco1/tests/cases/columns/stream.hex"]
 fails = "bench"
 
 [[fault]]
 patch = "eco/eco1/faults/drop_up_cut.patch"
+needs = ["build/eco1/tests/cases/columns/stream.hex"]
 fails = "bench"
 
 # ---------------------------------------------------------------- macros

@@ -64,9 +64,11 @@ with 0 markers while 102,416 held wires stayed exactly as they were
 timing (setup +6.8 ps at SS, hold +6.8 ps at FF), clocks, routing, DRC,
 LVS, IR drop, mutants and its goals. It failed electrical: 8 pins over
 the slew limit at SS (453 ps against 320 ps), on two flop outputs in
-`u_search` that the new logic loads from far away. Its frozen check
-failed on the listed fillers, which the check does not count, and the
-configuration no longer lists them. Until the slew misses are repaired
+`u_search` that the new logic loads from far away. Frozen failed on the
+listed fillers, which the check does not count, two faults failed
+because the check's copies left out the patched copy's largest case
+file, and record has no row for 1.1 yet; the configuration was corrected
+for the first two after the run. Until the slew misses are repaired
 and `make signoff` has run from a clean checkout, release 1.0.1 is the
 signed-off release.
 
