@@ -296,10 +296,13 @@ sign-off's bench check runs. ``make sim`` also runs the case
 |     | stays out of edge classes 0, 2 and 3 while   |          | as in release 1.0.1; not changed by ECO 1. |                                    |
 |     | the filter uses that column.                 |          |                                            |                                    |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
-| 36  | The test plan needed a new bench run beyond  | Minor    | The cut cases run in bench run framing     | Sign-off faults 4 of 4 on the      |
-|     | the twelve that the sign-off accepts, and    |          | (case columns), and four fault patches     | patched copy (trial); the bench on |
-|     | relied on the random mutant draw.            |          | invert and drop each cut bit with fails =  | 1.0.1's RTL fails at the 8 CTUs    |
-|     |                                              |          | bench.                                     | that the cuts change.              |
+| 36  | The test plan needed a new bench run beyond  | Minor    | The cut cases run in bench run framing     | Sign-off faults 4 of 4 in a trial  |
+|     | the twelve that the sign-off accepts, and    |          | (case columns), and four fault patches     | on the patched copy; in run 15 the |
+|     | relied on the random mutant draw.            |          | invert and drop each cut bit with fails =  | two dropping faults failed for the |
+|     |                                              |          | bench. Each fault names the columns case   | missing case file (corrected, not  |
+|     |                                              |          | under needs, since the check's copies of a | run again). The bench on 1.0.1's   |
+|     |                                              |          | large build leave it out.                  | RTL fails at the 8 CTUs that the   |
+|     |                                              |          |                                            | cuts change.                       |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
 | 37  | The frozen table left the placement claim    | Minor    | signoff/sao_engine_eco1.toml keeps         | Run 15: frozen failed only on the  |
 |     | unchecked.                                   |          | placement and clock_tree, with the 6 gates | listed fillers (names that match   |
