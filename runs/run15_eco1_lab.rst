@@ -164,7 +164,9 @@ names that file under ``needs``. Record failed because
 
 The frozen check does not count filler cells, so the 147 listed fillers
 matched no change; the configuration now lists only the 6 swept gates and
-the 14 new flops. The slew misses lie on two nets: the outputs of
+the 14 new flops, and a run of the frozen check alone with that
+configuration passed (6 of 6 items; 6 placement and 14 clock-tree
+changes allowed). The slew misses lie on two nets: the outputs of
 ``u_search.rate_index_restart`` (453 ps at a new hold buffer's input) and
 ``u_search.result[505]`` (347 and 330 ps), SDFHx1 outputs that the copied
 cones load from far away. The edit repaired slew on estimated wires, which

@@ -82,4 +82,5 @@ release 1.0.1 (``590ea96``) with the route-input script, all 12 passed in
 21 min 18 s, beside the sign-off of run 14. On ``8e6fcf4``, the documents
 and record of release 1.0.1, all 12 passed in 22 min 4 s, beside
 ``signoff run --release`` on run 14's build. On ``47ca1fe``, which adds the bench of the ECO 1 copy as a fourth
-stream, all 13 passed in 20 min 9 s, beside the ECO route labs.
+stream, all 13 passed in 20 min 9 s, beside the ECO route labs. On ``5bca84e``, the ECO 1 stage and its sign-off
+configuration, all 13 passed in 17 min 34 s, beside the sign-off of run 15.
