@@ -299,8 +299,8 @@ sign-off's bench check runs. ``make sim`` also runs the case
 | 36  | The test plan needed a new bench run beyond  | Minor    | The cut cases run in bench run framing     | Sign-off faults 4 of 4 in a trial  |
 |     | the twelve that the sign-off accepts, and    |          | (case columns), and four fault patches     | on the patched copy; in run 15 the |
 |     | relied on the random mutant draw.            |          | invert and drop each cut bit with fails =  | two dropping faults failed for the |
-|     |                                              |          | bench. Each fault names the columns case   | missing case file (corrected, not  |
-|     |                                              |          | under needs, since the check's copies of a | run again). The bench on 1.0.1's   |
+|     |                                              |          | bench. Each fault names the columns case   | missing case file; with needs 4 of |
+|     |                                              |          | under needs, since the check's copies of a | 4 alone. The bench on 1.0.1's      |
 |     |                                              |          | large build leave it out.                  | RTL fails at the 8 CTUs that the   |
 |     |                                              |          |                                            | cuts change.                       |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+

@@ -158,7 +158,8 @@ item went from pass to fail: once the build passes 3 GB, the check's
 copies leave out built files over 1 MB, among them the patched copy's
 ``columns`` case, so the framing run could not open it in the clean copy
 either. The two inverting faults still failed other runs. Each fault now
-names that file under ``needs``. Record failed because
+names that file under ``needs``, and a run of the faults check alone then
+passed, 4 of 4. Record failed because
 ``runs/signoff.csv`` has no row for ``sao_engine_eco1`` yet, which
 ``--record`` writes once release 1.1 passes.
 

@@ -68,7 +68,7 @@ the slew limit at SS (453 ps against 320 ps), on two flop outputs in
 listed fillers, which the check does not count, two faults failed
 because the check's copies left out the patched copy's largest case
 file, and record has no row for 1.1 yet; the configuration was corrected
-for the first two after the run, and frozen then passed alone. Until the slew misses are repaired
+for the first two after the run, and frozen (6 of 6) and faults (4 of 4) then passed alone. Until the slew misses are repaired
 and `make signoff` has run from a clean checkout, release 1.0.1 is the
 signed-off release.
 
