@@ -631,12 +631,15 @@ proc sao::nearest_copy {copies point} {
 }
 
 set anchor_loads 0
+set new_loads {}
 foreach entry $eco1_cells {
     lassign $entry name master pin output inputs
     dict for {input id} $inputs {
         if {![dict exists $anchor_copies $id]} continue
         set net [sao::nearest_copy [dict get $anchor_copies $id] [dict get $targets $name]]
-        [[dict get $gate_insts $name] findITerm $input] connect $net
+        set iterm [[dict get $gate_insts $name] findITerm $input]
+        $iterm connect $net
+        dict lappend new_loads [$net getId] [list $iterm [dict get $targets $name]]
         incr anchor_loads
     }
 }
@@ -647,7 +650,9 @@ dict for {name entry} $new_flops {
     if {[dict exists $cone_nets $d]} {
         [$flop findITerm D] connect [dict get $cone_nets $d]
     } else {
-        [$flop findITerm D] connect [sao::nearest_copy [dict get $anchor_copies $d] [dict get $targets $name]]
+        set net [sao::nearest_copy [dict get $anchor_copies $d] [dict get $targets $name]]
+        [$flop findITerm D] connect $net
+        dict lappend new_loads [$net getId] [list [$flop findITerm D] [dict get $targets $name]]
     }
 }
 
@@ -823,6 +828,61 @@ set lengths_after [lmap flops $chains { llength $flops }]
 dict for {name entry} $new_flops {
     dict set new_flops $name position [lsearch -exact [lindex $chains [dict get $entry chain]] [dict get $entry inst]]
 }
+
+# =============================================================================
+# Branches
+# =============================================================================
+
+# The resizer may not touch a released net, so new loads far from the
+# driver of their copy would load it with a long new wire: in run 15 the
+# scan input of a new flop 240 um from the register before it in its
+# chain, with its delay cell, took that register's QN net to 453 ps of
+# slew at SS against 320. New loads of a released net, anchor inputs and
+# scan inputs alike, that lie further than the reach from its driver's pin
+# take a buffer beside that pin instead. The released net then gains one
+# input pin and a short wire, and the new net behind the buffer is the
+# resizer's to repair. A buffer on a scan hop keeps the chain, as the
+# chain tracing passes buffers.
+dict for {name entry} $new_flops {
+    set si [[dict get $entry inst] findITerm SI]
+    if {![dict exists $start_pins [[$si getNet] getName]]} continue
+    dict lappend new_loads [[$si getNet] getId] [list $si [dict get $targets $name]]
+}
+set branch_master  BUFx2_ASAP7_75t_L
+set branch_reach_um 15.0
+if {[env_var_exists_and_non_empty ECO1_BRANCH_REACH_UM]} { set branch_reach_um $::env(ECO1_BRANCH_REACH_UM) }
+set branch_lines {}
+dict for {net_id loads} $new_loads {
+    set net [odb::dbNet_getNet $block $net_id]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] found x y
+    if {!$found} { lassign [sao::centre [$driver getInst]] x y }
+    set reach 0
+    foreach load $loads {
+        set reach [expr {max($reach, [sao::distance [list $x $y] [lindex $load 1]])}]
+    }
+    if {$reach <= $branch_reach_um * $dbu} continue
+    set index [llength $branch_lines]
+    set buffer [odb::dbInst_create $block [$db findMaster $branch_master] eco1_branch$index]
+    set branch [odb::dbNet_create $block eco1_branch_net$index]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    foreach load $loads {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $branch
+    }
+    lappend new_cells $buffer
+    dict set targets [$buffer getName] [list $x $y]
+    sao::put $buffer [list $x $y]
+    lappend branch_lines [format "%-22s %-40s %-44s %5d %8.1f" [$buffer getName] [$net getName] \
+        "[[$driver getInst] getName]/[[$driver getMTerm] getName]" [llength $loads] [expr {double($reach) / $dbu}]]
+}
+
 
 # =============================================================================
 # Wires near new cells
@@ -1089,28 +1149,33 @@ proc sao::route_touched {touched} {
 # net of the start keeps the start's extraction, and the new nets take
 # global-route estimates. A pin that joined a net of the start has no wire
 # there, and a pin that left it leaves its wire behind. In the estimated
-# view every touched net takes the estimate, which on run 14 read setup
-# 10 ps better than its extraction, and so hold worse. New paths are
-# repaired against the worse of the two, and both are reported. The SPEF
-# reader reports each pin and net of the extraction that the edits removed
-# or moved and leaves it out, so those messages are held back.
+# view every touched net takes the global-route estimate instead. New
+# paths are repaired against the worse of the two, and both are reported.
+# Reading a SPEF drops every parasitic that the session held, estimates
+# and an earlier SPEF alike, and a net that the file lacks is left with its
+# pin loads alone. So each view reads one SPEF a corner: the start's
+# extraction without the estimated nets, and those nets' sections from the
+# estimate that the session writes. The SPEF reader reports each pin and
+# net of the extraction that the edits removed or moved and leaves it out,
+# so those messages are held back.
 proc sao::parasitics {start_spef python {estimated {}}} {
-    set spef $start_spef
-    if {[llength $estimated]} {
-        set list_file $::env(RESULTS_DIR)/5_eco1_estimated_nets.txt
-        set file [open $list_file w]
-        puts $file [join $estimated \n]
-        close $file
-        set spef $::env(RESULTS_DIR)/5_eco1_kept.spef
-        puts [exec $python $::env(SAO_ROOT)/scripts/eco1_spef.py $start_spef $list_file $spef]
-    }
-    estimate_parasitics -global_routing
+    set dir $::env(RESULTS_DIR)
+    set list_file $dir/5_eco1_estimated_nets.txt
+    set file [open $list_file w]
+    puts $file [join $estimated \n]
+    close $file
+    estimate_parasitics -global_routing -spef_file $dir/5_eco1_estimate.spef
     foreach message {1648 1650 1651} { suppress_message STA $message }
     foreach corner {slow fast} {
+        set estimate $dir/5_eco1_estimate_$corner.spef
+        if {![file exists $estimate]} { error "eco1_edit: the estimate did not write $estimate" }
+        set spef $dir/5_eco1_view_$corner.spef
+        puts [exec $python $::env(SAO_ROOT)/scripts/eco1_spef.py $start_spef $list_file $spef $estimate]
         read_spef -corner $corner $spef
+        file delete $spef $estimate
     }
     foreach message {1648 1650 1651} { unsuppress_message STA $message }
-    if {[llength $estimated]} { file delete $spef $list_file }
+    file delete $list_file
 }
 
 proc sao::lesser {a b} {
@@ -1126,12 +1191,36 @@ proc sao::lesser {a b} {
 # view.
 proc sao::measure {endpoints touched_names start_spef python {final 0}} {
     set result {}
-    foreach view {estimated extracted} estimated [list $touched_names {}] {
+    set new_names {}
+    foreach name $touched_names {
+        if {![dict exists $::start_pins $name]} { lappend new_names $name }
+    }
+    foreach view {estimated extracted} estimated [list $touched_names $new_names] {
         sao::parasitics $start_spef $python $estimated
         dict set result $view table [sao::path_table $endpoints]
         dict set result $view line [sao::timing_line $view]
         dict set result $view worst [list [lindex [sao::worst max slow] 0] [lindex [sao::worst min fast] 0]]
         if {!$final} continue
+        # Slew and capacitance against the Liberty limits over the design,
+        # at each corner loaded, as sign-off's electrical check reads them
+        dict set result $view electrical [list [sta::max_slew_violation_count] \
+            [sta::max_capacitance_violation_count] [sta::max_slew_check_slack_limit]]
+        # and the worst slew at a pin of a touched net, with its limit
+        set worst_slew [list 0.0 ""]
+        foreach name $touched_names {
+            set net [[ord::get_db_block] findNet $name]
+            if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                if {$pin eq ""} continue
+                set slew [get_property $pin slew_max]
+                if {$slew ne "" && $slew > [lindex $worst_slew 0]} {
+                    set worst_slew [list $slew [get_full_name $pin]]
+                }
+            }
+        }
+        dict set result $view touched_slew [concat $worst_slew [sta::max_slew_check_limit]]
         dict for {leaf state} $::leaf_sinks {
             set pin [get_pins "[lindex $state 1]/CLK"]
             dict set result $view leaves $leaf [list [sao::clock_time $pin slow max] [sao::clock_time $pin fast min]]
@@ -1252,7 +1341,7 @@ for {set round 1} {$round <= 3} {incr round} {
     global_route -start_incremental
     if {$round == 1} {
         foreach net $protected_nets { $net setDoNotTouch 1 }
-        repair_design -slew_margin 10 -cap_margin 10
+        repair_design -slew_margin 20 -cap_margin 10
         if {[sao::worst_of $paths 1] < $setup_margin_ps} {
             repair_timing -setup -setup_margin $setup_margin_ps -skip_gate_cloning -skip_buffer_removal
         }
@@ -1396,6 +1485,12 @@ sao::note "Cells added $added_count: [join $text {, }]"
 sao::note "Cells removed by the sweep [dict size $swept]: [join [lsort [dict keys $swept]] {, }]"
 sao::note "Fillers removed under new cells [llength $fillers_removed] (5_eco1_fillers.txt)"
 sao::note "Anchor inputs connected [set anchor_loads], on copies of [dict size $anchor_copies] existing signals"
+sao::note [format "Branch buffers %d, on released nets whose new loads lie over %.1f um from the driver's pin:" \
+    [llength $branch_lines] $branch_reach_um]
+if {[llength $branch_lines]} {
+    sao::note [format "%-22s %-40s %-44s %5s %8s" buffer "released net" driver loads reach_um]
+    foreach line $branch_lines { sao::note $line }
+}
 sao::note "Nets touched [llength $touched_names], of which $clock_nets clock nets (5_eco1_nets.txt)"
 sao::note "Held nets over new cells rerouted [llength $rerouted]: [join [lsort $rerouted] {, }]"
 sao::note ""
@@ -1479,6 +1574,19 @@ foreach view {extracted estimated} {
     }
 }
 sao::check port_skew [expr {$skew_worst <= $port_skew_limit_ps}] [format "%.2f ps, limit %.2f" $skew_worst $port_skew_limit_ps]
+# No pin over the Liberty limits in either view; the worst slew on a
+# touched net is given for each
+set electrical_pass 1
+set electrical_text {}
+foreach view {extracted estimated} {
+    lassign [dict get $measured $view electrical] slews caps ratio
+    lassign [dict get $measured $view touched_slew] slew pin limit
+    if {$slews || $caps} { set electrical_pass 0 }
+    lappend electrical_text [format "%s %d slew and %d capacitance pins over the limit, least slew slack %.2f of\
+        the limit, worst touched-net slew %.1f ps at %s (limit %.1f)" $view $slews $caps $ratio $slew \
+        [sao::plain_name $pin] $limit]
+}
+sao::check electrical $electrical_pass [join $electrical_text {; }]
 
 sao::note ""
 set failed 0

@@ -45,6 +45,43 @@ switch $::env(BAD_CASE) {
             break
         }
     }
+    held_over {
+        # A new gate moved onto a held M2 wire of an unlisted net
+        set file [open [file join $::env(RESULTS_DIR) 5_eco1_nets.txt]]
+        set listed [split [read $file] \n]
+        close $file
+        set gate ""
+        foreach inst [$block getInsts] {
+            if {[string match eco1_* [$inst getName]] && ![string match eco1_fill* [$inst getName]]
+                && [[$inst getMaster] getType] eq "CORE"} {
+                set gate $inst
+                break
+            }
+        }
+        if {$gate eq ""} { error "eco1_bad_edit: no new gate in the edit" }
+        set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+        set iterator [odb::dbWirePathItr]
+        set path [odb::dbWirePath]
+        set shape [odb::dbWirePathShape]
+        set spot ""
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+            if {[$net getName] in $listed} continue
+            $iterator begin [$net getWire]
+            while {$spot eq "" && [$iterator getNextPath $path]} {
+                while {[$iterator getNextShape $shape]} {
+                    set box [$shape cget -shape]
+                    if {![$box isVia] && [[$box getTechLayer] getName] eq "M2"} {
+                        set spot [list [expr {[$box xMin] / $site * $site}] [expr {[$box yMin] / $row_height * $row_height}]]
+                        break
+                    }
+                }
+            }
+            if {$spot ne ""} break
+        }
+        if {$spot eq ""} { error "eco1_bad_edit: no held M2 wire found" }
+        $gate setLocation {*}$spot
+    }
     default {
         error "eco1_bad_edit: unknown case $::env(BAD_CASE)"
     }

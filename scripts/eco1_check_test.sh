@@ -68,6 +68,7 @@ chain_broken   chains
 clock_tapped   registers
 dead_gate      swept
 wire_lost      nets
+held_over      held_wires
 CASES
 
 echo "eco1_check_test: $passed passed, $failed missed"
