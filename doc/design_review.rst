@@ -6,7 +6,7 @@ The plan of ``sao_engine`` was reviewed twice, and the plan of change ECO 1
 (release 1.1) once. The table lists every fault that the reviews showed
 with a failing case, rows 1 to 13 from the first review, rows 14 to 17
 from the second and rows 31 to 37 from the review of ECO 1, and in rows 18
-to 30 the faults that later tests, probes and flow runs showed, each with its severity, its
+to 30, 38 and 39 the faults that later tests, probes and flow runs showed, each with its severity, its
 fix and the test or run that shows the fix, or what is still open. A bench run is one of
 the twelve runs of the top-level testbench (``sao_engine_tb``) that the
 sign-off's bench check runs. ``make sim`` also runs the case
@@ -310,4 +310,21 @@ sign-off's bench check runs. ``make sim`` also runs the case
 |     |                                              |          | exceptions. The check does not count       | corrected after the run and has    |
 |     |                                              |          | fillers, so the 147 fillers taken out      | not run again.                     |
 |     |                                              |          | under new cells cannot be listed.          |                                    |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| 38  | Two new flops joined their clk chains 160    | Serious  | New loads of a released net, anchor and    | Run 16 on run 14's database: 13    |
+|     | and 240 um from the register before them,    |          | scan inputs alike, more than 15 um from    | branch buffers, 0 pins over in     |
+|     | and every released net is don't-touch for    |          | its driver's pin take a BUFx2 beside that  | either view (worst touched net     |
+|     | the edit's resizer: the QN nets of           |          | pin, and the new net behind it is repaired | 262.4 ps); without them the edit's |
+|     | u_search.result[505] and                     |          | with a 20% slew margin. The edit checks    | check fails with 8 pins (652.3     |
+|     | u_search.rate_index_restart reached 347 and  |          | the Liberty slew and load limits in both   | ps). Run 17 sign-off: 0 pins over, |
+|     | 453 ps of slew at SS against 320 ps (run 15  |          | views (8cda827).                           | worst 314.1 ps at SS on a new      |
+|     | sign-off, 8 pins).                           |          |                                            | flop's scan input.                 |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| 39  | The edit's estimated view gave every touched | Serious  | Each view reads one SPEF a corner, the     | Run 16: the edit without branch    |
+|     | net its pin loads alone, since reading a     |          | start's extraction without the estimated   | buffers now names the 8 pins that  |
+|     | SPEF drops every estimate the session holds: |          | nets and those nets' sections from         | sign-off named in run 15; the edit |
+|     | a new branch of 240 um read 40.7 ps of slew  |          | estimate_parasitics -spef_file, in the     | with them needs 1 delay cell.      |
+|     | there (737.4 ps estimated, 453 ps at         |          | extraction's units; clock nets keep their  |                                    |
+|     | sign-off), and new-path hold was judged      |          | extracted sections (scripts/eco1_spef.py,  |                                    |
+|     | without wires (14 delay cells in run 15).    |          | 8cda827).                                  |                                    |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+

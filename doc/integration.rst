@@ -418,10 +418,14 @@ Merge left and up     whenever the neighbour is          only within the same sl
                       available and ``merge_en`` is 1    tile as well
 Pins and outline      as placed in release 1.0           unchanged, compared with 1.0.1's
                                                          LEF by ``make eco1-signoff``
-Database              run 14                             ECO 1 on run 14's database
+Database              rebuilt by ``make signoff``        ECO 1 on that database
+                      (runs 14 and 17)                   (run 17)
 ===================== ================================== ==================================
 
-Release 1.1 is not yet signed off, so its views are not yet handed off.
-The hand-off of 1.1 is built by ``make eco1-signoff`` from the ECO
-database into ``build/eco1/build/handoff``, with the same checks as
-release 1.0.1's.
+Release 1.1 is signed off by run 17. Its hand-off views are built by
+``make eco1-signoff`` from the ECO database into
+``build/eco1/build/handoff``, with the same checks as release 1.0.1's.
+Its LEF pins and outline equal those of release 1.0.1, and the timing
+model passes the checks of section 5.3 at SS, TT and FF. The worst hold
+slack inside the block is +4.9 ps at FF, against +6.6 ps in run 14's
+release 1.0.1, on a path that the ECO did not touch.
