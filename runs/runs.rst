@@ -38,6 +38,11 @@ Run   RTL          Stage        WNS, ps    TNS, ns    Hold     Overflow   DRC   
 14    ``fbe8500``  sign-off     +8.2       0          0        0          0     91,589       run14_release.rst
 15    ``47ca1fe``  ECO edit     +8.2       0          --       --         --    92,690       run15_eco1_lab.rst
 15    ``47ca1fe``  ECO route    --         --         --       --         16    92,690       run15_eco1_lab.rst
+16    ``8cda827``  ECO edit     +8.2       0          --       --         --    92,690       run16_eco1_lab.rst
+17    ``9a3ee92``  global route -1.3       -0.001     --       0          --    91,589       run17_release.rst
+17    ``9a3ee92``  sign-off     +8.6       0          0        0          0     91,589       run17_release.rst
+17    ``44db28b``  ECO route    --         --         --       --         0     92,690       run17_release.rst
+17    ``44db28b``  sign-off     +7.2       0          0        0          0     92,690       run17_release.rst
 ===== ============ ============ ========== ========== ======== ========== ===== ============ ==================================
 
 Run 11 was stopped in global routing (its port chains, see the record).
@@ -52,6 +57,11 @@ Run 15 is ECO 1 (release 1.1) in a lab on run 14's final database: its
 cells are those of the resynthesized patched RTL, which the ECO copies
 cones from, its edit slack is the estimate with the start's extraction,
 and its route stopped at 16 markers.
+Run 16 repeated the edit in that lab with branch buffers and a corrected
+estimated view; its figure is the edit's estimate, and none of its routes
+finished. Run 17 is ``make signoff`` on a clean clone: release 1.0.1
+rebuilt from ``9a3ee92`` (SIGNOFF PASS), then ECO 1 with the clone moved
+to ``44db28b``, which changes only the ECO 1 edit (release 1.1).
 
 Cells are those of the flat synthesis. Hold is the number of hold
 violations reported after the tree (global route rows of runs 7 to 9, 13 and 14: hold buffers in the
@@ -83,4 +93,5 @@ release 1.0.1 (``590ea96``) with the route-input script, all 12 passed in
 and record of release 1.0.1, all 12 passed in 22 min 4 s, beside
 ``signoff run --release`` on run 14's build. On ``47ca1fe``, which adds the bench of the ECO 1 copy as a fourth
 stream, all 13 passed in 20 min 9 s, beside the ECO route labs. On ``5bca84e``, the ECO 1 stage and its sign-off
-configuration, all 13 passed in 17 min 34 s, beside the sign-off of run 15.
+configuration, all 13 passed in 17 min 34 s, beside the sign-off of run 15. On ``44db28b``, the code of
+release 1.1, all 13 passed in 25 min 40 s, beside the sign-off of run 17.
