@@ -47,7 +47,7 @@ the 7 listed leaves differ) and the hand-off views of 1.1 passed, and the
 LEF pins equal 1.0.1's. As in 1.0.1, the comparison of the timing model
 with a BUFx2 at every input, a listed miss that does not stop the target,
 reported FAIL. `make signoff` ended with status 1, from the record check
-alone.
+alone. The commits after `44db28b` change documents and records only.
 
 Release 1.0.1 (`590ea96`, run 14) stays signed off for a chip that does
 not take the change. Against release 1.0 (`a2aff9b`, run 13) its output
