@@ -46,7 +46,7 @@ checks in the patched copy, the clock-wire comparison with 1.0.1 (only
 the 7 listed leaves differ) and the hand-off views of 1.1 passed, and the
 LEF pins equal 1.0.1's. As in 1.0.1, the comparison of the timing model
 with a BUFx2 at every input, a listed miss that does not stop the target,
-reported FAIL. `make signoff` ended with status 1, from the record check
+reported FAIL. `make signoff` failed (exit status 2), from the record check
 alone. The commits after `44db28b` change documents and records only.
 
 Release 1.0.1 (`590ea96`, run 14) stays signed off for a chip that does
