@@ -94,4 +94,5 @@ and record of release 1.0.1, all 12 passed in 22 min 4 s, beside
 ``signoff run --release`` on run 14's build. On ``47ca1fe``, which adds the bench of the ECO 1 copy as a fourth
 stream, all 13 passed in 20 min 9 s, beside the ECO route labs. On ``5bca84e``, the ECO 1 stage and its sign-off
 configuration, all 13 passed in 17 min 34 s, beside the sign-off of run 15. On ``44db28b``, the code of
-release 1.1, all 13 passed in 25 min 40 s, beside the sign-off of run 17.
+release 1.1, all 13 passed in 25 min 40 s, beside the sign-off of run 17. On ``fb02b20``, its
+documents and records, all 13 passed in 17 min 47 s on an otherwise idle machine.
