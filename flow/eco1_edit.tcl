@@ -52,6 +52,10 @@ set nets_ceiling      1000
 set flops_per_leaf    2
 set flops_per_chain   2
 set hold_master       HB4xp67_ASAP7_75t_L
+# A released endpoint under the hold target gets a delay cell only where
+# setup at SS keeps its margin with room for one: HB4xp67 alone takes 50 to
+# 100 ps at SS on the loads of a register input
+set released_setup_room_ps 100.0
 
 set report_lines {}
 proc sao::note {text} {
@@ -1201,6 +1205,7 @@ proc sao::measure {endpoints touched_names start_spef python {final 0}} {
         dict set result $view table [sao::path_table $endpoints]
         dict set result $view line [sao::timing_line $view]
         dict set result $view worst [list [lindex [sao::worst max slow] 0] [lindex [sao::worst min fast] 0]]
+        dict set result $view low_hold [sao::low_hold $::hold_target_ps]
         if {!$final} continue
         # Slew and capacitance against the Liberty limits over the design,
         # at each corner loaded, as sign-off's electrical check reads them
@@ -1239,7 +1244,34 @@ proc sao::measure {endpoints touched_names start_spef python {final 0}} {
         lappend worse [list $endpoint [sao::lesser $setup_a $setup_b] [sao::lesser $hold_a $hold_b]]
     }
     dict set result worse $worse
+    # Endpoints under the hold target in either view, with the lesser figure
+    set low {}
+    foreach view {extracted estimated} {
+        foreach {pin hold} [dict get $result $view low_hold] {
+            dict set low $pin [sao::lesser [expr {[dict exists $low $pin] ? [dict get $low $pin] : ""}] $hold]
+        }
+    }
+    dict set result low_hold $low
     return $result
+}
+
+# Endpoints whose hold at FF lies under the limit over the design, as
+# database pin names with their slack in ps; a port has no pin to delay
+# and is listed under its own name
+proc sao::low_hold {limit} {
+    set rows {}
+    foreach path [find_timing_paths -path_delay min -corner fast -slack_max $limit \
+            -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
+        set pin [get_property $path endpoint]
+        if {[$pin is_top_level_port]} {
+            set name "port:[get_full_name $pin]"
+        } else {
+            set iterm [sta::sta_to_db_pin $pin]
+            set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        if {![dict exists $rows $name]} { dict set rows $name [get_property $path slack] }
+    }
+    return $rows
 }
 
 # clk and fab_clk have no common period, which every path search would
@@ -1329,6 +1361,8 @@ foreach net [$block getNets] {
 # read a few picoseconds from the estimate that the cells were sized on.
 unset_dont_use [get_lib_cells $hold_master]
 set hold_cells 0
+set released_repaired {}
+set released_skipped {}
 for {set round 1} {$round <= 3} {incr round} {
     set short {}
     foreach row $paths {
@@ -1336,6 +1370,24 @@ for {set round 1} {$round <= 3} {incr round} {
         if {$hold ne "" && $hold < $hold_margin_ps} {
             dict set short $endpoint [expr {max($hold_margin_ps - $hold, [dict exists $short $endpoint] ? [dict get $short $endpoint] : 0)}]
         }
+    }
+    # A released endpoint under the hold target joins the new-path endpoints,
+    # and with them the repair to the margin, where setup has room for a
+    # delay cell; the others are listed
+    dict for {endpoint hold} [dict get $measured low_hold] {
+        if {[lsearch -exact $endpoints $endpoint] >= 0 || [dict exists $released_skipped $endpoint]} continue
+        if {[string match port:* $endpoint]} {
+            dict set released_skipped $endpoint [list $hold "" "a port"]
+            continue
+        }
+        set setup [sao::pin_slack [get_pins $endpoint] max slow]
+        if {$setup ne "" && $setup < $setup_margin_ps + $released_setup_room_ps} {
+            dict set released_skipped $endpoint [list $hold $setup "setup has no room"]
+            continue
+        }
+        lappend endpoints $endpoint
+        dict set released_repaired $endpoint [list $hold $setup]
+        dict set short $endpoint [expr {$hold_margin_ps - $hold}]
     }
     if {$round > 1 && ![dict size $short]} break
 
@@ -1517,7 +1569,20 @@ sao::note "global-route estimates on the new nets. Estimated: global-route estim
 sao::note $timing_before
 sao::note [dict get $measured extracted line]
 sao::note [dict get $measured estimated line]
-sao::note "New-path endpoints, extracted view and then estimated view:"
+sao::note [format "Released endpoints under the hold target of %.1f ps at FF, in the worse view: %d took delay cells\
+    and are listed with the new-path endpoints below, %d were left" $hold_target_ps [dict size $released_repaired] \
+    [dict size $released_skipped]]
+dict for {endpoint entry} $released_repaired {
+    lassign $entry hold setup
+    sao::note [format "  repaired %-44s hold %7.2f ps, setup at SS %s ps" [sao::plain_name $endpoint] $hold \
+        [expr {$setup eq "" ? "-" : [format %.2f $setup]}]]
+}
+dict for {endpoint entry} $released_skipped {
+    lassign $entry hold setup reason
+    sao::note [format "  left     %-44s hold %7.2f ps, setup at SS %s ps, %s" [sao::plain_name $endpoint] $hold \
+        [expr {$setup eq "" ? "-" : [format %.2f $setup]}] $reason]
+}
+sao::note "New-path endpoints, and released endpoints that took delay cells, extracted view and then estimated view:"
 sao::note [format "%-44s %9s %9s %9s %9s" endpoint "setup SS" "hold FF" "setup SS" "hold FF"]
 foreach row [dict get $measured extracted table] other [dict get $measured estimated table] {
     lassign $row endpoint setup hold
@@ -1566,13 +1631,15 @@ set hold_new [sao::worst_of $paths 2]
 sao::check new_paths [expr {$setup_new >= $setup_target_ps && $hold_new >= $hold_target_ps}] \
     [format "setup %.2f ps, hold %.2f ps, targets %.1f and %.1f" $setup_new $hold_new $setup_target_ps $hold_target_ps]
 # Over the design the edit must keep the targets, or where the start
-# already lies below one, the start's own figure
+# already lies below one, the start's own figure. Hold below the target is
+# repaired at released endpoints, so the start's figure stands for hold
+# only where an endpoint was left.
 lassign [dict get $measured extracted worst] setup_all hold_all
 lassign $worst_before setup_start hold_start
 set setup_floor [expr {min($setup_target_ps, $setup_start)}]
-set hold_floor [expr {min($hold_target_ps, $hold_start)}]
+set hold_floor [expr {[dict size $released_skipped] ? min($hold_target_ps, $hold_start) : $hold_target_ps}]
 sao::check all_paths [expr {$setup_all >= $setup_floor && $hold_all >= $hold_floor}] \
-    [format "setup %.2f ps, hold %.2f ps, extracted view; at least %.2f and %.2f (targets, or the start's figure)" \
+    [format "setup %.2f ps, hold %.2f ps, extracted view; at least %.2f and %.2f (targets, or the start's figure where no repair applies)" \
         $setup_all $hold_all $setup_floor $hold_floor]
 set skew_worst 0.0
 foreach view {extracted estimated} {
