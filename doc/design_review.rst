@@ -328,3 +328,11 @@ sign-off's bench check runs. ``make sim`` also runs the case
 |     | sign-off), and new-path hold was judged      |          | extracted sections (scripts/eco1_spef.py,  |                                    |
 |     | without wires (14 delay cells in run 15).    |          | 8cda827).                                  |                                    |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| 40  | Hold at FF ended at +4.9 ps in release 1.1   | Minor    | A released endpoint under the 5 ps hold    | Run 18: one HB4xp67 at that        |
+|     | (run 17), under the +5 ps margin that 1.1    |          | target at FF takes a delay cell in front   | endpoint. Sign-off there: hold     |
+|     | must keep. The path, from                    |          | of its pin where setup at SS keeps 110 ps, | 40.5 ps at FF, setup 236.4 ps at   |
+|     | u_stats.hand_count[286] to step_operand[1]   |          | and is repaired to the 10 ps margin with   | SS; design hold at FF +6.8 ps      |
+|     | of u_search.g_eval[6].u_evaluator, is one of |          | the new paths; one that cannot is listed,  | (smp_data[149] to                  |
+|     | 1.0.1's, and the edit repaired hold on new   |          | and only then does the design-wide gate    | u_input.port_data[149]).           |
+|     | paths only.                                  |          | accept the start's figure (04d3f6a).       |                                    |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+

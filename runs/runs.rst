@@ -43,6 +43,10 @@ Run   RTL          Stage        WNS, ps    TNS, ns    Hold     Overflow   DRC   
 17    ``9a3ee92``  sign-off     +8.6       0          0        0          0     91,589       run17_release.rst
 17    ``44db28b``  ECO route    --         --         --       --         0     92,690       run17_release.rst
 17    ``44db28b``  sign-off     +7.2       0          0        0          0     92,690       run17_release.rst
+18    ``04d3f6a``  sign-off     +8.6       0          0        0          0     91,589       run18_release.rst
+18    ``04d3f6a``  ECO edit     +8.6       0          --       --         --    92,690       run18_release.rst
+18    ``04d3f6a``  ECO route    --         --         --       --         0     92,690       run18_release.rst
+18    ``04d3f6a``  sign-off     +7.2       0          0        0          0     92,690       run18_release.rst
 ===== ============ ============ ========== ========== ======== ========== ===== ============ ==================================
 
 Run 11 was stopped in global routing (its port chains, see the record).
@@ -95,4 +99,6 @@ and record of release 1.0.1, all 12 passed in 22 min 4 s, beside
 stream, all 13 passed in 20 min 9 s, beside the ECO route labs. On ``5bca84e``, the ECO 1 stage and its sign-off
 configuration, all 13 passed in 17 min 34 s, beside the sign-off of run 15. On ``44db28b``, the code of
 release 1.1, all 13 passed in 25 min 40 s, beside the sign-off of run 17. On ``fb02b20``, its
-documents and records, all 13 passed in 17 min 47 s on an otherwise idle machine.
+documents and records, all 13 passed in 17 min 47 s on an otherwise idle machine. On ``8f0a5db``,
+whose code is that of release 1.1 (``04d3f6a``), all 13 passed in 22 min 32 s, beside the ECO 1
+stage of run 18.

@@ -9,18 +9,19 @@ merge with the left and up CTUs, and sends one decision per CTU to the
 entropy coder and one to the SAO filter. It is one flat block in ASAP7 with
 16 SRAM macros, closed at 941 ps (1.0625 GHz) at the SS corner.
 
-![Final layout of run 17 (release 1.1) by unit, with the SRAM macros and the pins](doc/layout_units.png)
+![Final layout of run 18 (release 1.1) by unit, with the SRAM macros and the pins](doc/layout_units.png)
 
-The picture is the final placement of run 17's release 1.1, drawn by
+The picture is the final placement of run 18's release 1.1, drawn by
 `scripts/layout_units.py` from the ECO database (`make layout-picture
-RESULTS=build/eco1/build/flow/results/asap7/sao_engine/base`). Cells that synthesis
+RESULTS=build/eco1/build/flow/results/asap7/sao_engine/base`); drawn from
+run 18's database it is the same file as run 17's. Cells that synthesis
 left without a unit name are given the unit of the nets they touch, which
 put about 3% of a test set in the wrong colour (run 6). The specification
 is `doc/spec.rst`, the port and register datasheet is `doc/interface.rst`,
 the review table is `doc/design_review.rst`, and the integration notes for
 the chip team are `doc/integration.rst`.
 
-**Release 1.1 is commit `44db28b`, signed off by run 17.** Release 1.1
+**Release 1.1 is commit `04d3f6a`, signed off by run 18.** Release 1.1
 is change ECO 1 on the final database of release 1.0.1. The deblocker
 marks slice and tile boundaries in header bits 24 and 25, and the merge
 offers left and up only within the same slice and tile (sao_engine
@@ -31,23 +32,20 @@ sources in `build/eco1`, `flow/eco1.sh` copies the changed logic into the
 and routes only the touched nets, and `signoff/sao_engine_eco1.toml`
 signs it off (specification, section 12).
 
-Run 17 is `make signoff` on a clean clone with an empty build folder and
-14 threads (4 h 44 min). The clone was taken at `9a3ee92` and moved to
-`44db28b` before the ECO 1 stage began. Between the two commits only the
-ECO 1 edit script, its SPEF helper and its bad-input test changed, none
-of them an input of the 1.0.1 build. The rebuild of 1.0.1 gave SIGNOFF
-PASS (29 checks), and its own checks and hand-off passed. ECO 1 then
-added 107 cells, removed 6 and routed 353 nets with 0 markers while
-102,373 held wires stayed exactly as they were. Its sign-off passed 30
-checks and failed record, because `runs/signoff.csv` had no row for
-`sao_engine_eco1` yet. `signoff run --record` on the same build wrote
-that row, and `signoff run --release` then gave SIGNOFF PASS with 31 checks, record 20 of 20. The own
-checks in the patched copy, the clock-wire comparison with 1.0.1 (only
-the 7 listed leaves differ) and the hand-off views of 1.1 passed, and the
-LEF pins equal 1.0.1's. As in 1.0.1, the comparison of the timing model
-with a BUFx2 at every input, a listed miss that does not stop the target,
-reported FAIL. `make signoff` failed (exit status 2), from the record check
-alone. The commits after `44db28b` change documents and records only.
+Run 18 is `make signoff` on a clean clone of `04d3f6a` with an empty
+build folder and 14 threads (5 h 19 min), and make ended with exit status
+0. The rebuild of 1.0.1 gave SIGNOFF PASS (29 checks), and its own
+checks and hand-off passed; its placement, clock tree, route and final
+databases have run 17's checksums. ECO 1 then added 108 cells, among them one delay
+cell at the one released endpoint under the 5 ps hold target, removed 6,
+and routed 358 nets with 0 markers while 102,368 held wires stayed
+exactly as they were. Its sign-off gave SIGNOFF PASS with 31 checks, record
+20 of 20 against the row that run 17 wrote. The own checks in the
+patched copy, the clock-wire comparison with 1.0.1 (only the 7 listed
+leaves differ) and the hand-off views of 1.1 passed, and the LEF pins
+equal 1.0.1's. As in 1.0.1, the comparison of the timing model with a
+BUFx2 at every input, a listed miss that does not stop the target,
+reported FAIL. The commits after `04d3f6a` change documents only.
 
 Release 1.0.1 (`590ea96`, run 14) stays signed off for a chip that does
 not take the change. Against release 1.0 (`a2aff9b`, run 13) its output
@@ -56,13 +54,14 @@ inputs no longer reach the entry count, its ECO routes only the nets that
 its edits touch and holds every other wire exactly as it was, and the
 timing model carries the sign-off derates in its arcs. The pins, their
 order and the outline are those of release 1.0 in all three releases.
-Every figure in the table below is run 17's release 1.1 unless another
+Every figure in the table below is run 18's release 1.1 unless another
 run is named. What stays open is listed under known weaknesses.
 
 ## Targets and results
 
 Every figure names the run that gave it. Runs are listed in
-`runs/runs.rst`; run 17 is recorded in `runs/run17_release.rst`, run 16
+`runs/runs.rst`; run 18 is recorded in `runs/run18_release.rst`, run 17
+in `runs/run17_release.rst`, run 16
 in `runs/run16_eco1_lab.rst`, run 15 in `runs/run15_eco1_lab.rst`, run
 14 in `runs/run14_release.rst`, run 13
 in `runs/run13_release.rst`, runs 11
@@ -72,35 +71,35 @@ abstract, typical-only fakeram views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained CTU period | at most 800 cycles (6,144/LANES + 32), 1,085 for 8K120 | 774 cycles | testbench run `workload` (run 17 sign-off of 1.1, bench) |
-| Decision latency | at most 768 cycles after the last sample | at most 258 cycles; header-only CTUs in a row 537 cycles inside the deadline | testbench, checked in every run (run 17 sign-off of 1.1, bench) |
+| Sustained CTU period | at most 800 cycles (6,144/LANES + 32), 1,085 for 8K120 | 774 cycles | testbench run `workload` (run 18 sign-off of 1.1, bench) |
+| Decision latency | at most 768 cycles after the last sample | at most 258 cycles; header-only CTUs in a row 537 cycles inside the deadline | testbench, checked in every run (run 18 sign-off of 1.1, bench) |
 | Window read latency | at most 6 cycles | 6 cycles | `make window` |
 | Lanes | 6 to 10, planned 8 | 8 | `sao_pkg` |
-| Testbench | every run passes | 12 of 12 in the sign-off of 1.1 and of 1.0.1; 13 of 13 in `make sim` on the patched copy | run 17 sign-off, bench; `make sim` on the patched copy of `47ca1fe` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | run 17 sign-off of 1.1, mutants |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | run 17 sign-off of 1.1, coverage |
-| Standard cells | about 50,000 (ceiling 100,000) | 92,690 after synthesis of the patched RTL (87,794 logic; 91,589 for 1.0.1), 102,580 placed | run 17 sign-off of 1.1, size and placement |
-| Die | 2:1, at most 73,291 um2 | 382.86 x 191.43 um (73,291 um2), utilization 50.2% | run 17 sign-off of 1.1, placement |
-| Setup at SS, routed | slack >= 0 | +7.2 ps (func, `u_search.g_eval[1].u_evaluator.step_operand[0]` to `delta[24]`), +300 ps (shift); 1.0.1 rebuild +8.6 ps | run 17 sign-off, slack |
-| Hold, routed, every corner and mode | slack >= 0 | +4.9 ps at FF (`u_stats.hand_count[286]` to `u_search.g_eval[6].u_evaluator.step_operand[1]`), +12.8 ps at TT, +16.3 ps at SS; 1.0.1 rebuild +4.9 ps at FF | run 17 sign-off, slack |
-| Port skew | at most 47.05 ps from the mean arrival | 41.05 ps at SS (late, `u_input.port_valid`), 0 of 389 port registers over; 1.0.1 rebuild 40.35 ps | run 17 sign-off, clocks |
-| Clock slew | at most 60 ps at TT | 41.0 ps, 0 of 17,511 clock pins over | run 17 sign-off of 1.1, clocks |
-| Electrical limits | within limits | 0 slew and 0 load misses; worst slew at SS 314.1 ps (`u_input.bank_cut[2]/SI`, a new flop) against 320 ps | run 17 sign-off of 1.1, electrical |
-| ECO 1 on the 1.0.1 database | at most 300 cells added, at most 1,000 nets rerouted, frozen pins, outline, placement and clock tree | 107 cells added (14 flops, 70 gates, 13 branch buffers, 10 repair buffers), 6 removed, 353 nets rerouted with 0 markers, 102,373 held wires unchanged (28.8 minutes, 24.7 GB); frozen 0 changes beyond the listed ones | run 17, `flow/eco1.sh` report and sign-off goals and frozen |
-| ECO on the routed database (1.0.1) | the last tens of picoseconds | 207 cells added, 31 Vt swaps and 5 resized; touched-net route with the other 101,458 wires held (0 changed, 0 markers, 26 minutes); setup -11.2 ps before, +1.0 ps after the route and +8.6 ps after 9 Vt swaps, hold -3.6 to +4.9 ps | run 17, `make eco` report |
+| Testbench | every run passes | 12 of 12 in the sign-off of 1.1 and of 1.0.1; 13 of 13 in `make sim` on the patched copy | run 18 sign-off, bench; `make sim` on the patched copy of `47ca1fe` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | run 18 sign-off of 1.1, mutants |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | run 18 sign-off of 1.1, coverage |
+| Standard cells | about 50,000 (ceiling 100,000) | 92,690 after synthesis of the patched RTL (87,794 logic; 91,589 for 1.0.1), 102,581 placed | run 18 sign-off of 1.1, size and placement |
+| Die | 2:1, at most 73,291 um2 | 382.86 x 191.43 um (73,291 um2), utilization 50.2% | run 18 sign-off of 1.1, placement |
+| Setup at SS, routed | slack >= 0 | +7.2 ps (func, `u_search.g_eval[1].u_evaluator.step_operand[0]` to `delta[24]`), +300 ps (shift); 1.0.1 rebuild +8.6 ps | run 18 sign-off, slack |
+| Hold, routed, every corner and mode | slack >= 0 | +6.8 ps at FF (`smp_data[149]` to `u_input.port_data[149]`), +13.5 ps at TT, +16.3 ps at SS; at the repaired endpoint `u_search.g_eval[6].u_evaluator.step_operand[1]` +40.5 ps at FF; 1.0.1 rebuild +4.9 ps at FF there | run 18 sign-off, slack |
+| Port skew | at most 47.05 ps from the mean arrival | 41.20 ps at SS (late, `u_input.port_valid`), 0 of 389 port registers over; 1.0.1 rebuild 40.35 ps | run 18 sign-off, clocks |
+| Clock slew | at most 60 ps at TT | 41.0 ps, 0 of 17,511 clock pins over | run 18 sign-off of 1.1, clocks |
+| Electrical limits | within limits | 0 slew and 0 load misses; worst slew at SS 312.3 ps (`u_input.bank_cut[2]/SI`, a new flop) against 320 ps | run 18 sign-off of 1.1, electrical |
+| ECO 1 on the 1.0.1 database | at most 300 cells added, at most 1,000 nets rerouted, frozen pins, outline, placement and clock tree | 108 cells added (14 flops, 70 gates, 13 branch buffers, 10 repair buffers, 1 delay cell), 6 removed, 359 nets rerouted with 0 markers, 102,368 held wires unchanged (route 31.9 minutes, 26.1 GB); frozen 0 changes beyond the listed ones | run 18, `flow/eco1.sh` report and sign-off goals and frozen |
+| ECO on the routed database (1.0.1) | the last tens of picoseconds | 207 cells added, 31 Vt swaps and 5 resized; touched-net route with the other 101,458 wires held (0 changed, 0 markers, 26 minutes); setup -11.2 ps before, +1.0 ps after the route and +8.6 ps after 9 Vt swaps, hold -3.6 to +4.9 ps | run 17, `make eco` report (run 18 gave the same database) |
 | Hold buffers | as few as possible | 3,851 after the tree, 4,296 after global route, 4,520 in the final database (SRAM inputs 0, scan 298, ports 221, other 4,001; run 13: 3,739 final, run 6: 6,288) | run 14, `make hold-classes` |
-| Routing | no marker | 0 markers, 0 open nets, 697.4 mm of wire | run 17 sign-off of 1.1, routing |
-| DRC | no marker beyond the stock ones | 0 judged markers; the deck ran on 156 of the die's 780 windows, the SRAMs as black boxes, and 52,420 markers in 15 rules that stock blocks also break are not judged | run 17 sign-off of 1.1, drc |
-| LVS, equivalence, RTL match, gate simulation | pass | pass | run 17 sign-off of 1.1 |
-| Static IR drop | at most 3% per rail | 2.77% VDD (19.4 mV), 2.22% VSS | run 17 sign-off of 1.1, ir |
-| Power | reported | 173.2 mW, SRAMs 136.2 mW (estimate) | run 17 sign-off of 1.1, power, workload at TT |
-| Reserved M7 tracks, final | no block shape on them | 0 hits on 1,995 reserved tracks in the GDS; floorplan check on the database passes | run 17 on 1.1, `scripts/check_m7_gds.py`, `scripts/check_floorplan.tcl` |
-| SLVT share, final | at most 25% of cells | 1.90% (1,946 of 102,580 cells) | run 17 on 1.1, `scripts/check_vt.py` on `6_final` |
-| Scan shift on the final netlist | every chain shifts a pattern with no mismatch | pass: 8 chains (96 and 2,487 to 2,488 stages), 0 mismatches | run 17 on 1.1, `scripts/scan_shift.sh` on `6_final` |
-| Bus-plan table, routed | every segment >= 0 at SS | pass: 17 buses, 56 segments, least 51 ps (`u_input.bank_words` to `u_window`); ready inputs 223 ps (`sf_ready`) and 107 ps (`ec_ready`) | run 17 on 1.1, `scripts/bus_table.py` with the sign-off SS parasitics |
-| Held-wire encoding, final | every clock wire kept exactly; a changed held wire named | pass: 2,731 clock wires back exactly after FIXED and ROUTED; the changed wires named. Against 1.0.1, only the 7 listed clock leaves differ, and a shortened wire is named | run 17 on 1.1, `make eco-hold-test`, `make eco1-clock-wires` |
-| Ready inputs | reach only registers beside the port, the count from registers | valid flags and load enable within 15 um of the ports; the release flags about 240 um away (`sf_ready` +222.1 ps, `ec_ready` +114.2 ps, flow constraints); least hold `sf_ready` +6.0 ps at FF | run 17 on 1.1, `make ready-paths` |
-| Hand-off views | LEF abstract and Liberty models checked | LEF: 548 pins as placed, equal to 1.0.1's, supplies on M8 and M9 only, 1,995 reserved M7 tracks free; Liberty within 0.00 ps of the flat layout with the sign-off derates on every port check at SS, TT and FF, against 5 ps; with a BUFx2 at every input 7.5 ps optimistic (`ec_valid` output hold), a listed miss | run 17, `make handoff` in the patched copy |
+| Routing | no marker | 0 markers, 0 open nets, 697.5 mm of wire | run 18 sign-off of 1.1, routing |
+| DRC | no marker beyond the stock ones | 0 judged markers; the deck ran on 156 of the die's 780 windows, the SRAMs as black boxes, and 52,421 markers in 15 rules that stock blocks also break are not judged | run 18 sign-off of 1.1, drc |
+| LVS, equivalence, RTL match, gate simulation | pass | pass | run 18 sign-off of 1.1 |
+| Static IR drop | at most 3% per rail | 2.77% VDD (19.4 mV), 2.22% VSS | run 18 sign-off of 1.1, ir |
+| Power | reported | 173.2 mW, SRAMs 136.2 mW (estimate) | run 18 sign-off of 1.1, power, workload at TT |
+| Reserved M7 tracks, final | no block shape on them | 0 hits on 1,995 reserved tracks in the GDS; floorplan check on the database passes | run 18 on 1.1, `scripts/check_m7_gds.py`, `scripts/check_floorplan.tcl` |
+| SLVT share, final | at most 25% of cells | 1.90% (1,946 of 102,581 cells) | run 18 on 1.1, `scripts/check_vt.py` on `6_final` |
+| Scan shift on the final netlist | every chain shifts a pattern with no mismatch | pass: 8 chains (96 and 2,487 to 2,488 stages), 0 mismatches | run 18 on 1.1, `scripts/scan_shift.sh` on `6_final` |
+| Bus-plan table, routed | every segment >= 0 at SS | pass: 17 buses, 56 segments, least 51 ps (`u_input.bank_words` to `u_window`); ready inputs 223 ps (`sf_ready`) and 107 ps (`ec_ready`) | run 18 on 1.1, `scripts/bus_table.py` with the sign-off SS parasitics |
+| Held-wire encoding, final | every clock wire kept exactly; a changed held wire named | pass: 2,731 clock wires back exactly after FIXED and ROUTED; the changed wires named. Against 1.0.1, only the 7 listed clock leaves differ, and a shortened wire is named | run 18 on 1.1, `make eco-hold-test`, `make eco1-clock-wires` |
+| Ready inputs | reach only registers beside the port, the count from registers | valid flags and load enable within 15 um of the ports; the release flags about 240 um away (`sf_ready` +222.3 ps, `ec_ready` +114.3 ps, flow constraints); least hold `sf_ready` +6.0 ps at FF | run 18 on 1.1, `make ready-paths` |
+| Hand-off views | LEF abstract and Liberty models checked | LEF: 548 pins as placed, equal to 1.0.1's, supplies on M8 and M9 only, 1,995 reserved M7 tracks free; Liberty within 0.00 ps of the flat layout with the sign-off derates on every port check at SS, TT and FF, against 5 ps; with a BUFx2 at every input 7.5 ps optimistic (`smp_ready` output hold), a listed miss | run 18, `make handoff` in the patched copy |
 
 The cell count is well
 above the plan's estimate of 50,000; the specification (section 6) gives
@@ -112,19 +111,24 @@ the count by unit and why the lane count stays at 8. The die of
 
 These were found by probes, runs or reasoning and are not yet fixed.
 
-- Hold at FF is +4.9 ps in release 1.1 and in run 17's rebuild of
-  1.0.1, 0.1 ps under the +5 ps that the flow aims at (run 14: +6.6 ps).
-  The path (`u_stats.hand_count[286]` to
-  `u_search.g_eval[6].u_evaluator.step_operand[1]`) is one of 1.0.1's,
-  which the ECO did not touch. The rebuild differs from run 14 from the
-  clock tree on (see repeatability below).
-- The worst slew of release 1.1 at SS is 314.1 ps against 320 ps, at the
-  scan input of the new flop `u_input.bank_cut[2]` (run 17). The edit's
-  estimate had read at most 262.8 ps on any touched net, so for this net
-  the estimate was at least 51 ps low. The branch buffers of the edit
-  (run 16) removed run 15's misses of up to 453 ps.
-- ECO 1's route converged in run 17 (835, 111, 76, 3, 3 and 0
-  violations, 27 minutes), but in run 16 an earlier edit of the same
+- Release 1.1 meets the +5 ps hold margin only because the ECO edit
+  repairs released endpoints: the rebuild of 1.0.1 keeps +4.9 ps at FF
+  (runs 17 and 18; run 14: +6.6 ps), on `u_stats.hand_count[286]` to
+  `u_search.g_eval[6].u_evaluator.step_operand[1]`, and a delay cell
+  in the edit lifts that endpoint to +40.5 ps (run 18). The edit judges
+  hold on input-port paths better than sign-off does: its design-wide
+  hold read 9.75 ps where sign-off then read +6.8 ps from `smp_data[149]`
+  (run 18), so a port path under 5 ps at sign-off alone would not be
+  repaired. The edit reads the flow's written SDC, whose port budgets
+  count from one reference register for both corners; that this is the
+  cause was not checked.
+- The worst slew of release 1.1 at SS is 312.3 ps against 320 ps, at the
+  scan input of the new flop `u_input.bank_cut[2]` (run 18; 314.1 ps in
+  run 17). The edit's estimate had read at most 262.8 ps on any touched
+  net, so for this net the estimate was about 50 ps low. The branch
+  buffers of the edit (run 16) removed run 15's misses of up to 453 ps.
+- ECO 1's route converged in runs 17 and 18 (818, 119, 78, 2, 2 and 0
+  violations, 30 minutes, in run 18), but in run 16 an earlier edit of the same
   kind on run 14's database reached 1 violation by the sixth iteration
   and then stayed at 5 to the forty-sixth, when it was stopped. Its
   markers were not written, so the cause is not known, and nothing in
@@ -132,7 +136,7 @@ These were found by probes, runs or reasoning and are not yet fixed.
 - ECO 1's first route stopped at 16 shorts: held wires of released nets
   ran on M2 over new cells, and the route cannot move them. The edit now
   reroutes every held signal net with an M1 or M2 shape or via inside a
-  new cell's footprint (190 in run 17) and keeps new cells off held clock
+  new cell's footprint (194 in run 18) and keeps new cells off held clock
   wires. Its check reads wire paths and leaves patch rectangles out; its
   bad-input case (a new gate moved onto a held M2 wire) fails it.
 - In ECO 1 the `left_cut` bit of the second header-queue entry can
@@ -196,7 +200,9 @@ These were found by probes, runs or reasoning and are not yet fixed.
   known. Run 17, a rebuild of run 14's sources on this host at 14
   threads, has run 14's `3_place.odb` exactly but differs from
   `4_cts.odb` on, so the clock tree step does not always repeat here
-  either; the cause was not traced.
+  either; the cause was not traced. Run 18 then repeated run 17: its
+  `3_place.odb`, `4_cts.odb`, `5_2_route.odb` and `6_final.odb` of
+  1.0.1 have run 17's checksums (`5_1_grt.odb` does not, untraced).
 - One control mutant survives the sign-off's mutants check
   (`strip_pending` held at 1 in `sao_window`), since that check simulates
   a netlist without assertions through port-level benches. `make formal`
@@ -204,10 +210,9 @@ These were found by probes, runs or reasoning and are not yet fixed.
   k-induction, and proves the mutant false by property-directed
   reachability (a counterexample 740 cycles from the start).
 
-Margins of release 1.1 (run 17): setup at SS +7.2 ps (target +5), hold
-at FF +4.9 ps (+5, missed by 0.1 ps), port skew 6.0 ps under its limit
-(1 ps), and every bus-plan segment at least 51 ps (25 ps). Three of the
-four are met.
+Margins of release 1.1 (run 18): setup at SS +7.2 ps (target +5), hold
+at FF +6.8 ps (+5), port skew 5.85 ps under its limit (1 ps), and every
+bus-plan segment at least 51 ps (25 ps). All four are met.
 
 ## Use
 
