@@ -15,8 +15,7 @@ export TMPDIR := /tmp
 
 .PHONY: all ci test cases cases-check model-test lint sim window function mutants coverage \
         synth floorplan place cts route eco final early floorplan-check ci-flow ci-sim ci-function check-tests m7-gds-test m7-gds layout-final formal signoff views clean \
-        handoff handoff-test layout-picture hold-classes eco-hold-test ready-paths \
-        eco1-copy eco1-synth eco1 eco1-function eco1-checks eco1-clock-wires eco1-signoff ci-eco1
+        handoff handoff-test layout-picture hold-classes eco-hold-test ready-paths
 
 all: final
 
@@ -101,42 +100,53 @@ m7-gds-test:
 	PYTHON_EXE=$(KLAYOUT_PYTHON) scripts/test_check_m7_gds.sh
 
 # ---------------------------------------------------------------- landing checks
-# Four independent streams side by side: the flow up to placement and its
-# early sign-off, the simulations, the sign-off's function groups, and the
-# bench on the ECO 1 copy
+# Three independent streams side by side: the flow up to placement and its
+# early sign-off, the simulations, and the sign-off's function groups. Every
+# check of a stream runs whatever the others gave, and leaves its verdict in
+# build/ci, from which the counts are taken.
+CI_FLOW     := floorplan-check early
+CI_SIM      := model-test cases-check window formal fourstate m7-gds-test handoff-test
+CI_FUNCTION := function mutants coverage
+
 ci:
-	$(MAKE) -j4 --output-sync=target ci-flow ci-sim ci-function ci-eco1
-	@echo "ci: 13 passed, 0 failed"
+	rm -rf build/ci && mkdir -p build/ci
+	status=0; $(MAKE) -j3 --output-sync=target ci-flow ci-sim ci-function || status=1; \
+	expected=$$(echo $(CI_FLOW) $(CI_SIM) $(CI_FUNCTION) | wc -w); \
+	passed=$$(cat build/ci/*.verdict 2>/dev/null | grep -cx pass); \
+	failed=$$(cat build/ci/*.verdict 2>/dev/null | grep -cx fail); \
+	echo "ci: $$passed passed, $$failed failed, $$((expected - passed - failed)) not run"; \
+	grep -lx fail build/ci/*.verdict 2>/dev/null | sed 's#.*/\(.*\)\.verdict#ci: failed \1#'; \
+	[ $$status -eq 0 ] && [ $$passed -eq $$expected ]
+
+define ci_stream
+	@status=0; for check in $(1); do \
+	  if $(MAKE) $$check; then echo pass >build/ci/$$check.verdict; else echo fail >build/ci/$$check.verdict; status=1; fi; \
+	done; exit $$status
+endef
 
 ci-flow:
-	$(MAKE) floorplan-check
-	$(MAKE) early
+	$(call ci_stream,$(CI_FLOW))
 
 ci-sim:
-	$(MAKE) model-test cases-check window formal fourstate m7-gds-test handoff-test
+	$(call ci_stream,$(CI_SIM))
 
 ci-function:
-	$(MAKE) function mutants coverage
-
-ci-eco1:
-	$(MAKE) eco1-copy
-	$(MAKE) eco1-function
+	$(call ci_stream,$(CI_FUNCTION))
 
 test: ci
 
 # ---------------------------------------------------------------- sign-off
-# Release 1.0.1 is built and signed off first, then ECO 1 is applied to its
-# final database and release 1.1 is signed off. Every part runs whatever
-# the sign-off's verdict, and the target fails if any part failed or an
-# ECO stage left its database unrepaired.
+# The hand-off views are built ahead of the sign-off, which holds the LEF
+# abstract equal to release 1.1's. Every part runs whatever the sign-off's
+# verdict, and the target fails if any part failed or the ECO stage left its
+# database unrepaired.
 signoff:
-	$(MAKE) -j2 --output-sync=target final eco1-synth
+	$(MAKE) final
 	status=0; \
+	$(MAKE) handoff || status=1; \
 	signoff run signoff/sao_engine.toml --out build/signoff/sao_engine || status=1; \
 	$(MAKE) -k own-checks || status=1; \
-	$(MAKE) handoff || status=1; \
 	if [ -e $(REPORTS)/5_4_eco_failed.txt ]; then cat $(REPORTS)/5_4_eco_failed.txt; status=1; fi; \
-	$(MAKE) eco1-signoff || status=1; \
 	exit $$status
 
 clean:
@@ -283,63 +293,3 @@ handoff:
 handoff-test:
 	scripts/test_check_lef.sh
 	scripts/test_check_liberty.sh
-
-# ---------------------------------------------------------------- ECO 1 (release 1.1)
-# Release 1.1 is ECO 1 on the final database of release 1.0.1, whose RTL and
-# flow stay as they are. The patch is applied to a copy of the sources, and
-# the copy's own build holds the resynthesized netlist and the ECO database,
-# so that every own check runs there as it does on 1.0.1.
-ECO1         := build/eco1
-ECO1_TREE    := Makefile design.json constraints doc flow formal model rtl scripts sim tb tests
-ECO1_RESULTS := $(ECO1)/build/flow/results/asap7/sao_engine/base
-ECO1_REPORTS := $(ECO1)/build/flow/reports/asap7/sao_engine/base
-ECO1_SIGNOFF := $(ECO1)/build/signoff/sao_engine_eco1
-
-eco1-copy:
-	mkdir -p $(ECO1)/build
-	cd $(ECO1) && rm -rf $(ECO1_TREE)
-	cp -r $(ECO1_TREE) $(ECO1)/
-	patch -d $(ECO1) -p1 -s --no-backup-if-mismatch <eco/eco1/eco1.patch
-	$(PYTHON) scripts/eco1_design.py $(ECO1) $(ECO1)/sao_engine_eco1.json
-
-# The released synthesis script on the patched RTL. The copy's dates are new
-# at every copy, so synthesis is redone only when its inputs' content changed.
-eco1-synth: eco1-copy
-	sum=$$(cat $(ECO1)/rtl/*.sv $(ECO1)/flow/config.mk $(ECO1)/flow/run.sh $(ECO1)/flow/unit_cells.tcl $(ECO1)/constraints/* | sha256sum | cut -c1-16); \
-	if [ -s $(ECO1_RESULTS)/1_2_yosys.v ] && [ "$$(cat $(ECO1_RESULTS)/synth_inputs.sha256 2>/dev/null)" = "$$sum" ]; then \
-	  echo "eco1: synthesis of the patched RTL is up to date"; \
-	else \
-	  rm -rf $(ECO1)/build/flow && \
-	  SAO_WORK=$(abspath $(ECO1))/build/flow $(ECO1)/flow/run.sh synth && \
-	  echo "$$sum" >$(ECO1_RESULTS)/synth_inputs.sha256; \
-	fi
-
-eco1: eco1-synth
-	flow/eco1.sh
-
-eco1-function:
-	signoff run signoff/sao_engine_eco1.toml --only lock,design,bench --out build/signoff/eco1_function
-
-# The sign-off, the own checks in the copy, the clock wires against 1.0.1,
-# and the hand-off views of release 1.1 with their pins against 1.0.1's
-eco1-checks:
-	$(MAKE) -C $(ECO1) -k own-checks
-
-eco1-clock-wires:
-	START_ODB=$(abspath $(RESULTS))/6_final.odb CHECK_ODB=$(abspath $(ECO1_RESULTS))/6_final.odb \
-	  CHECK_LEAVES=$(abspath $(ECO1_RESULTS))/5_eco1_leaves.txt CHECK_REPORT=$(abspath $(ECO1_REPORTS))/eco1_clock_wires.txt \
-	  $(FLOW) script scripts/eco1_clock_wires.tcl
-	test "$$(tail -n 1 $(ECO1_REPORTS)/eco1_clock_wires.txt)" = PASS
-
-eco1-signoff: eco1
-	status=0; \
-	signoff run signoff/sao_engine_eco1.toml --out $(ECO1_SIGNOFF) || status=1; \
-	$(MAKE) -k eco1-checks || status=1; \
-	$(MAKE) eco1-clock-wires || status=1; \
-	$(MAKE) -C $(ECO1) handoff || status=1; \
-	$(PYTHON) scripts/compare_lef_pins.py $(HANDOFF)/sao_engine.lef $(ECO1)/build/handoff/sao_engine.lef \
-	  --report $(ECO1)/build/handoff/logs/lef_pins_1.0.1.txt || status=1; \
-	$(PYTHON) scripts/compare_lef_pins.py $(HANDOFF)/sao_engine.lef $(HANDOFF)/sao_engine.lef --selftest \
-	  --report $(ECO1)/build/handoff/logs/lef_pins_selftest.txt >/dev/null || status=1; \
-	if [ -e $(ECO1_REPORTS)/eco1_failed.txt ]; then cat $(ECO1_REPORTS)/eco1_failed.txt; status=1; fi; \
-	exit $$status

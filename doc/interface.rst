@@ -83,7 +83,6 @@ whole, including the rows below the picture's last line.
 ---------------
 
 The header fields are placed as in the table. All other bits are ignored.
-Bits 24 and 25 are used from release 1.1 and ignored by release 1.0.1.
 
 ========= ============ ==========================================================
 Bits      Field        Meaning
@@ -91,8 +90,8 @@ Bits      Field        Meaning
 [6:0]     col          CTU column, 0 to 119
 [14:8]    row          CTU row, 0 to 127
 [22:16]   valid_rows   Valid luma rows, 1 to 64
-[24]      left_cut     The left CTU lies in another slice or tile (release 1.1)
-[25]      up_cut       The up CTU lies in another slice or tile (release 1.1)
+[24]      left_cut     The left CTU lies in another slice or tile
+[25]      up_cut       The up CTU lies in another slice or tile
 [47:32]   lambda       Lagrange multiplier, unsigned, squared sample error per bit
 ========= ============ ==========================================================
 
@@ -102,8 +101,8 @@ CTB does. The deblocker must therefore set ``left_cut`` and ``up_cut`` at
 every slice and tile boundary. The cut bits change the merge alone (section
 8). They do not change sample availability, because the SAO filter works
 across slice and tile boundaries. The cut bits of a bad header or of a
-dropped CTU have no effect. A deblocker that drives both bits 0 sees
-the behaviour of release 1.0.1.
+dropped CTU have no effect. A deblocker that drives both bits 0 gets the
+decisions of release 1.0.
 
 ``valid_rows`` is 64 for every CTU except those of the picture's last CTU
 row, which has 32 valid rows at 4,320 lines. A header with ``col`` above 119,
@@ -234,7 +233,7 @@ the previous tile. With two tile columns (0 to 59 and 60 to 119), CTU
 (60, 5) follows (119, 4), so its ``left_avail`` is 0. Its column 0 then stays
 out of edge classes 0, 2 and 3, although the SAO filter uses column 63 of
 CTU (59, 5) there. This costs coding quality only, and the bitstream stays
-legal. Releases 1.0.1 and 1.1 behave alike.
+legal.
 
 5. Statistics
 =============
@@ -355,8 +354,7 @@ Edge   2            edge class k                 best offsets of categories 1 to
 ========
 
 With L = ``left_avail`` and ``merge_en`` and not ``left_cut``, and
-U = ``up_avail`` and ``merge_en`` and not ``up_cut``, three costs are formed
-(release 1.0.1 ignores the cut bits):
+U = ``up_avail`` and ``merge_en`` and not ``up_cut``, three costs are formed:
 
 * cost_new = J_Y + J_C, plus rate[38] if L, plus rate[38] if U
 * cost_left = dD(left parameters) + rate[39]
@@ -372,7 +370,7 @@ The resolved parameters are the search's choice for new, the left CTU's
 resolved parameters for left, and the up entry's resolved parameters for up.
 A disabled component is always off in the resolved parameters. The resolved
 parameters become the next CTU's left candidate and are written to the
-up-parameter entry of column ``col``.
+up-parameter entry of column ``col``, whatever the cut bits.
 
 A bin's dD is below 2\ :sup:`28` in magnitude and a rate entry is below
 2\ :sup:`25`, so every sum of the search and the merge fits in 36-bit signed

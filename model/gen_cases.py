@@ -12,8 +12,8 @@ from pathlib import Path
 
 from sao_model import (
     ADDR_BITCOST, ADDR_COMMIT, ADDR_CTRL, ADDR_SCALE, BITCOST_WORDS, CB, CLASS_NEIGHBOURS, CR, KIND_BAND,
-    KIND_EDGE, LUMA, OFF, PAIRS, WIDTH, Params, SaoEngine, best_offset, choose_single, ctu_beats, edge_category,
-    make_header, make_sample_beat,
+    KIND_EDGE, LUMA, OFF, PAIRS, WIDTH, Params, SaoEngine, best_offset, choose_single, clear_cuts, ctu_beats,
+    edge_category, make_header, make_sample_beat,
 )
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -133,6 +133,7 @@ class Case:
         self.notes = []
         self.truths = {}
         self.handoff_stop = None
+        self.cut_summary = None
 
     # ---------------------------------------------------------------- stream
     def push(self, beat):
@@ -144,8 +145,8 @@ class Case:
         for _ in range(count):
             self.push(make_sample_beat([(512, 512)] * PAIRS))
 
-    def header(self, col, row, lambda_value, valid_rows=64):
-        self.push(make_header(col, row, valid_rows, lambda_value))
+    def header(self, col, row, lambda_value, valid_rows=64, cuts=(0, 0)):
+        self.push(make_header(col, row, valid_rows, lambda_value, *cuts))
         self.headers += 1
 
     def planes(self, col, row, truth):
@@ -154,9 +155,10 @@ class Case:
         self.truths[(col, row)] = truth
         return deblocked, self.picture.original(col, row, deblocked, truth)
 
-    def ctu(self, col, row, lambda_value, truth=(OFF, OFF, OFF), valid_rows=64, planes=None, beats=None):
+    def ctu(self, col, row, lambda_value, truth=(OFF, OFF, OFF), valid_rows=64, planes=None, beats=None,
+            cuts=(0, 0)):
         deblocked, original = planes or self.planes(col, row, truth)
-        self.header(col, row, lambda_value, valid_rows)
+        self.header(col, row, lambda_value, valid_rows, cuts)
         for beat in ctu_beats(deblocked, original)[:beats]:
             self.push(beat)
 
@@ -210,17 +212,40 @@ class Case:
                         positions.add(part.position)
         return kinds, classes, positions
 
+    def uncut_decisions(self):
+        """Decisions for the same stream with both cut bits at 0, as release 1.0.1 gives them."""
+        assert not self.ctrl_lines and not self.register_lines
+        engine = SaoEngine()
+        decisions = []
+        for beat in self.beats:
+            decisions += engine.push(clear_cuts(beat))
+        return decisions
+
+    def cut_changes(self):
+        """Indices of the CTUs whose beats differ from the uncut stream's."""
+        uncut = self.uncut_decisions()
+        return [index for index, (decision, plain) in enumerate(zip(self.decisions, uncut))
+                if (decision.ec, decision.sf) != (plain.ec, plain.sf)]
+
     def ctu_lines(self, decisions=None):
         lines = []
+        uncut = None
+        if decisions is None and any(d.descriptor.left_cut or d.descriptor.up_cut for d in self.decisions):
+            uncut = self.uncut_decisions()
         for index, decision in enumerate(decisions or self.decisions):
             descriptor = decision.descriptor
             flags = "".join(name for name, on in (("L", descriptor.left_avail), ("U", descriptor.up_avail),
                                                   ("C", descriptor.corner_avail)) if on) or "-"
+            cuts = "".join(name for name, on in (("L", descriptor.left_cut), ("U", descriptor.up_cut)) if on)
             if decision.dropped:
                 outcome = "dropped"
             else:
                 shown = decision.new if decision.choice == "new" else decision.resolved
                 outcome = f"{decision.choice} Y {shown[LUMA]} Cb {shown[CB]} Cr {shown[CR]}"
+            if cuts:
+                outcome = f"cut {cuts} {outcome}"
+            if uncut and (decision.ec, decision.sf) != (uncut[index].ec, uncut[index].sf):
+                outcome += f" (uncut {uncut[index].choice})"
             lines.append(f"ctu            {index} col {descriptor.col} row {descriptor.row} "
                          f"lambda {descriptor.lambda_value} valid_rows {descriptor.valid_rows} "
                          f"ctrl {descriptor.merge_en}{descriptor.chroma_en}{descriptor.luma_en} "
@@ -268,6 +293,8 @@ class Case:
             info.append(f"handoff_stop   {self.handoff_stop} the testbench holds the stream before beat "
                         f"{self.handoff_stop} of stream.hex (counted from 0) until COMMIT reads 0, which the "
                         "luma handoff of the CTU being received makes it do")
+        if self.cut_summary:
+            info.append(f"cut_changes    {self.cut_summary}")
         info += [f"note           {note}" for note in self.notes]
         info += self.ctu_lines()
         write_lines(folder / "info.txt", info)
@@ -686,7 +713,86 @@ def columns():
     case.notes.append("(74,3) is flat with a class 3 offset from the up-right neighbours in the row above")
     case.notes.append("(74,4) and (74,7) are bad headers that take away the up neighbour of (74,5) and (74,8), "
                       "and a stray beat comes before (74,3) and (74,8)")
+
+    slice_boundaries(case)
     return case
+
+
+# ============================================================================
+# Slice and tile boundaries
+# ============================================================================
+# Columns 90 and 91 repeat one CTU's samples and columns 92 to 94 another's,
+# in every row, so that every CTU with a neighbour of the same samples merges
+# when no cut bit stops it.
+
+SLICE_LAMBDA = 300
+SLICE_TRUTHS = {
+    90: (edge(1, EDGE_A), band(BAND_A), band(BAND_B)),
+    92: (band(BAND_C), edge(2, EDGE_C), edge(2, EDGE_B)),
+}
+SLICE_SOURCE = {90: 90, 91: 90, 92: 92, 93: 92, 94: 92}
+
+# Cut bits (left, up) of slices that start at (91,10), (94,10) and (90,11),
+# of a tile row that starts at row 12 and of a slice that starts at (92,12).
+# (93,12) takes a left cut alone, which no slice layout gives, so that it
+# merges up with a merge-left flag that is not coded.
+SLICE_CUTS = {
+    (91, 10): (1, 0), (94, 10): (1, 0),
+    (90, 11): (1, 1), (91, 11): (0, 1), (92, 11): (0, 1), (93, 11): (0, 1), (94, 11): (0, 1),
+    (90, 12): (0, 1), (91, 12): (0, 1), (92, 12): (1, 1), (93, 12): (1, 0), (94, 12): (0, 1),
+}
+BOTH_CUTS = (1, 1)
+
+
+def slice_boundaries(case):
+    first = len(case.decisions)
+    planes = {col: case.planes(col, 10, SLICE_TRUTHS[col]) for col in SLICE_TRUTHS}
+    for row in (10, 11, 12):
+        for col, source in SLICE_SOURCE.items():
+            case.ctu(col, row, SLICE_LAMBDA, planes=planes[source], cuts=SLICE_CUTS.get((col, row), (0, 0)))
+
+    # Dropped CTUs with both cut bits, each followed by CTUs that merge. The
+    # header-only CTUs make the next header wait in the second queue entry.
+    case.ctu(126, 13, SLICE_LAMBDA, planes=planes[90], cuts=BOTH_CUTS)
+    case.ctu(90, 13, SLICE_LAMBDA, planes=planes[90])
+    case.ctu(91, 13, SLICE_LAMBDA, planes=planes[90])
+    case.ctu(95, 13, SLICE_LAMBDA, planes=planes[92], beats=300, cuts=BOTH_CUTS)
+    case.ctu(92, 13, SLICE_LAMBDA, planes=planes[92])
+    case.header(96, 13, SLICE_LAMBDA, cuts=BOTH_CUTS)
+    case.ctu(93, 13, SLICE_LAMBDA, planes=planes[92])
+    case.header(97, 13, SLICE_LAMBDA)
+    case.ctu(94, 13, SLICE_LAMBDA, planes=planes[92], cuts=(0, 1))
+
+    decisions = case.decisions[first:]
+    uncut = case.uncut_decisions()[first:]
+    choices = {(d.descriptor.col, d.descriptor.row): (d.choice, plain.choice) for d, plain in zip(decisions, uncut)}
+    assert choices[(91, 10)] == choices[(94, 10)] == ("new", "left")
+    assert choices[(90, 11)] == choices[(92, 11)] == choices[(90, 12)] == ("new", "up")
+    assert choices[(92, 12)] == ("new", "up")
+    assert choices[(93, 11)] == ("left", "left")
+    assert choices[(93, 12)] == ("up", "left")
+    for col, choice in ((90, "up"), (91, "left"), (92, "up"), (93, "up")):
+        assert choices[(col, 13)] == (choice, choice), (col, choices[(col, 13)])
+    assert choices[(94, 13)] == ("new", "up")
+    assert [d.choice for d in decisions if d.descriptor.col > 94] == ["dropped"] * 4
+
+    # A cut changes the decision of a CTU in each bank, for each bit
+    changed = {index - first for index in case.cut_changes() if index >= first}
+    for bit in ("left_cut", "up_cut"):
+        banks = {(first + index) % 2 for index in changed
+                 if getattr(decisions[index].descriptor, bit)
+                 and not getattr(decisions[index].descriptor, "up_cut" if bit == "left_cut" else "left_cut")}
+        assert banks == {0, 1}, (bit, banks)
+
+    case.notes.append("columns 90 to 94 in rows 10 to 13 repeat two CTUs' samples, and their cut bits follow "
+                      "slices that start at (91,10), (94,10) and (90,11), a tile row that starts at row 12 "
+                      "and a slice that starts at (92,12)")
+    case.notes.append("(126,13) is a bad header, (95,13) is cut after 300 sample beats and (96,13) is "
+                      "header-only, all with both cut bits, and the CTUs after them merge as without the bits")
+    case.notes.append("(93,12) carries a left cut alone and merges up, and (94,13) carries an up cut alone "
+                      "and follows the header-only (97,13)")
+    case.cut_summary = (f"{len(changed)} CTUs decide otherwise than with both cut bits at 0: "
+                        + " ".join(str(first + index) for index in sorted(changed)))
 
 
 def commit_drop():

@@ -74,8 +74,14 @@ def check_cost(value):
 # Beat formats
 # ============================================================================
 
-def make_header(col, row, valid_rows, lambda_value):
-    return (1 << 175) | (lambda_value & 0xFFFF) << 32 | (valid_rows & 0x7F) << 16 | (row & 0x7F) << 8 | (col & 0x7F)
+def make_header(col, row, valid_rows, lambda_value, left_cut=0, up_cut=0):
+    return ((1 << 175) | (lambda_value & 0xFFFF) << 32 | (up_cut & 1) << 25 | (left_cut & 1) << 24
+            | (valid_rows & 0x7F) << 16 | (row & 0x7F) << 8 | (col & 0x7F))
+
+
+def clear_cuts(beat):
+    """The same beat as a deblocker of release 1.0 sends it, with bits 24 and 25 at 0."""
+    return beat & ~(3 << 24) if is_header(beat) else beat
 
 
 def make_sample_beat(pairs):
@@ -382,6 +388,8 @@ class Descriptor:
     chroma_en: int
     merge_en: int
     bad_header: bool
+    left_cut: bool = False
+    up_cut: bool = False
     left_avail: bool = False
     up_avail: bool = False
     corner_avail: bool = False
@@ -389,6 +397,15 @@ class Descriptor:
     @property
     def enables(self):
         return (self.luma_en, self.chroma_en, self.chroma_en)
+
+    # Merge flags are coded only inside one slice and tile
+    @property
+    def left_merge(self):
+        return self.left_avail and self.merge_en and not self.left_cut
+
+    @property
+    def up_merge(self):
+        return self.up_avail and self.merge_en and not self.up_cut
 
 
 @dataclass
@@ -551,12 +568,14 @@ class SaoEngine:
         row = (beat >> 8) & 0x7F
         valid_rows = (beat >> 16) & 0x7F
         lambda_value = (beat >> 32) & 0xFFFF
+        left_cut = bool((beat >> 24) & 1)
+        up_cut = bool((beat >> 25) & 1)
         bad = col >= COLUMNS or valid_rows == 0 or valid_rows > 64
         if bad:
             self.status |= STATUS_HEADER
 
         descriptor = Descriptor(col, row, valid_rows, lambda_value,
-                                self.ctrl & 1, (self.ctrl >> 1) & 1, (self.ctrl >> 2) & 1, bad)
+                                self.ctrl & 1, (self.ctrl >> 1) & 1, (self.ctrl >> 2) & 1, bad, left_cut, up_cut)
         previous = self.previous
         if not bad:
             descriptor.left_avail = (col > 0 and previous is not None and previous.good
@@ -611,10 +630,10 @@ class SaoEngine:
             (cb, cr), chroma_cost = (OFF, OFF), 0
         new = (luma, cb, cr)
 
-        # Merge
+        # Merge, where the cut bits allow it. Sample availability ignores them.
         enables = descriptor.enables
-        left_candidate = left.resolved if descriptor.left_avail and descriptor.merge_en else None
-        up_candidate = self.up_params[col] if descriptor.up_avail and descriptor.merge_en else None
+        left_candidate = left.resolved if descriptor.left_merge else None
+        up_candidate = self.up_params[col] if descriptor.up_merge else None
         choice, costs = merge_decision(luma_cost + chroma_cost, left_candidate, up_candidate,
                                        statistics, enables, rate)
         candidates = {"new": new, "left": left_candidate, "up": up_candidate}

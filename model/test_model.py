@@ -6,8 +6,8 @@ import pytest
 
 from sao_model import (
     ADDR_ACTIVE_SCALE, ADDR_BITCOST, ADDR_COMMIT, ADDR_CTRL, ADDR_SCALE, ADDR_STATUS, CB, CR,
-    KIND_BAND, KIND_EDGE, LUMA, OFF, RESET_BITCOST, RESET_SCALE, WIDTH,
-    Params, SaoEngine, Statistics, best_offset, beat_position, choose_chroma, choose_single,
+    KIND_BAND, KIND_EDGE, LUMA, OFF, RATE_MERGE_ONE, RATE_MERGE_ZERO, RESET_BITCOST, RESET_SCALE, WIDTH,
+    Params, SaoEngine, Statistics, best_offset, beat_position, choose_chroma, choose_single, clear_cuts,
     component_statistics, ctu_beats, edge_category, make_header, merge_decision, rate_table,
     search_component,
 )
@@ -34,8 +34,8 @@ def flat_planes(value):
     return [[[value] * WIDTH[c] for _ in range(WIDTH[c])] for c in range(3)]
 
 
-def send_ctu(engine, col, row, deblocked, original, lambda_value=100, valid_rows=64):
-    decisions = engine.push(make_header(col, row, valid_rows, lambda_value))
+def send_ctu(engine, col, row, deblocked, original, lambda_value=100, valid_rows=64, left_cut=0, up_cut=0):
+    decisions = engine.push(make_header(col, row, valid_rows, lambda_value, left_cut, up_cut))
     return decisions + send_ctu_beats(engine, deblocked, original)
 
 
@@ -494,3 +494,123 @@ def test_left_needs_same_row_and_drop_clears_column():
     decisions = send_ctu(engine, 5, 2, flat, flat)
     assert decisions[0].dropped and decisions[1].descriptor.up_avail is False
     assert send_ctu(engine, 6, 2, flat, flat)[0].descriptor.up_avail is True
+
+
+# ============================================================================
+# Slice and tile boundaries
+# ============================================================================
+
+# Band 16 with every error +5, so a CTU that repeats its neighbour merges
+CUT_DEBLOCKED = flat_planes(512)
+CUT_ORIGINAL = flat_planes(517)
+
+
+def test_cut_bits_in_header():
+    header = make_header(3, 4, 64, 100, left_cut=1, up_cut=1)
+    assert (header >> 24) & 3 == 3
+    assert clear_cuts(header) == make_header(3, 4, 64, 100)
+    assert clear_cuts(CUT_ORIGINAL[LUMA][0][0]) == CUT_ORIGINAL[LUMA][0][0]
+
+
+def test_left_cut_blocks_merge_left():
+    def run(left_cut):
+        engine = SaoEngine()
+        # A brighter left CTU puts column 0 in class 0, category 2
+        send_ctu(engine, 0, 0, flat_planes(520), flat_planes(525))
+        return send_ctu(engine, 1, 0, CUT_DEBLOCKED, CUT_ORIGINAL, left_cut=left_cut)[0]
+
+    plain = run(0)
+    cut = run(1)
+    assert plain.choice == "left" and cut.choice == "new"
+    assert cut.descriptor.left_avail
+
+    # The left column still counts, and the merge-left flag is no longer priced
+    assert cut.statistics[LUMA].count == plain.statistics[LUMA].count
+    assert cut.statistics[LUMA].count[1] == 63
+    assert set(cut.costs) == {"new"}
+    assert cut.costs["new"] == plain.costs["new"] - plain.rate[RATE_MERGE_ZERO]
+    assert (cut.ec >> 16) & 3 == 0 and (plain.ec >> 16) & 3 == 1
+    assert cut.sf == plain.sf
+
+
+def test_up_cut_blocks_merge_up():
+    def run(up_cut):
+        engine = SaoEngine()
+        send_ctu(engine, 0, 0, flat_planes(520), flat_planes(525))
+        return send_ctu(engine, 0, 1, CUT_DEBLOCKED, CUT_ORIGINAL, up_cut=up_cut)[0]
+
+    plain = run(0)
+    cut = run(1)
+    assert plain.choice == "up" and cut.choice == "new"
+    assert cut.descriptor.up_avail
+    assert cut.statistics[LUMA].count == plain.statistics[LUMA].count
+    assert cut.statistics[LUMA].count[4 * 1 + 1] == 63
+    assert set(cut.costs) == {"new"}
+    assert (cut.ec >> 16) & 3 == 0 and (plain.ec >> 16) & 3 == 2
+
+
+def test_left_cut_leaves_up_without_left_flag():
+    def run(left_cut, up_cut=0):
+        engine = SaoEngine()
+        for col, row in ((0, 0), (1, 0), (0, 1)):
+            send_ctu(engine, col, row, CUT_DEBLOCKED, CUT_ORIGINAL)
+        return send_ctu(engine, 1, 1, CUT_DEBLOCKED, CUT_ORIGINAL, left_cut=left_cut, up_cut=up_cut)[0]
+
+    plain = run(0)
+    cut = run(1)
+    both = run(1, 1)
+    assert plain.choice == "left" and cut.choice == "up" and both.choice == "new"
+    # Merge-up follows a merge-left flag only where that flag is coded
+    assert cut.costs["up"] == plain.costs["up"] - plain.rate[RATE_MERGE_ZERO]
+    assert cut.costs["up"] == plain.costs["left"]
+    assert both.costs["new"] == plain.costs["new"] - 2 * plain.rate[RATE_MERGE_ZERO]
+    assert plain.rate[RATE_MERGE_ONE] > 0
+    # The resolved parameters are the same whichever neighbour is merged
+    assert cut.sf == plain.sf
+
+
+def test_cut_ctu_is_still_a_neighbour():
+    engine = SaoEngine()
+    send_ctu(engine, 0, 0, CUT_DEBLOCKED, CUT_ORIGINAL)
+    cut = send_ctu(engine, 1, 0, CUT_DEBLOCKED, CUT_ORIGINAL, left_cut=1, up_cut=1)[0]
+    after = send_ctu(engine, 2, 0, CUT_DEBLOCKED, CUT_ORIGINAL)[0]
+    below = send_ctu(engine, 1, 1, CUT_DEBLOCKED, CUT_ORIGINAL)[0]
+    assert cut.choice == "new" and cut.resolved[LUMA] == Params(KIND_BAND, 13, (0, 0, 0, 5))
+    assert after.descriptor.left_avail and after.choice == "left" and after.resolved == cut.resolved
+    assert below.descriptor.up_avail and below.choice == "up" and below.resolved == cut.resolved
+
+
+def cut_stream(with_cuts):
+    """A bad header, a CTU ended early and a header-only CTU, each followed by CTUs that merge."""
+    cut = 1 if with_cuts else 0
+    beats = []
+
+    def ctu(col, row, valid_rows=64, left_cut=0, up_cut=0, count=None):
+        beats.append(make_header(col, row, valid_rows, 100, left_cut, up_cut))
+        beats.extend(ctu_beats(CUT_DEBLOCKED, CUT_ORIGINAL)[:count])
+
+    for col in (5, 6, 7):
+        ctu(col, 0)
+    ctu(5, 1, valid_rows=0, left_cut=cut, up_cut=cut)
+    ctu(6, 1)
+    ctu(9, 1, left_cut=cut, up_cut=cut, count=300)
+    ctu(7, 1)
+    ctu(126, 1, left_cut=cut, up_cut=cut)
+    ctu(6, 2, left_cut=cut, up_cut=cut, count=0)
+    ctu(7, 2)
+    return beats
+
+
+def test_cuts_of_dropped_ctus_have_no_effect():
+    results = []
+    for with_cuts in (False, True):
+        engine = SaoEngine()
+        decisions = []
+        for beat in cut_stream(with_cuts):
+            decisions += engine.push(beat)
+        results.append(decisions)
+    plain, cut = results
+    assert [d.choice for d in cut] == ["new", "left", "left", "dropped", "up", "dropped", "up", "dropped",
+                                       "dropped", "up"]
+    assert [(d.ec, d.sf) for d in cut] == [(d.ec, d.sf) for d in plain]
+    assert [d.descriptor.left_cut for d in cut if d.dropped] == [True, True, True, True]

@@ -140,6 +140,7 @@ module sao_engine
   logic [1:0]              bank_waiting;
   logic [1:0]              bank_full;
   sao_desc_t [1:0]         bank_desc;
+  sao_cut_t [1:0]          bank_cut;
   logic [1:0][8:0]         bank_words;
   logic [1:0][3:0]         ctu_rd_ce;
   logic [7:0]              ctu_rd_addr;
@@ -168,6 +169,7 @@ module sao_engine
     .bank_waiting    (bank_waiting),
     .bank_full       (bank_full),
     .bank_desc       (bank_desc),
+    .bank_cut        (bank_cut),
     .bank_words      (bank_words)
   );
 
@@ -198,6 +200,7 @@ module sao_engine
   logic [LANES-1:0][3:0]                   win_class_ok;
   logic [LANES-1:0]                        win_sample_ok;
   sao_desc_t                               win_desc;
+  sao_cut_t                                win_cut;
 
   sao_window u_window (
     .clk             (clk),
@@ -209,6 +212,7 @@ module sao_engine
     .bank_waiting    (bank_waiting),
     .bank_full       (bank_full),
     .bank_desc       (bank_desc),
+    .bank_cut        (bank_cut),
     .bank_words      (bank_words),
     .ctu_rd_ce       (ctu_rd_ce),
     .ctu_rd_addr     (ctu_rd_addr),
@@ -227,7 +231,8 @@ module sao_engine
     .win_err         (win_err),
     .win_class_ok    (win_class_ok),
     .win_sample_ok   (win_sample_ok),
-    .win_desc        (win_desc)
+    .win_desc        (win_desc),
+    .win_cut         (win_cut)
   );
 
   sao_line_buffer u_line_buffer (
@@ -265,6 +270,7 @@ module sao_engine
   logic [BINS-1:0][COUNT_WIDTH-1:0]    hand_count;
   logic [BINS-1:0][SUM_WIDTH-1:0]      hand_sum;
   sao_desc_t                           hand_desc;
+  sao_cut_t                            hand_cut;
 
   sao_stats u_stats (
     .clk            (clk),
@@ -274,6 +280,7 @@ module sao_engine
     .win_comp       (win_comp),
     .win_last       (win_last),
     .win_desc       (win_desc),
+    .win_cut        (win_cut),
     .lane_category  (lane_category),
     .lane_band      (lane_band),
     .lane_err       (lane_err),
@@ -283,6 +290,7 @@ module sao_engine
     .hand_count     (hand_count),
     .hand_sum       (hand_sum),
     .hand_desc      (hand_desc),
+    .hand_cut       (hand_cut),
     .luma_handoff   (luma_handoff)
   );
 
@@ -354,6 +362,7 @@ module sao_engine
     .hand_valid      (hand_valid),
     .hand_comp       (hand_comp),
     .hand_desc       (hand_desc),
+    .hand_cut        (hand_cut),
     .luma_cost       (luma_cost),
     .luma_param      (luma_param),
     .chroma_done     (chroma_done),

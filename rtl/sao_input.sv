@@ -31,6 +31,7 @@ module sao_input
   input  logic [1:0]           bank_waiting,
   output logic [1:0]           bank_full,
   output sao_desc_t [1:0]      bank_desc,
+  output sao_cut_t [1:0]       bank_cut,
   output logic [1:0][8:0]      bank_words
 );
 
@@ -78,6 +79,7 @@ module sao_input
   // Beat decode
   // ==========================================================================
   header_t                         header;
+  sao_cut_t                        header_cut;
   logic [LANES-1:0][SAMPLE_BITS-1:0] beat;
 
   always_comb begin
@@ -92,6 +94,8 @@ module sao_input
                       | (header.valid_rows == 7'd0)
                       | (header.valid_rows > 7'd64);
     header.ended      = 1'b0;
+    header_cut.left_cut = port_data[24];
+    header_cut.up_cut   = port_data[25];
   end
 
   // Each sample is stored as {original - deblocked, deblocked}
@@ -164,6 +168,7 @@ module sao_input
   // its bank. The second entry holds that beat when it is a header too.
   logic [1:0]    queue_valid;
   header_t [1:0] queue;
+  sao_cut_t [1:0] queue_cut;
   logic          next_bank;
   logic          pop;
 
@@ -190,6 +195,19 @@ module sao_input
     end
     else if (pop) begin
       queue[0] <= queue[1];
+    end
+  end
+
+  // The cut bits are taken with the header at its acceptance, never at pop
+  always_ff @(posedge clk) begin
+    if (header_in) begin
+      if (queue_valid[0])
+        queue_cut[1] <= header_cut;
+      else
+        queue_cut[0] <= header_cut;
+    end
+    else if (pop) begin
+      queue_cut[0] <= queue_cut[1];
     end
   end
 
@@ -308,6 +326,11 @@ module sao_input
         bank_desc[bank] <= head_desc;
       else if (ends_short & !queue_valid[0] & (recv_bank == 1'(bank)))
         bank_desc[bank].dropped <= 1'b1;
+    end
+
+    always_ff @(posedge clk) begin
+      if (pop & (next_bank == 1'(bank)))
+        bank_cut[bank] <= queue_cut[0];
     end
   end
 

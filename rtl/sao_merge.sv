@@ -15,6 +15,7 @@ module sao_merge
   input  logic                                 hand_valid,
   input  logic [1:0]                           hand_comp,
   input  sao_desc_t                            hand_desc,
+  input  sao_cut_t                             hand_cut,
 
   // Search results
   input  logic signed [COST_WIDTH-1:0]         luma_cost,
@@ -93,8 +94,8 @@ module sao_merge
       luma_en   <= hand_desc.luma_en;
       chroma_en <= hand_desc.chroma_en;
       dropped   <= hand_desc.dropped;
-      left_ok   <= hand_desc.left_avail && hand_desc.merge_en;
-      up_ok     <= hand_desc.up_avail && hand_desc.merge_en;
+      left_ok   <= hand_desc.left_avail && hand_desc.merge_en && !hand_cut.left_cut;
+      up_ok     <= hand_desc.up_avail && hand_desc.merge_en && !hand_cut.up_cut;
     end
   end
 

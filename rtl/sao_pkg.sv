@@ -53,6 +53,14 @@ package sao_pkg;
     logic        dropped;
   } sao_desc_t;
 
+  // Slice and tile boundaries of a CTU, from header bits 24 and 25. They
+  // travel beside the descriptor in registers of their own, as change ECO 1
+  // added them to release 1.0.1 without renaming its registers.
+  typedef struct packed {
+    logic left_cut;  // the left CTU lies in another slice or tile
+    logic up_cut;    // the up CTU lies in another slice or tile
+  } sao_cut_t;
+
   // One component's parameters: kind in [1:0], position in [6:2], offset 0 in [12:7]
   typedef struct packed {
     logic [3:0][5:0] offset;

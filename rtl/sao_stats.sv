@@ -13,6 +13,7 @@ module sao_stats
   input  logic [1:0]                          win_comp,
   input  logic                                win_last,
   input  sao_desc_t                           win_desc,
+  input  sao_cut_t                            win_cut,
 
   input  logic [LANES-1:0][3:0][2:0]          lane_category,
   input  logic [LANES-1:0][4:0]               lane_band,
@@ -24,6 +25,7 @@ module sao_stats
   output logic [BINS-1:0][COUNT_WIDTH-1:0]    hand_count,
   output logic [BINS-1:0][SUM_WIDTH-1:0]      hand_sum,
   output sao_desc_t                           hand_desc,
+  output sao_cut_t                            hand_cut,
   output logic                                luma_handoff
 );
 
@@ -105,12 +107,18 @@ module sao_stats
   // before the handoff register loads.
   logic [1:0] component;
   sao_desc_t  component_desc;
+  sao_cut_t   component_cut;
 
   always_ff @(posedge clk) begin
     if (win_valid & win_last) begin
       component      <= win_comp;
       component_desc <= win_desc;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (win_valid & win_last)
+      component_cut <= win_cut;
   end
 
   // ==========================================================================
@@ -233,6 +241,10 @@ module sao_stats
     hand_sum   <= error_sum;
     hand_comp  <= component;
     hand_desc  <= component_desc;
+  end
+
+  always_ff @(posedge handoff_clk) begin
+    hand_cut <= component_cut;
   end
 
 endmodule

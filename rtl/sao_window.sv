@@ -15,6 +15,7 @@ module sao_window
   output logic [1:0]                              bank_waiting,
   input  logic [1:0]                              bank_full,
   input  sao_desc_t [1:0]                         bank_desc,
+  input  sao_cut_t [1:0]                          bank_cut,
   input  logic [1:0][8:0]                         bank_words,
 
   output logic [1:0][3:0]                         ctu_rd_ce,
@@ -37,7 +38,8 @@ module sao_window
   output logic [LANES-1:0][ERROR_WIDTH-1:0]       win_err,
   output logic [LANES-1:0][3:0]                   win_class_ok,
   output logic [LANES-1:0]                        win_sample_ok,
-  output sao_desc_t                               win_desc
+  output sao_desc_t                               win_desc,
+  output sao_cut_t                                win_cut
 );
 
   // ==========================================================================
@@ -790,6 +792,11 @@ module sao_window
   always_ff @(posedge clk) begin
     if ((shift & held_first & (slot == 2'd0)) | flush_row)
       win_desc <= pass_desc;
+  end
+
+  always_ff @(posedge clk) begin
+    if ((shift & held_first & (slot == 2'd0)) | flush_row)
+      win_cut <= bank_cut[pass_bank];
   end
 
   // ==========================================================================

@@ -16,6 +16,25 @@ synth = "build/flow/results/asap7/sao_engine/$variant/1_2_yosys.v"
 odb   = "build/flow/results/asap7/sao_engine/$variant/$stage.odb"
 gds   = "build/flow/results/asap7/sao_engine/$variant/$stage.gds"
 
+# ---------------------------------------------------------------- faults
+# Each cut bit of the header beat, dropped at its capture or inverted at the
+# merge, must fail the bench
+[[fault]]
+patch = "tests/faults/drop_left_cut.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/drop_up_cut.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/invert_left_cut.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/invert_up_cut.patch"
+fails = "bench"
+
 # ---------------------------------------------------------------- macros
 [[macro]]
 name  = "fakeram_256x128"
