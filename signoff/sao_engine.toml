@@ -16,6 +16,13 @@ synth = "build/flow/results/asap7/sao_engine/$variant/1_2_yosys.v"
 odb   = "build/flow/results/asap7/sao_engine/$variant/$stage.odb"
 gds   = "build/flow/results/asap7/sao_engine/$variant/$stage.gds"
 
+# ---------------------------------------------------------------- drop-in views
+# The chip takes this release in place of release 1.1, so the LEF abstract
+# must equal 1.1's
+[[rebuilt]]
+committed = "views/release_1.1/sao_engine.lef"
+built     = "build/handoff/sao_engine.lef"
+
 # ---------------------------------------------------------------- faults
 # Each cut bit of the header beat, dropped at its capture or inverted at the
 # merge, must fail the bench
