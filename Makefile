@@ -15,7 +15,7 @@ export TMPDIR := /tmp
 
 .PHONY: all ci test cases cases-check model-test lint sim window function mutants coverage \
         synth floorplan place cts route eco final early floorplan-check ci-flow ci-sim ci-function check-tests m7-gds-test m7-gds layout-final formal signoff views clean \
-        handoff handoff-test layout-picture hold-classes eco-hold-test ready-paths
+        handoff handoff-test layout-picture hold-classes eco-hold-test ready-paths power-groups
 
 all: final
 
@@ -227,7 +227,24 @@ ready-paths:
 	$(FLOW) script scripts/ready_paths.tcl
 	cat $(REPORTS)/ready_paths.txt
 
-own-checks: fourstate vt scan bus-table m7-gds layout-final formal eco-hold-test ready-paths
+# The sign-off's power per instance by cell group, with the SRAM allowance
+# and the fakeram clock charge on lines of their own. A table with a line
+# that cannot be read must fail.
+POWER_ENV = POWER_ODB=$(RESULTS)/6_final.odb POWER_LIMITS=signoff/sao_engine.limits.toml
+
+power-groups:
+	mkdir -p build/checks/power
+	$(POWER_ENV) POWER_TABLE=build/signoff/sao_engine/power/instances.tsv POWER_REPORT=build/checks/power/power_groups.txt \
+	  openroad -exit -no_splash -no_init -threads 1 scripts/power_groups.tcl >build/checks/power/power_groups.log 2>&1 || true
+	test "$$(tail -n 1 build/checks/power/power_groups.txt)" = PASS
+	head -n 2 build/signoff/sao_engine/power/instances.tsv >build/checks/power/bad_instances.tsv
+	printf 'u_regs.broken\tINVx1_ASAP7_75t_L\t1e-9\n' >>build/checks/power/bad_instances.tsv
+	! $(POWER_ENV) POWER_TABLE=build/checks/power/bad_instances.tsv POWER_REPORT=build/checks/power/bad_input.txt \
+	  openroad -exit -no_splash -no_init -threads 1 scripts/power_groups.tcl >build/checks/power/bad_input.log 2>&1
+	grep -q '^FAIL  unparsed line' build/checks/power/bad_input.txt
+	cat build/checks/power/power_groups.txt
+
+own-checks: fourstate vt scan bus-table m7-gds layout-final formal eco-hold-test ready-paths power-groups
 
 # ---------------------------------------------------------------- hand-off views
 HANDOFF         := build/handoff

@@ -37,6 +37,9 @@ INK           = 0x202020
 MACRO_FILL    = 0xf4f4f4
 
 PHYSICAL   = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+SPARE      = re.compile(r"^spare_(\d+)_")
+SPARE_KEY  = "spare group"
+SPARE_RING = 2.0
 SYNTHESIS  = re.compile(r"^_\d+_(_\d+)?$")
 UNIT_NAME  = re.compile(r"^(u_[a-z0-9_]+|g_lane)(\[\d+\])?$")
 POWER_NETS = {"VDD", "VSS"}
@@ -270,16 +273,23 @@ def draw(design, sizes, units, output, title):
     order = [REPAIR] + [unit for unit, _ in UNITS] + [OTHER]
     layers = {unit: new_layer() for unit in order}
     ink, macro_fill, macro_edge, die_edge = new_layer(), new_layer(), new_layer(), new_layer()
+    spare_fill, spare_edge = new_layer(), new_layer()
 
     # Cells and macros
     counts = Counter()
     macros = []
+    spares = defaultdict(db.DBox)
     for name, master, x, y, orient in design["components"]:
         if PHYSICAL.match(master):
             continue
         box = placed_box(x, y, orient, *sizes[master])
         if sizes[master][2]:
             macros.append((name, box))
+            continue
+        spare = SPARE.match(name)
+        if spare:
+            spares[spare.group(1)] += box
+            top.shapes(spare_fill).insert(box)
             continue
         if name in units:
             unit = classes[units[name]]
@@ -296,6 +306,11 @@ def draw(design, sizes, units, output, title):
         label = text_region(macro_label(name), TEXT_HEIGHT)
         centre = box.center()
         place_text(top.shapes(ink), label, centre.x, centre.y - label.bbox().center().y * DBU)
+
+    # Spare groups, ringed so that they show at the picture's scale
+    for box in spares.values():
+        top.shapes(spare_edge).insert(box.enlarged(SPARE_RING, SPARE_RING))
+    counts[SPARE_KEY] = len(spares)
 
     # Die and pins
     die = design["die"]
@@ -340,14 +355,15 @@ def draw(design, sizes, units, output, title):
     north_rows = 1 + max([row for side, row in rows if side == "N"], default=-1)
 
     # Key
-    entries = [unit for unit in order[1:] if counts[unit]] + [REPAIR]
+    entries = [unit for unit in order[1:] if counts[unit]] + [REPAIR] + ([SPARE_KEY] if spares else [])
     columns = 7
     step = (x1 - x0) / columns
     key_top = y0 - PIN_MARK - 4 - south_rows * 1.6 * height - 2 * TEXT_HEIGHT
     for index, unit in enumerate(entries):
         left = x0 + (index % columns) * step
         base = key_top - (index // columns) * 2.2 * TEXT_HEIGHT
-        top.shapes(layers[unit]).insert(db.DBox(left, base - 0.4, left + 1.4 * TEXT_HEIGHT, base + TEXT_HEIGHT))
+        swatch = db.DBox(left, base - 0.4, left + 1.4 * TEXT_HEIGHT, base + TEXT_HEIGHT)
+        top.shapes(spare_edge if unit == SPARE_KEY else layers[unit]).insert(swatch)
         label = text_region(unit, TEXT_HEIGHT)
         place_text(top.shapes(ink), label, left + 1.9 * TEXT_HEIGHT + label.bbox().width() * DBU / 2, base)
     bottom = key_top - ((len(entries) - 1) // columns) * 2.2 * TEXT_HEIGHT - MARGIN / 2
@@ -366,9 +382,10 @@ def draw(design, sizes, units, output, title):
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "false")
     styles = {layers[unit]: (colours[unit], 0) for unit in order}
-    styles.update({macro_fill: (MACRO_FILL, 0), macro_edge: (None, 2), die_edge: (None, 1), ink: (INK, 0)})
+    styles.update({macro_fill: (MACRO_FILL, 0), macro_edge: (None, 2), die_edge: (None, 1), ink: (INK, 0),
+                   spare_fill: (INK, 0), spare_edge: (None, 2)})
     view.clear_layers()
-    for layer in [layers[unit] for unit in order] + [macro_fill, macro_edge, die_edge, ink]:
+    for layer in [layers[unit] for unit in order] + [macro_fill, macro_edge, die_edge, spare_fill, spare_edge, ink]:
         fill, width = styles[layer]
         info = layout.get_info(layer)
         node = lay.LayerPropertiesNode()
