@@ -331,6 +331,8 @@ lappend places ahb     {*}[spare::unit_centre {u_ahb.*}]
 # =============================================================================
 
 set scan_enable [[$block findBTerm scan_en] getNet]
+set power  [$block findNet VDD]
+set ground [$block findNet VSS]
 set reach [spare::um 30]
 set report [open $::env(REPORTS_DIR)/spares.txt w]
 puts $report [format "%-9s %-10s %8s %8s  %-7s  %s" group region x_um y_um clock gated_branch]
@@ -356,6 +358,21 @@ foreach {region x y} $places {
             }
         }
         dict lappend spare::taken [$box yMin] [list [lindex $part 1] $at]
+    }
+
+    # Supplies before dont_touch, since global_connect leaves dont_touch
+    # cells unconnected
+    dict for {role entry} $cells {
+        foreach iterm [[lindex $entry 0] getITerms] {
+            set type [$iterm getSigType]
+            if {$type eq "POWER"} {
+                $iterm connect $power
+                $iterm setSpecial
+            } elseif {$type eq "GROUND"} {
+                $iterm connect $ground
+                $iterm setSpecial
+            }
+        }
     }
 
     # Ties
