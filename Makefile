@@ -15,7 +15,7 @@ export TMPDIR := /tmp
 
 .PHONY: all ci test cases cases-check model-test lint sim window function mutants coverage \
         synth floorplan place cts route eco final early floorplan-check ci-flow ci-sim ci-function check-tests m7-gds-test m7-gds layout-final formal signoff views clean \
-        handoff handoff-test layout-picture hold-classes eco-hold-test ready-paths power-groups
+        handoff handoff-test layout-picture hold-classes eco-hold-test ready-paths power-groups eco-hold-gate-test
 
 all: final
 
@@ -105,7 +105,7 @@ m7-gds-test:
 # check of a stream runs whatever the others gave, and leaves its verdict in
 # build/ci, from which the counts are taken.
 CI_FLOW     := floorplan-check early
-CI_SIM      := model-test cases-check window formal fourstate m7-gds-test handoff-test
+CI_SIM      := model-test cases-check window formal fourstate m7-gds-test handoff-test eco-hold-gate-test
 CI_FUNCTION := function mutants coverage
 
 ci:
@@ -221,6 +221,11 @@ hold-classes:
 eco-hold-test:
 	CHECK_ODB=$(CURDIR)/$(RESULTS)/6_final.odb $(FLOW) script scripts/test_clock_wires.tcl
 	test "$$(tail -n 1 $(REPORTS)/test_clock_wires.txt)" = PASS
+
+# The ECO's hold gate on kept readings: a good case passes; an endpoint left
+# under the target, a refused delay cell and a missing or cut reading fail
+eco-hold-gate-test:
+	scripts/test_eco_hold_gate.sh
 
 # Paths from the ready inputs of the output links, with the flow's constraints
 ready-paths:

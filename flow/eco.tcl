@@ -2,18 +2,28 @@
 # eco.tcl  Timing and electrical repair on the routed database: the edits
 # =============================================================================
 
-# The ECO runs as four sessions (flow/run.sh eco):
-#   eco_extract.tcl  extraction of the routed database (5_4_eco_before.spef)
-#   eco.tcl          repair with those parasitics; the nets whose pins
-#                    changed or moved lose their wires and get new guides in
-#                    an incremental global route; every other wire stays
-#                    (5_4_eco_edit.odb, 5_4_eco_nets.txt)
-#   eco_route.tcl    detailed route of those nets only (5_4_eco_routed.odb)
-#   eco_trim.tcl     extraction again, and a Vt swap of any setup miss that
-#                    the route left, which changes no wire (5_4_eco.odb)
+# The ECO runs as these sessions (flow/run.sh eco):
+#   eco_extract.tcl    extraction of the routed database (5_4_eco_before.spef)
+#   eco_hold_read.tcl  hold at FF and setup at SS, one corner a session, and
+#                      eco_hold_gate.py, which plans the delay cells
+#                      (5_4_eco_hold_plan.txt)
+#   eco.tcl            repair with those parasitics and the planned delay
+#                      cells; the nets whose pins changed or moved lose their
+#                      wires and get new guides in an incremental global
+#                      route; every other wire stays (5_4_eco_edit.odb,
+#                      5_4_eco_nets.txt)
+#   eco_route.tcl      detailed route of those nets only (5_4_eco_routed.odb)
+#   eco_trim.tcl       extraction again, and a Vt swap of any setup miss that
+#                      the route left, which changes no wire (5_4_eco.odb)
+#   eco_hold_read.tcl  the one-corner readings again, and the gate
+# With ECO_HOLD_ONLY set, the session takes the ECO's own database and adds
+# only the planned delay cells, for one more touched-net route.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+set hold_only [expr {[env_var_exists_and_non_empty ECO_HOLD_ONLY] && $::env(ECO_HOLD_ONLY)}]
+set start_db   [expr {$hold_only ? "5_4_eco.odb" : "5_3_fillcell.odb"}]
+set start_spef [expr {$hold_only ? "5_4_eco_after.spef" : "5_4_eco_before.spef"}]
+load_design $start_db 5_route.sdc
 set block [ord::get_db_block]
 set start [clock seconds]
 
@@ -24,7 +34,7 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 set ::clock_tree_built 1
 read_sdc $::env(SAO_SDC_FILE)
-set report [open $::env(REPORTS_DIR)/5_4_eco.txt w]
+set report [open $::env(REPORTS_DIR)/5_4_eco.txt a]
 
 # ----------------------------------------------------------------------------- extraction
 # The sign-off extraction: the rules' wires, the cuts at the resistance
@@ -46,17 +56,59 @@ proc sao::summary {report tag} {
     puts "eco: $line"
 }
 
-sao::read_parasitics $::env(RESULTS_DIR)/5_4_eco_before.spef
-sao::summary $report before
+sao::read_parasitics $::env(RESULTS_DIR)/$start_spef
+sao::summary $report [expr {$hold_only ? "hold" : "before"}]
+
+# ----------------------------------------------------------------------------- delay cell plan
+# eco_hold_gate.py lists every endpoint under the hold target at FF, read one
+# corner a session with the sign-off's constraints, and the ones whose setup
+# at SS has room for a delay cell. This session loads both corners, where
+# port paths read about 3 ps better, so each planned endpoint keeps the
+# difference between the two readings as an offset.
+proc sao::pin_slack {pin side corner} {
+    set path [lindex [find_timing_paths -to $pin -path_delay $side -corner $corner -sort_by_slack -group_path_count 1] 0]
+    if {$path eq ""} { return "" }
+    return [get_property $path slack]
+}
+
+set plan_file [open $::env(RESULTS_DIR)/5_4_eco_hold_plan.txt]
+set hold_plan {}
+set under_target 0
+foreach line [split [string trim [read $plan_file]] \n] {
+    set fields [split $line \t]
+    switch [lindex $fields 0] {
+        worst_hold  { set one_corner_hold [lindex $fields 1] }
+        worst_setup { set one_corner_setup [lindex $fields 1] }
+        under       { set under_target [lindex $fields 1] }
+        cell {
+            lassign $fields - name hold setup
+            set pin [get_pins $name]
+            set session_hold [sao::pin_slack $pin min fast]
+            set hold_offset [expr {$session_hold eq "" ? "" : $hold - $session_hold}]
+            set setup_offset 0.0
+            set session_setup [sao::pin_slack $pin max slow]
+            if {[string is double -strict $setup] && $session_setup ne ""} {
+                set setup_offset [expr {$setup - $session_setup}]
+            }
+            lappend hold_plan [list $name $hold_offset $setup_offset]
+        }
+    }
+}
+close $plan_file
 
 # ----------------------------------------------------------------------------- nothing to repair
 # A detailed route with nothing to route still builds its workers over the
 # whole die for three iterations, so a clean database is written unchanged.
-# The worst slacks are taken over both corners, against the release's
-# margins of 5 ps of setup at SS and of hold at FF.
+# The worst slacks are taken over both corners and over the one-corner
+# readings, against the release's margins of 5 ps of setup at SS and of
+# hold at FF.
 set setup_floor_ps 5.0
 set hold_floor_ps 5.0
-if {[sta::worst_slack_cmd max] * 1e12 >= $setup_floor_ps
+if {!$hold_only
+    && $under_target == 0
+    && [string is double -strict $one_corner_hold] && $one_corner_hold >= $hold_floor_ps
+    && [string is double -strict $one_corner_setup] && $one_corner_setup >= $setup_floor_ps
+    && [sta::worst_slack_cmd max] * 1e12 >= $setup_floor_ps
     && [sta::worst_slack_cmd min] * 1e12 >= $hold_floor_ps
     && [sta::max_slew_violation_count] == 0
     && [sta::max_capacitance_violation_count] == 0
@@ -96,20 +148,77 @@ foreach net [$block getNets] {
 # ----------------------------------------------------------------------------- repair
 remove_fillers
 global_route -start_incremental
-
-# Port registers first, as the hold repair below must see their clocks
-sao::port_skew_repair 40.0
-
-# Slew and load first, with a small margin, as these are the sign-off's
-# own parasitics
-repair_design -slew_margin 10 -cap_margin 10
-
-# Setup by sizing, Vt swap and pin swap, which keep the netlist. Hold gets
-# delay cells, as after the tree.
-repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
-    -repair_tns 100
 unset_dont_use [get_lib_cells {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5
+
+if {!$hold_only} {
+    # Port registers first, as the hold repair below must see their clocks
+    sao::port_skew_repair 40.0
+
+    # Slew and load first, with a small margin, as these are the sign-off's
+    # own parasitics
+    repair_design -slew_margin 10 -cap_margin 10
+
+    # Setup by sizing, Vt swap and pin swap, which keep the netlist. Hold
+    # gets delay cells, as after the tree.
+    repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+        -repair_tns 100
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5
+}
+
+# ----------------------------------------------------------------------------- planned delay cells
+# Each planned endpoint takes delay cells in front of its own pin, one a
+# pass, until its one-corner hold reaches the hold margin.
+# A further cell needs the same setup room at SS as the first. The new net
+# has only pin loads in this session, and the check after the route decides.
+set hold_master HB4xp67_ASAP7_75t_L
+set hold_room_ps 110.0
+set hold_cells_most 4
+set dbu [$block getDbUnitsPerMicron]
+set cells_file [open $::env(RESULTS_DIR)/5_4_eco_hold_cells.txt w]
+set hold_cells 0
+foreach entry $hold_plan {
+    lassign $entry name hold_offset setup_offset
+    set pin [get_pins $name]
+    set count 0
+    set note ""
+    if {$hold_offset eq ""} {
+        set note "no hold path to the pin in this session"
+    }
+    while {$note eq ""} {
+        set hold [expr {[sao::pin_slack $pin min fast] + $hold_offset}]
+        if {$hold >= $::env(HOLD_SLACK_MARGIN)} break
+        set setup [sao::pin_slack $pin max slow]
+        if {$setup ne "" && $setup + $setup_offset < $hold_room_ps} {
+            set note [format "setup at SS %.2f ps left no room, hold %.2f ps" [expr {$setup + $setup_offset}] $hold]
+            break
+        }
+        if {$count == $hold_cells_most} {
+            set note [format "hold %.2f ps after %d cells" $hold $count]
+            break
+        }
+        set box [[[$block findITerm $name] getInst] getBBox]
+        insert_buffer -buffer_cell $hold_master -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net \
+            -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        incr count
+    }
+    incr hold_cells $count
+    if {$note eq "" && $count == 0} {
+        set note [format "the hold repair reached it, hold %.2f ps estimated" $hold]
+    } elseif {$note eq ""} {
+        set note [format "hold %.2f ps estimated" $hold]
+    }
+    puts $cells_file [join [list $name $count $note] \t]
+    puts $report [format "delay cells: %s %d, %s" [string map {\\ {}} $name] $count $note]
+}
+close $cells_file
+puts $report "delay cells: $hold_cells $hold_master at [llength $hold_plan] planned endpoints"
+
+# A second round without a cell has nothing to route
+if {$hold_only && $hold_cells == 0} {
+    puts $report "minutes [expr {([clock seconds] - $start) / 60}] (no delay cell, nothing to route)"
+    close $report
+    exit 0
+}
 
 # ----------------------------------------------------------------------------- legalization
 # Cells that kept their master stay where they are, so only new and

@@ -81,6 +81,71 @@ eco_route() {
     script "$root/flow/eco_route.tcl" ECO_REROUTE=all ECO_HOLD=clock "$@" || true
 }
 
+# The ECO's timing readings, one corner a session (eco_hold_read.tcl): hold
+# at FF and setup at SS, each in func mode and with scan_en free (flow), and
+# the flow's own reading with both corners for the port table. Each session
+# runs on one thread, NUM_CORES at a time, and writes its table only when it
+# completes.
+eco_read() {
+    local name=$1 db=$2 spef=$3 session corner mode running=0
+    shift 3
+    for session in fast:func fast:flow slow:func slow:flow both:flow; do
+        corner=${session%:*}
+        mode=${session#*:}
+        if ((running >= ${NUM_CORES:-8})); then
+            wait -n || true
+            running=$((running - 1))
+        fi
+        NUM_CORES=1 script "$root/flow/eco_hold_read.tcl" ECO_READ_DB="$db" ECO_READ_SPEF="$spef" \
+            ECO_READ_CORNER="$corner" ECO_READ_MODE="$mode" ECO_READ_TABLE="$readings/${name}_${corner}_${mode}.tsv" \
+            "$@" RUN_LOG_NAME_STEM="eco_hold_read_${name}_${corner}_${mode}" >/dev/null || true &
+        running=$((running + 1))
+    done
+    wait || true
+}
+
+# Plan (delay cells for the last reading) or check (the gate, with the
+# endpoint table over every reading). Status 1 is an endpoint under the
+# target, 2 a reading that could not be read.
+eco_gate() {
+    local phase=$1 cells=()
+    shift
+    for file in "$results"/5_4_eco_hold_cells_*.txt; do
+        [[ -e $file ]] && cells+=("$file")
+    done
+    "${PYTHON:-python3}" "$root/flow/eco_hold_gate.py" "$phase" --folder "$readings" --readings "$@" \
+        --cells "${cells[@]}" --plan "$results/5_4_eco_hold_plan.txt" --report "$eco_reports/5_4_eco.txt" \
+        --table "$eco_reports/5_4_eco_hold.tsv" --failed "$readings/gate.txt"
+}
+
+eco_fail() {
+    cp "$readings/gate.txt" "$failed"
+    echo "run.sh: ECO FAILED, $1, see $failed" >&2
+}
+
+# The second round: delay cells alone on the ECO's database, the touched-net
+# route with every other wire held, and its own extraction. Fails, leaving
+# round 1's database, when the round writes none.
+eco_hold_round() {
+    local logs=${results/\/results\/asap7\//\/logs\/asap7\/}
+    cp "$results/5_4_eco.odb" "$results/5_4_eco_round1.odb"
+    cp "$logs/eco_route.log" "$logs/eco_route_round1.log" 2>/dev/null || true
+    rm -f "$results/5_4_eco_edit.odb" "$results/5_4_eco_routed.odb" "$results/5_4_eco_retry.txt"
+    script "$root/flow/eco.tcl" ECO_HOLD_ONLY=1 "$@" RUN_LOG_NAME_STEM=eco_hold_round || true
+    mv "$results/5_4_eco_hold_cells.txt" "$results/5_4_eco_hold_cells_2.txt" 2>/dev/null || true
+    if [[ -s $results/5_4_eco_edit.odb ]]; then
+        eco_route "$results" "$@"
+    fi
+    if [[ ! -s $results/5_4_eco_routed.odb ]]; then
+        echo "run.sh: the second ECO round wrote no database, round 1's stands" >&2
+        return 1
+    fi
+    script "$root/flow/eco_extract.tcl" ECO_EXTRACT_DB=5_4_eco_routed.odb \
+        ECO_EXTRACT_SPEF=5_4_eco_after2.spef "$@" || true
+    cp "$results/5_4_eco_routed.odb" "$results/5_4_eco.odb"
+    eco_read after2 5_4_eco.odb 5_4_eco_after2.spef "$@"
+}
+
 mkdir -p "$work"
 export TMPDIR=/tmp
 
@@ -123,15 +188,28 @@ case $stage in
             [[ $argument == FLOW_VARIANT=* ]] && variant=${argument#FLOW_VARIANT=}
         done
         results=$work/results/asap7/sao_engine/$variant
-        failed=$work/reports/asap7/sao_engine/$variant/5_4_eco_failed.txt
+        eco_reports=$work/reports/asap7/sao_engine/$variant
+        failed=$eco_reports/5_4_eco_failed.txt
+        readings=$results/5_4_eco_hold
         if [[ $results/5_4_eco.odb -nt $results/5_3_fillcell.odb ]]; then
             echo "run.sh: the ECO of $variant is up to date"
         else
             # A failed ECO leaves the routed database to the final stage and
             # a note that make signoff reports as a failure at its end
             rm -f "$results"/5_4_eco.odb "$results"/5_4_eco_*.odb "$results"/5_4_eco_*.spef \
-                "$results/5_4_eco_retry.txt" "$results/5_4_eco_nets.txt" "$results/5_4_eco_swaps.txt" "$failed"
+                "$results/5_4_eco_retry.txt" "$results/5_4_eco_nets.txt" "$results/5_4_eco_swaps.txt" \
+                "$results"/5_4_eco_hold_*.txt "$eco_reports/5_4_eco.txt" "$eco_reports/5_4_eco_hold.tsv" "$failed"
+            rm -rf "$readings"
+            mkdir -p "$eco_reports" "$readings"
             script "$root/flow/eco_extract.tcl" "$@" || true
+
+            # Delay cells for the endpoints under the hold target at FF
+            eco_read before 5_3_fillcell.odb 5_4_eco_before.spef "$@"
+            if ! eco_gate plan before; then
+                eco_fail "the final stage takes the routed database as it was"
+                exit 0
+            fi
+
             script "$root/flow/eco.tcl" "$@" || true
             if [[ ! -s $results/5_4_eco.odb && -s $results/5_4_eco_edit.odb ]]; then
                 eco_route "$results" "$@"
@@ -145,10 +223,36 @@ case $stage in
                 fi
             fi
             if [[ ! -s $results/5_4_eco.odb ]]; then
-                mkdir -p "$(dirname "$failed")"
-                echo "the ECO wrote no database, see logs/asap7/sao_engine/$variant/eco*.log" >"$failed"
-                echo "run.sh: ECO FAILED, the final stage takes the routed database as it was" >&2
+                echo "the ECO wrote no database, see logs/asap7/sao_engine/$variant/eco*.log" >"$readings/gate.txt"
+                eco_fail "the final stage takes the routed database as it was"
                 exit 0
+            fi
+
+            # The one-corner check of the result decides. The readings of
+            # the routed database stand for a database written unchanged.
+            gate=0
+            if grep -qx "no repair needed" "$eco_reports/5_4_eco.txt"; then
+                eco_gate check before || gate=$?
+            else
+                mv "$results/5_4_eco_hold_cells.txt" "$results/5_4_eco_hold_cells_1.txt" || true
+                eco_read after1 5_4_eco.odb 5_4_eco_after.spef "$@"
+                eco_gate check before after1 || gate=$?
+
+                # One more round of delay cells alone, with the touched-net
+                # route, while an endpoint under the target can take a cell
+                if ((gate == 1)) && grep -q "^cell" "$results/5_4_eco_hold_plan.txt"; then
+                    gate=0
+                    if eco_hold_round "$@"; then
+                        eco_gate check before after1 after2 || gate=$?
+                    else
+                        eco_gate check before after1 || gate=$?
+                        echo "the second ECO round wrote no database, see logs/asap7/sao_engine/$variant/eco*.log" \
+                            >>"$readings/gate.txt"
+                    fi
+                fi
+            fi
+            if ((gate != 0)); then
+                eco_fail "the final stage takes the ECO's database"
             fi
             cp "$results/5_4_eco.odb" "$results/5_route.odb"
         fi
