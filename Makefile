@@ -15,7 +15,7 @@ export TMPDIR := /tmp
 
 .PHONY: all ci test cases cases-check model-test lint sim window function mutants coverage \
         synth floorplan place cts route eco final early floorplan-check ci-flow ci-sim ci-function check-tests m7-gds-test m7-gds layout-final formal signoff views clean \
-        handoff handoff-test layout-picture hold-classes eco-hold-test ready-paths power-groups eco-hold-gate-test
+        handoff handoff-test layout-picture hold-classes eco-hold-test ready-paths power-groups eco-hold-gate-test spares spares-test
 
 all: final
 
@@ -227,6 +227,18 @@ eco-hold-test:
 eco-hold-gate-test:
 	scripts/test_eco_hold_gate.sh
 
+# Spare cells of the final database against the insertion's list of groups,
+# and the same check on damaged copies, each of which must fail its item
+spares:
+	mkdir -p build/checks/spares
+	CHECK_ODB=$(CURDIR)/$(RESULTS)/6_final.odb CHECK_SPEF=$(CURDIR)/$(RESULTS)/6_final.spef \
+	  CHECK_SPARES=$(CURDIR)/$(REPORTS)/spares.txt CHECK_REPORT=$(CURDIR)/build/checks/spares/check_spares.txt \
+	  NUM_CORES=4 $(FLOW) script scripts/check_spares.tcl
+	test "$$(tail -n 1 build/checks/spares/check_spares.txt)" = PASS
+
+spares-test:
+	scripts/test_check_spares.sh
+
 # Paths from the ready inputs of the output links, with the flow's constraints
 ready-paths:
 	$(FLOW) script scripts/ready_paths.tcl
@@ -249,7 +261,7 @@ power-groups:
 	grep -q '^FAIL  unparsed line' build/checks/power/bad_input.txt
 	cat build/checks/power/power_groups.txt
 
-own-checks: fourstate vt scan bus-table m7-gds layout-final formal eco-hold-test ready-paths power-groups
+own-checks: fourstate vt scan bus-table m7-gds layout-final formal eco-hold-test ready-paths power-groups spares spares-test
 
 # ---------------------------------------------------------------- hand-off views
 HANDOFF         := build/handoff
