@@ -162,7 +162,15 @@ if {!$hold_only} {
     # gets delay cells, as after the tree.
     repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
         -repair_tns 100
+    # With both corners loaded one reference register serves both for the
+    # port budgets, and port paths read up to 8.4 ps off the sign-off's
+    # figure (run 19), so their hold is left to the one-corner plan below
+    set data_inputs [all_inputs -no_clocks]
+    set_false_path -hold -from $data_inputs
+    set_false_path -hold -to [all_outputs]
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5
+    unset_path_exceptions -hold -from $data_inputs
+    unset_path_exceptions -hold -to [all_outputs]
 }
 
 # ----------------------------------------------------------------------------- planned delay cells
