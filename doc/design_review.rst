@@ -2,12 +2,14 @@
 sao_engine Design Review
 ========================
 
-The plan of ``sao_engine`` was reviewed twice, and the plan of change ECO 1
-(release 1.1) once. The table lists every fault that the reviews showed
-with a failing case, rows 1 to 13 from the first review, rows 14 to 17
-from the second and rows 31 to 37 from the review of ECO 1, and in rows 18
-to 30, 38 and 39 the faults that later tests, probes and flow runs showed, each with its severity, its
-fix and the test or run that shows the fix, or what is still open. A bench run is one of
+The plan of ``sao_engine`` was reviewed twice, the plan of change ECO 1
+(release 1.1) once and the plan of release 1.2 once. The table lists every
+fault that the reviews showed with a failing case, rows 1 to 13 from the
+first review, rows 14 to 17 from the second, rows 31 to 37 from the review
+of ECO 1 and rows 41 to 47 from the review of release 1.2, and in rows 18
+to 30 and 38 to 40 the faults that later tests, probes and flow runs
+showed, each with its severity, its fix and the test or run that shows the
+fix, or what is still open. A bench run is one of
 the twelve runs of the top-level testbench (``sao_engine_tb``) that the
 sign-off's bench check runs. ``make sim`` also runs the case
 ``header_chain`` alone, and all thirteen pass on the RTL.
@@ -335,4 +337,50 @@ sign-off's bench check runs. ``make sim`` also runs the case
 |     | of u_search.g_eval[6].u_evaluator, is one of |          | the new paths; one that cannot is listed,  | (smp_data[149] to                  |
 |     | 1.0.1's, and the edit repaired hold on new   |          | and only then does the design-wide gate    | u_input.port_data[149]).           |
 |     | paths only.                                  |          | accept the start's figure (04d3f6a).       |                                    |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| 41  | A grid of spare groups south of the macro    | Serious  | Two groups in each pin channel at one and  | Spare check on run 19 placement,   |
+|     | row left the station registers of the pin    |          | two thirds of its height, three east of    | tree, global route and routed      |
+|     | channels and the up-parameter unit far from  |          | the row, one under the up-parameter macros | databases: every one of 17,511     |
+|     | any spare: a register at y = 188 um was at   |          | and one in each unit that changes most     | registers within 30 um of a group, |
+|     | least 84 um from a group, against about 30   |          | often: 54 groups, 1,026 cells (b907c86).   | worst 25.32 um. Not yet run on a   |
+|     | um.                                          |          |                                            | final database.                    |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| 42  | A spare flip-flop on an ungated leaf cannot  | Serious  | One flip-flop of each group on the largest | Open. Run 19 routed database: 19   |
+|     | replace a gated register at FF: an ungated   |          | gated branch within 30 um, two HB4xp67     | of 108 spare flip-flops fail the   |
+|     | spare launching 22.6 ps ahead of a column-1  |          | delay cells in each group, and the spare   | arrival item (11 on leaves with    |
+|     | capture misses the +5 ps hold target by      |          | check compares each spare flip-flop's FF   | spares alone, 8 outside the span   |
+|     | about 7 ps.                                  |          | arrival with the registers of its branch   | by 5.0 to 28.9 ps). A gated flip-  |
+|     |                                              |          | in reach.                                  | flop moved to the ungated leaf     |
+|     |                                              |          |                                            | fails it (bad-input test).         |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| 43  | Retiring the ECO 1 stage removed the checks  | Serious  | Release 1.1's LEF abstract committed as    | Sign-off faults 4 of 4 on the main |
+|     | behind the drop-in claim: no 1.1 abstract    |          | the reference and held equal by            | configuration (lock, design,       |
+|     | for the LEF comparison, chains that grow     |          | [[rebuilt]] (e375f98); the chain table of  | bench, faults run). The rebuilt    |
+|     | without a statement, and cut-bit faults that |          | 1.2 in the integration notes; the four     | check has not run on a 1.2 build.  |
+|     | patch build/eco1 paths.                      |          | faults rewritten against rtl/ (e6bc586).   |                                    |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| 44  | SDFHx1 has only QN, so a spare flip-flop     | Minor    | A change takes the complement through a    | Stated in the specification        |
+|     | cannot give a true output.                   |          | spare INV, or stores the complement        | (section 7.7) and the integration  |
+|     |                                              |          | through an AOI22 or OAI22 of the group.    | notes; no change has used a spare  |
+|     |                                              |          |                                            | yet.                               |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| 45  | An equal number of spare flip-flops per      | Minor    | Spares are created before the stitch with  | Run 19 stitch: chain 0 98 flops,   |
+|     | chain cannot hold (108 over seven clk        |          | SI free and QN on a net, and the stitch    | chains 1 to 7 2,503 each. The      |
+|     | chains), and a quota would force long scan   |          | balances the chains by count as before.    | spare check finds every spare      |
+|     | hops.                                        |          |                                            | flip-flop in a chain, the fab_clk  |
+|     |                                              |          |                                            | ones in chain 0.                   |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| 46  | With both corners loaded one reference       | Minor    | Hold at FF and setup at SS read one corner | Run 18 database: one corner 6.73   |
+|     | register serves both for the port budgets,   |          | a session with the sign-off's constraints, | ps at smp_data[149], both corners  |
+|     | so port paths read about 3 ps better than    |          | shift endpoints with scan_en free          | 10.07. Run 19: 8.4 ps apart both   |
+|     | the sign-off (9.75 against 6.8 ps at         |          | (2af4bc8); port paths left out of the      | ways; the fix cut the repair from  |
+|     | smp_data[149] in 1.1's edit).                |          | flow's both-corner hold repair (de68c95).  | 487 to 375 delay cells. Gate test  |
+|     |                                              |          |                                            | 14 of 14.                          |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| 47  | A build from the sources does not hold the   | Serious  | The edit's rule moves into the repair on   | Run 18 database: the endpoint      |
+|     | +5 ps hold margin at FF: runs 17 and 18 end  |          | the routed database: a delay cell where    | planned for a cell, and the        |
+|     | at +4.87 ps, and 1.1 met it only through its |          | setup at SS keeps 110 ps, and the stage    | repair's own buffer reached it     |
+|     | ECO edit's delay cell.                       |          | fails when an endpoint stays under the     | (16.2 ps estimated). Run 19: 81    |
+|     |                                              |          | target (2af4bc8).                          | endpoints planned; sign-off hold   |
+|     |                                              |          |                                            | at FF not yet measured.            |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+

@@ -47,6 +47,8 @@ Run   RTL          Stage        WNS, ps    TNS, ns    Hold     Overflow   DRC   
 18    ``04d3f6a``  ECO edit     +8.6       0          --       --         --    92,690       run18_release.rst
 18    ``04d3f6a``  ECO route    --         --         --       --         0     92,690       run18_release.rst
 18    ``04d3f6a``  sign-off     +7.2       0          0        0          0     92,690       run18_release.rst
+19    ``b907c86``  global route +11.1      0          --       0          --    92,603       run19_dev_build.rst
+19    ``b907c86``  detail route --         --         --       --         0     92,603       run19_dev_build.rst
 ===== ============ ============ ========== ========== ======== ========== ===== ============ ==================================
 
 Run 11 was stopped in global routing (its port chains, see the record).

@@ -12,55 +12,71 @@ entropy coder and one to the SAO filter. It is one flat block in ASAP7 with
 ![Final layout of run 18 (release 1.1) by unit, with the SRAM macros and the pins](doc/layout_units.png)
 
 The picture is the final placement of run 18's release 1.1, drawn by
-`scripts/layout_units.py` from the ECO database (`make layout-picture
-RESULTS=build/eco1/build/flow/results/asap7/sao_engine/base`); drawn from
-run 18's database it is the same file as run 17's. Cells that synthesis
-left without a unit name are given the unit of the nets they touch, which
-put about 3% of a test set in the wrong colour (run 6). The specification
-is `doc/spec.rst`, the port and register datasheet is `doc/interface.rst`,
-the review table is `doc/design_review.rst`, and the integration notes for
-the chip team are `doc/integration.rst`.
+`scripts/layout_units.py` (`make layout-picture` at `04d3f6a`). Cells that
+synthesis left without a unit name are given the unit of the nets they
+touch, which put about 3% of a test set in the wrong colour (run 6). The
+specification is `doc/spec.rst`, the port and register datasheet is
+`doc/interface.rst`, the review table is `doc/design_review.rst`, and the
+integration notes for the chip team are `doc/integration.rst`.
 
-**Release 1.1 is commit `04d3f6a`, signed off by run 18.** Release 1.1
-is change ECO 1 on the final database of release 1.0.1. The deblocker
-marks slice and tile boundaries in header bits 24 and 25, and the merge
-offers left and up only within the same slice and tile (sao_engine
-Interface Specification, sections 3.2 and 8). The RTL, flow and tests of
-1.0.1 stay as they are: `eco/eco1/eco1.patch` changes a copy of the
-sources in `build/eco1`, `flow/eco1.sh` copies the changed logic into the
-1.0.1 database, places it in filler space with every released cell locked
-and routes only the touched nets, and `signoff/sao_engine_eco1.toml`
-signs it off (specification, section 12).
+**Release 1.1 is commit `04d3f6a`, signed off by run 18.** It is change
+ECO 1 on the final database of release 1.0.1: the deblocker marks slice
+and tile boundaries in header bits 24 and 25, and the merge offers left
+and up only within the same slice and tile (sao_engine Interface
+Specification, sections 3.2 and 8). Run 18 is `make signoff` on a clean
+clone of `04d3f6a` with an empty build folder and 14 threads (5 h 19 min),
+and make ended with exit status 0. Its sign-off of 1.1 gave SIGNOFF PASS
+with 31 checks and record 20 of 20, with setup +7.2 ps at SS, hold
++6.8 ps at FF and the port skew 5.85 ps under its limit. Release 1.1 is
+rebuilt by `make signoff` at `04d3f6a`, the only commit that holds its
+ECO stage, patch and configuration (specification, section 12). Release
+1.0.1 (`590ea96`, run 14) stays signed off for a chip that does not take
+the change.
 
-Run 18 is `make signoff` on a clean clone of `04d3f6a` with an empty
-build folder and 14 threads (5 h 19 min), and make ended with exit status
-0. The rebuild of 1.0.1 gave SIGNOFF PASS (29 checks), and its own
-checks and hand-off passed; its placement, clock tree, route and final
-databases have run 17's checksums. ECO 1 then added 108 cells, among them one delay
-cell at the one released endpoint under the 5 ps hold target, removed 6,
-and routed 358 nets with 0 markers while 102,368 held wires stayed
-exactly as they were. Its sign-off gave SIGNOFF PASS with 31 checks, record
-20 of 20 against the row that run 17 wrote. The own checks in the
-patched copy, the clock-wire comparison with 1.0.1 (only the 7 listed
-leaves differ) and the hand-off views of 1.1 passed, and the LEF pins
-equal 1.0.1's. As in 1.0.1, the comparison of the timing model with a
-BUFx2 at every input, a listed miss that does not stop the target,
-reported FAIL. The commits after `04d3f6a` change documents only.
+**Release 1.2 is in progress on main and is not signed off.** It is the
+next implementation of the block from its sources, with the same limits,
+outline, pins, pin order, macro placement, power grid and M7 reservation
+as release 1.1:
 
-Release 1.0.1 (`590ea96`, run 14) stays signed off for a chip that does
-not take the change. Against release 1.0 (`a2aff9b`, run 13) its output
-links free a taken beat's queue entry one cycle later, so the ready
-inputs no longer reach the entry count, its ECO routes only the nets that
-its edits touch and holds every other wire exactly as it was, and the
-timing model carries the sign-off derates in its arcs. The pins, their
-order and the outline are those of release 1.0 in all three releases.
-Every figure in the table below is run 18's release 1.1 unless another
-run is named. What stays open is listed under known weaknesses.
+- Change ECO 1 is in the RTL, model, testbench and cases, and the four
+  cut-bit faults are faults of `signoff/sao_engine.toml`, written against
+  `rtl/` (`tests/faults`). Lock, design, bench (16 of 16) and faults (4 of
+  4) pass on it.
+- 54 spare-cell groups of 19 cells (1,026 cells) are placed after global
+  placement, ahead of the scan stitch, so that a later fix can be made in
+  metal alone (specification, section 7.7; `flow/spares.tcl`). The spare
+  flip-flops are in the scan chains, which grow to 98 and 2,503 stages.
+  `make spares` checks them on the final database.
+- The repair on the routed database (`make eco`) gives an endpoint under
+  5 ps of hold at FF a delay cell where setup at SS keeps 110 ps, reads
+  hold and setup one corner a session with the sign-off's constraints,
+  and fails when an endpoint stays under the target (specification,
+  section 9).
+- Release 1.1's LEF abstract is committed in `views/release_1.1` and the
+  sign-off holds each new abstract equal to it (`[[rebuilt]]`).
+
+Run 19, the first build of these sources, ran stage by stage in the
+working folder and reached the routed database with 0 router violations
+and 0 overflow at global route (`runs/run19_dev_build.rst`). Its repair
+showed that the flow's hold repair, with both corners loaded, read port
+paths 8.4 ps away from the one-corner figures and bought about a hundred
+needless buffers; port paths are now left to the one-corner plan. Its
+sign-off had not run when this was written, and the spare check's clock
+arrival item fails there on 19 of 108 spare flip-flops. Both are listed
+under known weaknesses. Release 1.2 becomes a release only when `make
+signoff` on a clean checkout ends with status 0.
+
+![Run 19's routed placement with the 54 spare groups ringed](doc/layout_spares.png)
+
+The second picture is run 19's routed placement, drawn by
+`scripts/layout_units.py` from a DEF of its `5_3_fillcell.odb`, with each
+spare group ringed.
 
 ## Targets and results
 
-Every figure names the run that gave it. Runs are listed in
-`runs/runs.rst`; run 18 is recorded in `runs/run18_release.rst`, run 17
+The table gives release 1.1's figures. Every figure names the run that
+gave it, and the commands it names are those of `04d3f6a`. Runs are listed in
+`runs/runs.rst`; run 19 is recorded in `runs/run19_dev_build.rst`, run 18 in `runs/run18_release.rst`, run 17
 in `runs/run17_release.rst`, run 16
 in `runs/run16_eco1_lab.rst`, run 15 in `runs/run15_eco1_lab.rst`, run
 14 in `runs/run14_release.rst`, run 13
@@ -111,17 +127,43 @@ the count by unit and why the lane count stays at 8. The die of
 
 These were found by probes, runs or reasoning and are not yet fixed.
 
-- Release 1.1 meets the +5 ps hold margin only because the ECO edit
-  repairs released endpoints: the rebuild of 1.0.1 keeps +4.9 ps at FF
-  (runs 17 and 18; run 14: +6.6 ps), on `u_stats.hand_count[286]` to
-  `u_search.g_eval[6].u_evaluator.step_operand[1]`, and a delay cell
-  in the edit lifts that endpoint to +40.5 ps (run 18). The edit judges
-  hold on input-port paths better than sign-off does: its design-wide
-  hold read 9.75 ps where sign-off then read +6.8 ps from `smp_data[149]`
-  (run 18), so a port path under 5 ps at sign-off alone would not be
-  repaired. The edit reads the flow's written SDC, whose port budgets
-  count from one reference register for both corners; that this is the
-  cause was not checked.
+- Release 1.2 has no sign-off yet. Run 19 built its sources in the
+  working folder, not from a clean clone, and stopped in the repair on
+  the routed database (`runs/run19_dev_build.rst`).
+- The spare check's arrival item fails on run 19's routed database for
+  19 of 108 spare flip-flops, so `make own-checks` and `make signoff`
+  fail there. Eleven flip-flops have no register of their branch within
+  30 um and were hung by the tree builder on leaves that carry only spare
+  flip-flops, and eight lie 5.0 to 28.9 ps outside the span of their
+  branch's registers in reach (bar: that span widened by 5 ps). The bar
+  was not loosened. Hanging each spare flip-flop on an existing leaf of
+  its branch after the tree is built, as the SRAM clock pins are, is the
+  likely fix and has not been tried.
+- With both corners loaded, the port budgets count from one reference
+  register for both corners, and port paths read 3.3 ps (run 18) to
+  8.4 ps (run 19) away from the one-corner figures of the sign-off. The
+  repair now reads hold one corner a session and leaves port paths out
+  of the flow's own hold repair (`de68c95`). The gate refuses a delay
+  cell at an output port, so an output under 5 ps of hold at FF would
+  fail the stage with no repair. In run 19 every output read at least
+  +7.1 ps.
+- Endpoints with less than 110 ps of setup at SS are refused a planned
+  delay cell (15 bits of `u_search.u_reduce.cb_param` in run 19) and are
+  left to the repair's own hold buffers; one still under the target after
+  the route fails the stage. The second round then has no cell to add.
+- The repair's touched-net route peaked at 43.7 GB on run 19 (978 nets
+  and 1,003 neighbours) and was killed by the kernel when other checks
+  ran beside it on the 47 GB machine. The stage then fell back to
+  routing every signal net again. Nothing may run beside the repair's
+  route; `make signoff` runs nothing beside it.
+- The same RTL gave 92,603 cells in run 19's synthesis and 92,690 in
+  release 1.1's patched copy; the difference was not traced.
+- Release 1.1 meets the +5 ps hold margin only because its ECO edit
+  repaired released endpoints: the rebuild of 1.0.1 keeps +4.9 ps at FF
+  (runs 17 and 18), on `u_stats.hand_count[286]` to
+  `u_search.g_eval[6].u_evaluator.step_operand[1]`, and a delay cell in
+  the edit lifts that endpoint to +40.5 ps (run 18). That rule is now the
+  repair's on the routed database.
 - The worst slew of release 1.1 at SS is 312.3 ps against 320 ps, at the
   scan input of the new flop `u_input.bank_cut[2]` (run 18; 314.1 ps in
   run 17). The edit's estimate had read at most 262.8 ps on any touched
@@ -134,16 +176,15 @@ These were found by probes, runs or reasoning and are not yet fixed.
   markers were not written, so the cause is not known, and nothing in
   the stage retries a route that does not converge.
 - ECO 1's first route stopped at 16 shorts: held wires of released nets
-  ran on M2 over new cells, and the route cannot move them. The edit now
-  reroutes every held signal net with an M1 or M2 shape or via inside a
+  ran on M2 over new cells, and the route cannot move them. ECO 1's edit
+  (at `04d3f6a`) reroutes every held signal net with an M1 or M2 shape or via inside a
   new cell's footprint (194 in run 18) and keeps new cells off held clock
   wires. Its check reads wire paths and leaves patch rectangles out; its
   bad-input case (a new gate moved onto a held M2 wire) fails it.
-- In ECO 1 the `left_cut` bit of the second header-queue entry can
+- The `left_cut` bit of the second header-queue entry can
   never change a decision: a header waits there only behind a CTU that it
   ends, so its `left_avail` is 0. The flop stays, because the entry is
   written as one header (found by reasoning while writing the cases).
-
 - Each release flag of the output links sits beside its entry count,
   about 240 um west of its ready port (run 14), so `ec_ready` and
   `sf_ready` still cross the die to one register each. The valid flags
@@ -212,7 +253,8 @@ These were found by probes, runs or reasoning and are not yet fixed.
 
 Margins of release 1.1 (run 18): setup at SS +7.2 ps (target +5), hold
 at FF +6.8 ps (+5), port skew 5.85 ps under its limit (1 ps), and every
-bus-plan segment at least 51 ps (25 ps). All four are met.
+bus-plan segment at least 51 ps (25 ps). All four are met. Release 1.2
+keeps the same targets, and no build of it has been signed off yet.
 
 ## Use
 
@@ -224,19 +266,19 @@ generated result and is never committed.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks that CI runs (`.ci/run`), 13 in four streams, the bench of the ECO 1 copy among them |
+| `make test` | the landing checks that CI runs (`.ci/run`), in three streams: the flow to global placement with its checks and `signoff --early`, the simulations and checkers' tests, and lock, design, bench, mutants and coverage; it prints the counts of passed and failed checks it measured |
 | `make model-test`, `make cases` | reference model tests; regenerate `tests/cases/` |
 | `make sim`, `make window` | top-level testbench runs and the window-path testbench on the RTL |
 | `make function` | `signoff run --only lock,design,bench` |
-| `make synth floorplan place cts route final` | the flow, one stage after another |
-| `make eco` | repair on the routed database, the stage between `route` and `final`: extraction, repair (`flow/eco.tcl`), detailed route of the touched nets with every other wire held (`flow/eco_route.tcl`, `flow/clock_wires.tcl`; if it does not complete, every signal wire is routed again with the clock wires held), extraction again and a Vt-swap trim (`flow/eco_trim.tcl`) whose swaps a plain session applies to the routed database, keeping every wire (`flow/eco_swap.tcl`); it copies the database unchanged when its extraction shows nothing to repair |
+| `make synth floorplan place cts route final` | the flow, one stage after another; the spare cells are placed in the global placement step (`flow/spares.tcl`) |
+| `make eco` | repair on the routed database, the stage between `route` and `final`: extraction, one-corner readings of hold at FF and setup at SS (`flow/eco_hold_read.tcl`) and the delay-cell plan (`flow/eco_hold_gate.py`), repair (`flow/eco.tcl`), detailed route of the touched nets with every other wire held (`flow/eco_route.tcl`, `flow/clock_wires.tcl`; if it does not complete, every signal wire is routed again with the clock wires held), extraction again and a Vt-swap trim (`flow/eco_trim.tcl`, `flow/eco_swap.tcl`), the readings again and the gate, and one more round of delay cells only if an endpoint is left under the target |
 | `make handoff` | builds the hand-off views from the final database into `build/handoff` and checks the LEF abstract and the Liberty models |
-| `make eco-hold-test`, `make ready-paths` | the held-wire encoding on the final database, with a bad input; the paths from the ready inputs |
+| `make spares`, `make spares-test` | the spare check on the final database; the same check on damaged copies, each of which must fail its item |
+| `make power-groups` | the sign-off's power per instance by cell group, with the SRAM allowance on its own line, and a table it cannot read that must fail |
+| `make eco-hold-test`, `make eco-hold-gate-test`, `make ready-paths` | the held-wire encoding on the final database, with a bad input; the repair's hold gate on kept readings; the paths from the ready inputs |
 | `scripts/route_inputs.sh RESULTS` | checksums of the route's inputs and results, with the host and thread count, to compare two builds |
 | `make formal` | the strip-read proof of the window sequencer (k-induction), and the mutant `strip_pending` held at 1 proved false with a counterexample (abc pdr) |
 | `make layout-picture` | redraws `doc/layout_units.png` from the final placement |
-| `make eco1-copy`, `make eco1-function` | applies `eco/eco1/eco1.patch` to a copy of the sources in `build/eco1`; runs `signoff run signoff/sao_engine_eco1.toml --only lock,design,bench` on it |
-| `make eco1`, `make eco1-signoff` | resynthesizes the patched copy and applies ECO 1 to the final database of 1.0.1 (`flow/eco1.sh`: `flow/eco1_edit.tcl`, `scripts/eco1_check.tcl`, `flow/eco1_route.sh`, the flow's finish); signs off release 1.1, runs the own checks in the copy, compares the clock wires and the LEF pins with 1.0.1's and builds the hand-off views of 1.1 in `build/eco1/build/handoff` |
-| `make signoff` | rebuilds release 1.0.1 to GDS and runs its whole sign-off, the own checks (`make own-checks`) and `make handoff`, then `make eco1-signoff`, each whatever the others gave, and fails if any of them failed or an ECO stage failed |
+| `make signoff` | builds the block to GDS and the hand-off views, runs the whole sign-off and the own checks (`make own-checks`), each whatever the others gave, and fails if any of them failed or the repair on the routed database failed |
 
 The block is flat, so its sign-off timing is its flat timing.
