@@ -112,6 +112,17 @@ builder gave to spare flops alone, and eight lie 5.0 to 28.9 ps outside the
 span of their branch's registers in reach. The bad-input test passes 15 of
 its 16 cases; the miss is the good database failing the arrival item.
 
+One attempt at a fix was made in a lab copy of run 19's placement: each
+spare flip-flop was taken off the clock net before the tree was built and
+hung afterwards on the leaf of its branch whose registers lay nearest, as
+the SRAM clock pins are. With the tree's placement parasitics the arrival
+item then passed for 90 of 108 flip-flops, against 88 of 108 on run 19's
+own tree. The misses lie where the nearest register of the branch is far
+from the group (the groups in the empty south-west of the band reach
+303.8 to 324.3 ps against 282.6 to 290.7 ps on their leaf), so the wire
+to the spare, not the choice of leaf, sets the arrival there. The change
+was not kept.
+
 Not run
 =======
 

@@ -137,8 +137,11 @@ These were found by probes, runs or reasoning and are not yet fixed.
   flip-flops, and eight lie 5.0 to 28.9 ps outside the span of their
   branch's registers in reach (bar: that span widened by 5 ps). The bar
   was not loosened. Hanging each spare flip-flop on an existing leaf of
-  its branch after the tree is built, as the SRAM clock pins are, is the
-  likely fix and has not been tried.
+  its branch after the tree is built, as the SRAM clock pins are, passed
+  90 of 108 in a lab copy (88 of 108 on run 19's own tree, both with
+  placement parasitics). The misses lie where the branch's nearest
+  registers are far from the group, in the empty south-west of the band,
+  so that change was not kept.
 - With both corners loaded, the port budgets count from one reference
   register for both corners, and port paths read 3.3 ps (run 18) to
   8.4 ps (run 19) away from the one-corner figures of the sign-off. The
