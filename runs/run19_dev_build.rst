@@ -93,6 +93,13 @@ flow's hold repair and to the one-corner plan. On the same routed
 database the edit then adds 379 cells (375 HB4xp67) and touches 756 nets,
 and the one port endpoint under the target at FF (``sf_ready`` to
 ``u_output.g_link[1].spare_valid``, -3.72 ps) takes a planned delay cell.
+The repair was run again with that change. Its touched-net route (756
+nets and 903 neighbours, every other of 100,326 wires held) stopped after
+33 minutes with DRT-1231, a pin without an access point, on
+``u_stats.g_tree[35].hit_value[12]/SE``, a pin of the ``scan_en`` net
+that no edit touched. The stage's retry, which routes that pin's net as
+well, was stopped 1 minute in to free the machine for the landing checks.
+
 Endpoints with less than 110 ps of setup at SS (15 bits of
 ``u_search.u_reduce.cb_param``) are refused a planned cell and left to the
 repair's own buffers.
@@ -126,6 +133,7 @@ was not kept.
 Not run
 =======
 
-The repair's route with the port fix, the final stage, the hand-off views,
-the sign-off and the own checks on the final database had not run when
-this record was written, so run 19 gives no sign-off figure.
+The repair's route with the port fix did not complete, and the final
+stage, the hand-off views, the sign-off and the own checks on the final
+database had not run when this record was written, so run 19 gives no
+sign-off figure.

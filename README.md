@@ -57,7 +57,8 @@ as release 1.1:
 
 Run 19, the first build of these sources, ran stage by stage in the
 working folder and reached the routed database with 0 router violations
-and 0 overflow at global route (`runs/run19_dev_build.rst`). Its repair
+and 0 overflow at global route (`runs/run19_dev_build.rst`); its repair on
+the routed database did not complete. Its repair
 showed that the flow's hold repair, with both corners loaded, read port
 paths 8.4 ps away from the one-corner figures and bought about a hundred
 needless buffers; port paths are now left to the one-corner plan. Its
@@ -158,7 +159,12 @@ These were found by probes, runs or reasoning and are not yet fixed.
   and 1,003 neighbours) and was killed by the kernel when other checks
   ran beside it on the 47 GB machine. The stage then fell back to
   routing every signal net again. Nothing may run beside the repair's
-  route; `make signoff` runs nothing beside it.
+  route; `make signoff` runs nothing beside it. With the port fix, the
+  touched route (756 nets, 903 neighbours) stopped after 33 minutes with
+  DRT-1231 on `u_stats.g_tree[35].hit_value[12]/SE`, a `scan_en` pin
+  that no edit touched, as runs 8 and 10 did before the held route; the
+  stage's retry was stopped before it ended, so whether it converges is
+  not known.
 - The same RTL gave 92,603 cells in run 19's synthesis and 92,690 in
   release 1.1's patched copy; the difference was not traced.
 - Release 1.1 meets the +5 ps hold margin only because its ECO edit
