@@ -11,20 +11,34 @@ on its west edge, drives the links to the entropy coder and the SAO filter on
 its east edge, and has its AHB-Lite slave, clocks, resets and scan on its
 south edge. The chip routes its frame-store bus over the block on the M7
 tracks that the block leaves free, and feeds the block's supplies through
-its M8 and M9 straps.
+its M8 and M9 straps. The block holds 16 SRAM macros and eight scan chains,
+and its core clock is timed at 941 ps (1.0625 GHz) at SS.
 
-``make handoff`` builds the views listed below from the final database of
-the current flow variant into ``build/handoff``. None of them is committed.
-The figures in these notes come from flow run 14, which built release 1.0.1
-of the block with ``make signoff`` on a clean checkout of commit
-``590ea96`` and an empty build folder. Its sign-off gave SIGNOFF PASS
-(section 9). Setup (+8.2 ps at SS) and hold (+6.6 ps at FF) are met at
-every corner and in both modes, the port registers of ``clk`` lie within
-47.05 ps of the mean clock arrival, and the clock slew is within its limit
-(41.0 ps at TT against 60 ps). The outline, the pins and their order are
-those of release 1.0. The hand-off check of the timing model
-passes at every corner (section 5.3). The routing probe of section 3 was
-made on run 6 and not repeated. Each figure names its run.
+The current release is 1.2. It is implemented from its sources with change
+ECO 1 in the RTL (section 10), and it carries 54 groups of spare cells for
+metal-only changes (section 11). Its outline, pins, pin order, macro
+placement, power grid and M7 reservation are those of release 1.1. The
+chip's floorplan, routing and timing therefore take it in place of release
+1.1 unchanged, and only the chip's scan test program changes (section 7).
+Release 1.2 is not signed off yet. Figures from its development build name
+run 19.
+
+Unless another run is named, the figures of sections 2 to 6 come from flow
+run 14, which built release 1.0.1 of the block with ``make signoff`` on a
+clean checkout of commit ``590ea96`` and an empty build folder. Its
+sign-off gave SIGNOFF PASS (section 9). Setup (+8.2 ps at SS) and hold
+(+6.6 ps at FF) are met at every corner and in both modes, the port
+registers of ``clk`` lie within 47.05 ps of the mean clock arrival, and the
+clock slew is within its limit (41.0 ps at TT against 60 ps). The outline,
+the pins and their order are those of release 1.0 in every release since.
+The hand-off check of the timing model passes at every corner
+(section 5.3). The routing probe of section 3 was made on run 6 and not
+repeated. Release 1.1 was built and signed off by run 18 (section 10).
+Each figure names its run.
+
+``make handoff`` builds the views in the table from the final database of
+the current flow variant into ``build/handoff``, and ``make signoff`` builds
+them ahead of the sign-off. None of them is committed.
 
 =================== ========================================= =====================================================
 View                File                                      Source
@@ -42,7 +56,7 @@ The platform's extraction rules have one RC corner, so the three SPEF files
 are the same extraction. Both netlists leave out the filler, tap and decap
 cells, which have no signal pins. The constraints refer every port delay to
 a register whose clock arrival is nearest the mean at SS, as the block's own
-constraints do at each corner, so they need no helper script.
+constraints do at each corner, so the chip can read them as they are.
 
 The corners are those of the kit's libraries: SS at 0.63 V and 100 C, TT at
 0.70 V and 25 C, FF at 0.77 V and 0 C.
@@ -319,22 +333,12 @@ cycle after it rises is taken.
 =======
 
 Scan is full, with eight chains. Chain 0 holds the ``fab_clk`` registers and
-chains 1 to 7 the ``clk`` registers, so no chain crosses a clock. The block's
-scan flip-flop has only an inverted output, and one chain holds an odd
-number of inversions. The table gives the chains (run 14).
-
-====== ========= ========= ===========================
-Chain  Clock     Length    ``scan_out`` against input
-====== ========= ========= ===========================
-0      fab_clk   96        same
-1      clk       2,486     same
-2      clk       2,486     same
-3      clk       2,486     same
-4      clk       2,485     inverted
-5      clk       2,486     same
-6      clk       2,486     same
-7      clk       2,486     same
-====== ========= ========= ===========================
+chains 1 to 7 the ``clk`` registers, balanced by count, so no chain crosses a
+clock. Every stage is an SDFHx1, whose only output is the inverted QN, so a
+chain of odd length inverts between ``scan_in`` and ``scan_out``. The spare
+flops of section 11 are stages like any other. The two of the group at the
+AHB-Lite slave are in chain 0, and the other 106 are spread over chains 1
+to 7.
 
 In shift, the tester holds ``scan_en`` and ``test_mode`` at 1 and ``rst_n``
 and ``fab_rst_n`` at 1 (deasserted), and runs ``clk`` and ``fab_clk`` in phase
@@ -344,14 +348,68 @@ a chain of length L the bit appears on ``scan_out`` after the L - 1 rising
 edges that follow. In functional operation ``scan_en`` and ``test_mode``
 must be 0.
 
+The table gives the chains of both releases, with ``scan_out`` against the
+bit shifted in. The release 1.1 figures come from the scan shift simulation
+on run 18's final netlist of release 1.1. The release 1.2 figures come from
+the scan stitch of run 19, and the scan shift simulation on run 19's final
+netlist has not run yet.
+
+====== ========= =========== ============= =========== =============
+Chain  Clock     1.1 length  1.1 output    1.2 length  1.2 output
+====== ========= =========== ============= =========== =============
+0      fab_clk   96          same          98          same
+1      clk       2,488       same          2,503       inverted
+2      clk       2,488       same          2,503       inverted
+3      clk       2,488       same          2,503       inverted
+4      clk       2,487       inverted      2,503       inverted
+5      clk       2,488       same          2,503       inverted
+6      clk       2,488       same          2,503       inverted
+7      clk       2,488       same          2,503       inverted
+====== ========= =========== ============= =========== =============
+
+The new chain lengths and polarities are the one change that the chip's test
+program takes from release 1.1 to release 1.2. Chains 1, 2, 3, 5, 6 and 7
+become inverting, and chain 4 stays inverting. A later metal-only change
+that uses spare flops leaves every chain as it is (section 11.3).
+
 8. Power
 ========
 
-In the sustained workload of the block's testbench at TT, the block draws
-173.2 mW, of which the SRAM macros take 136.2 mW, the clock network 14.6 mW
-and leakage 2.2 mW (run 14 sign-off). The figure is an estimate: the SRAM
-power comes from the kit's typical-only views, and the activity from a
-simulation without cell delays, which leaves glitches out.
+The sign-off reports power at TT with the activity of the testbench's
+sustained workload. The table splits it by cell group. It was made by
+``scripts/power_groups.tcl`` from the sign-off's power of every instance
+in run 18's rebuild of release 1.0.1, and run 19's table of release 1.2
+will replace it. All figures are in mW.
+
+========================== ======== ========== =========== ========= =========
+Group                      Cells    Internal   Switching   Leakage   Total
+========================== ======== ========== =========== ========= =========
+Clock network              4,554    8.472      6.150       0.017     14.639
+Sequential                 17,497   13.577     0.920       0.049     14.547
+Combinational              80,213   2.946      4.759       0.105     7.810
+Macro (SRAM)               16       45.784     0.329       2.062     48.175
+Taps and fill              202,278  0.000      0.000       0.000     0.000
+Leakage, all groups                                        2.234
+Instances                                                            85.171
+SRAM allowance (estimate)  16                                        88.000
+Total                                                                173.171
+========================== ======== ========== =========== ========= =========
+
+The clock network is every buffer, inverter and clock gate between the
+clock ports and the clock pins of registers and macros. The SRAM allowance
+is the specification's SRAM power for the drop analysis, 6 mW for each of
+the 14 ``fakeram_256x128`` and 2 mW for each of the 2 ``fakeram7_128x64``,
+which the sign-off adds to the instances whatever the activity.
+
+The macros' internal power of 45.784 mW is the charge that the fakeram
+view books on every clock edge, enabled or not, 1.345 pJ on each rising
+and each falling edge of every macro (16 x 2 x 1.345 pJ x 1.0625 GHz =
+45.7 mW).
+
+Both SRAM figures are estimates, and so is the total. The SRAM power
+comes from the kit's typical-only views, and the activity from a
+simulation without cell delays, which leaves glitches out. Release 1.1
+drew the same 173.2 mW in the sign-off of run 18.
 
 9. What was not checked
 =======================
@@ -398,34 +456,215 @@ them or accept them.
   the netlist with supplies was compared with no layout.
 * Dynamic drop and current density were not analysed. The ASAP7 technology
   LEF states no current limits.
+* Release 1.2 is not signed off. Run 19's repair on the routed database
+  did not complete, so its sign-off, hand-off checks and scan shift
+  simulation have not run. The power of section 8 is therefore run 18's,
+  and the release 1.2 chains of section 7 are those of run 19's stitch.
+* The spare check (section 11.3) ran on run 19's routed database. Every
+  structural item passed, with the farthest register 25.32 um from a
+  group, but the clock arrival item failed for 19 of 108 spare flops:
+  11 hang on leaves that carry only spare flops, and 8 lie 5.0 to 28.9 ps
+  outside the span of their branch's registers within 30 um. A change
+  that uses one of those flops must be timed with its own arrival.
+* No metal-only change has been made with the spare cells of section 11,
+  in the block's flow or with the chip's tools.
 
-10. Release 1.1
-===============
+10. Releases 1.1 and 1.2
+========================
 
 Release 1.1 (change ECO 1) makes the merge follow slice and tile
 boundaries. The deblocker must drive header bit 24 (``left_cut``) to 1
 when the left CTU lies in another slice or tile, and bit 25 (``up_cut``)
 to 1 when the up CTU does, in every header beat (sao_engine Interface
 Specification, section 3.2). Release 1.0.1 ignores both bits, and release
-1.1 with both bits at 0 behaves as release 1.0.1. The table lists what
-differs between the two releases.
+1.1 with both bits at 0 behaves as release 1.0.1. Release 1.2 carries the
+same change in its RTL, and its testbench and cases are those of release
+1.1.
 
-===================== ================================== ==================================
-Item                  Release 1.0.1                      Release 1.1
-===================== ================================== ==================================
-Header bits 24 and 25 ignored                            ``left_cut`` and ``up_cut``
-Merge left and up     whenever the neighbour is          only within the same slice and
-                      available and ``merge_en`` is 1    tile as well
-Pins and outline      as placed in release 1.0           unchanged, compared with 1.0.1's
-                                                         LEF by ``make eco1-signoff``
-Database              rebuilt by ``make signoff``        ECO 1 on that database
-                      (runs 14 and 17)                   (run 17)
-===================== ================================== ==================================
+The table lists the releases and how each was built.
 
-Release 1.1 is signed off by run 17. Its hand-off views are built by
-``make eco1-signoff`` from the ECO database into
-``build/eco1/build/handoff``, with the same checks as release 1.0.1's.
-Its LEF pins and outline equal those of release 1.0.1, and the timing
-model passes the checks of section 5.3 at SS, TT and FF. The worst hold
-slack inside the block is +4.9 ps at FF, against +6.6 ps in run 14's
-release 1.0.1, on a path that the ECO did not touch.
+======== ========= ============================================ ======= ==============
+Release  Commit    Database                                     Run     Sign-off
+======== ========= ============================================ ======= ==============
+1.0.1    590ea96   built from the sources                       14      SIGNOFF PASS
+1.1      04d3f6a   change ECO 1 as an edit of the final         18      SIGNOFF PASS
+                   database of release 1.0.1
+1.2      none yet  built from the sources, with change ECO 1    19      not yet
+                   in the RTL and the spare cells of section 11
+======== ========= ============================================ ======= ==============
+
+Release 1.1 is rebuilt from its own commit. ``make signoff`` on a checkout
+of ``04d3f6a`` builds release 1.0.1 from its sources, applies change ECO 1
+to its final database, and signs off both releases and builds their
+hand-off views. Run 18 did so on a clean clone. Release 1.1 gave SIGNOFF
+PASS with 31 checks, setup +7.2 ps at SS, hold +6.8 ps at FF and a port
+skew of 41.20 ps at SS against the limit of 47.05 ps. Its LEF outline and
+548 pins equal those of release 1.0.1, and its timing model passes the
+checks of section 5.3 at SS, TT and FF.
+
+Release 1.2 is a new implementation from the sources, so its cells and
+wires stand where its own build puts them, and every hand-off view of
+section 1 is a new file. What the chip sees is held to release 1.1 as the
+table gives.
+
+============================= ================================== ==================
+Item                          Release 1.2 against release 1.1    At the chip
+============================= ================================== ==================
+Ports, function, registers    the same                           no change
+Outline, pins, pin order      the same, LEF abstract equal       no change
+Macro placement, power grid   the same                           no change
+M7 reservation                the same                           no change
+Port budgets (section 5.2)    the same                           no change
+Hand-off views                built from the 1.2 layout          new files
+Scan chains (section 7)       new lengths and polarities         new test program
+Spare cells (section 11)      54 groups added                    no change
+============================= ================================== ==================
+
+Release 1.1's LEF abstract from run 18 is kept with the sources as the
+reference of the pins, and the sign-off holds the abstract of every build
+of release 1.2 equal to it. The abstract obstructs every layer but the
+pins, the reserved M7 tracks and the supply straps, so nothing inside the
+block reaches it. The chip's floorplan, routing and timing constraints
+therefore take release 1.2 in place of release 1.1 unchanged, and only the
+chip's scan test program takes the new chain lengths and ``scan_out``
+polarities.
+
+11. Spare cells
+===============
+
+11.1 Groups
+-----------
+
+Release 1.2 carries spare cells for metal-only changes, in 54 groups of
+19 cells (1,026 cells, about 1% of the placed cells). The groups are
+inserted after global placement, before the scan chains are stitched, and
+the clock tree is built with them. Every group holds the same LVT cells
+(``_ASAP7_75t_L``), which the table gives with the role of each in the
+instance names.
+
+======================= ======= ======================== ==========
+Cell                    Count   Roles                    Inputs on
+======================= ======= ======================== ==========
+NAND2x1                 2       ``nand2_0``, ``nand2_1`` low
+NOR2x1                  2       ``nor2_0``, ``nor2_1``   high
+INVx1                   2       ``inv_0``, ``inv_1``     low
+AOI22x1                 1       ``aoi22``                low
+OAI22x1                 1       ``oai22``                high
+AO22x1                  1       ``ao22``                 low
+NAND3x1                 1       ``nand3``                low
+NOR3x1                  1       ``nor3``                 high
+XOR2x1                  1       ``xor2``                 low
+BUFx4                   1       ``buf``                  low
+HB4xp67 (delay cell)    2       ``delay_0``, ``delay_1`` low
+SDFHx1 (scan flop)      2       ``flop_free``,           D low
+                                ``flop_gated``
+TIELOx1                 1       ``tielo``
+TIEHIx1                 1       ``tiehi``
+======================= ======= ======================== ==========
+
+A cell of group NN is named ``spare_NN_ROLE`` (for example
+``spare_07_aoi22``). The group's TIELOx1 drives the net ``spare_NN_lo``
+and its TIEHIx1 the net ``spare_NN_hi``, and every gate input lies on one
+of them, as the last column gives. Gate outputs are left open. The gates
+and tie cells are dont_touch, so no repair removes or resizes them. Every
+spare cell is placed FIRM. A group takes 9.18 um of one row, or two
+adjacent rows where no row has room near its place.
+
+The flops have D on ``spare_NN_lo``, SE on ``scan_en`` and QN on a net of
+their own (``spare_NN_flop_free_qn``, ``spare_NN_flop_gated_qn``), and each
+is a stage of a scan chain (section 7). ``flop_free`` is clocked from the
+ungated tree of the root clock, which is ``clk`` for every group but the
+one next to the AHB-Lite slave, where it is ``fab_clk``. ``flop_gated`` is
+clocked from the largest clock-gated branch of that clock that has a
+register within 30 um of the group, and from the root where no such
+register exists. The flops are not dont_touch, because the clock tree
+builder stops with an error at a dont_touch sink.
+
+11.2 Placement
+--------------
+
+The groups stand on a grid over the band south of the macro row, in the
+pin channels of the macro row, around the up-parameter macros, and one at
+the centre of each unit whose control logic is the most likely to change.
+The table gives them by region (run 19, from the insertion's list of
+groups), with the number of groups whose ``flop_gated`` is on a gated
+branch and the number where it falls back to the root. Positions are those
+of the group's first NAND2, in um from the block's lower-left corner.
+
+================== ====== ============================================== ======= =====
+Region             Groups Where                                          Branch  Root
+================== ====== ============================================== ======= =====
+Grid               30     10 columns by 3 rows at about 38 x 34 um,      25      5
+                          x 16.0 to 358.7 um, y 18.2 to 87.3 um
+Pin channels       14     two in each of the 7 pin channels of the       13      1
+                          macro row, at one and two thirds of its
+                          height (y 134.1 and 162.1 um)
+East of the row    3      between the east end of the macro row and the  2       1
+                          up-parameter macros, x 338.1 um
+Up parameters      1      under the up-parameter macros (369.3, 131.9)   1       0
+Input framing      1      centre of the input's framing registers        1       0
+                          (121.4, 78.7)
+Merge              1      centre of the merge (343.7, 99.5)              1       0
+Entropy coder link 1      centre of the link (372.9, 107.6)              1       0
+SAO filter link    1      centre of the link (373.0, 85.7)               1       0
+Register file      1      centre of the register file (314.8, 14.7)      1       0
+AHB-Lite slave     1      centre of the slave (278.4, 3.1), ``fab_clk``  1       0
+Total              54                                                    47      7
+================== ====== ============================================== ======= =====
+
+The gated flops use 13 branches. The table gives the number of groups on
+each (run 19).
+
+================================================ =======
+Gated branch                                     Groups
+================================================ =======
+``u_search.eval_clk``                            11
+``u_stats.handoff_clk``                          10
+``u_input.u_word_gate.gated_clk``                6
+``u_window.g_column[0].column_clk``              4
+``u_output.g_link[0].head_clk``                  4
+``u_search.u_rate.misc_clk``                     3
+``u_window.station2_clk``                        2
+``u_window.g_field[0].field_clk``                2
+``u_window.g_field[3].field_clk``                1
+``u_search.u_reduce.cb_offset_clk``              1
+``u_search.u_reduce.cb_edge_clk``                1
+``u_regs.active_clk``                            1
+``u_ahb.request_clk`` (``fab_clk``)              1
+================================================ =======
+
+The insertion writes every group's position, clock and gated branch to
+``spares.txt`` among the flow's reports. The groups are placed so that every
+register has one within about 30 um. With the groups inserted into run 18's
+placement, the farthest register lay 25.4 um from its nearest group. On
+release 1.2 this is checked on the final database (section 11.3). On run
+19's routed database the farthest register lay 25.32 um from a group.
+
+11.3 Metal-only changes
+-----------------------
+
+A metal-only change reconnects spare pins with metal and vias alone,
+because every spare cell is placed and connected to the supplies. For each
+gate that it uses, the change removes the tie connection of the inputs it
+needs, connects them to its signals and connects the output. An input that
+the function leaves unused stays on a tie net, and either tie net of the
+group can hold it at the value that the function needs (a NAND2 with one
+input on ``spare_NN_hi`` is an inverter).
+
+A change that needs a register connects a spare flop's D and takes its QN.
+SE stays on ``scan_en`` and SI stays in the chain, so the flop stays in its
+chain and the chains of section 7 do not change. The QN net also drives the
+next stage's scan input, so the shift path to that stage must be timed
+again with the new load. SDFHx1 has only QN, so a change takes the
+complement with a spare INV, or stores the complement by building the
+inverted function in the AOI22 or OAI22 ahead of D. A new register beside
+registers of a gated branch takes a ``flop_gated`` on that branch
+(section 11.2), so that it keeps the branch's clock and gate. The HB4xp67
+delay cells serve the hold of a change between separately gated branches,
+and the BUFx4 drives a long or heavily loaded new net.
+
+``scripts/check_spares.tcl`` checks the groups on the final database: the
+count and mix of every group and its place, the distance from every
+register to its nearest group, tied inputs, open outputs, dont_touch, and
+each spare flop's scan enable, chain, clock branch and clock arrival at FF
+against the registers of that branch within reach.
