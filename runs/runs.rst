@@ -103,4 +103,12 @@ configuration, all 13 passed in 17 min 34 s, beside the sign-off of run 15. On `
 release 1.1, all 13 passed in 25 min 40 s, beside the sign-off of run 17. On ``fb02b20``, its
 documents and records, all 13 passed in 17 min 47 s on an otherwise idle machine. On ``8f0a5db``,
 whose code is that of release 1.1 (``04d3f6a``), all 13 passed in 22 min 32 s, beside the ECO 1
-stage of run 18.
+stage of run 18. On ``b907c86``, which drops the ECO 1 stream and adds the
+spare cells, 11 of 12 passed and the floorplan check failed in 27 min 44 s, beside
+run 19's route: every spare gate had its supply pins unconnected, which
+``36a78aa`` mends. On ``def6b6e``, with the spare check and the repair's hold
+rule, all 13 passed in 20 min 46 s on an otherwise idle machine, in three
+streams, the gate test of the repair among them.
+
+Run 19's global-route figures are the flow's own report of that stage, not
+``scripts/worst_paths.tcl``.
