@@ -56,10 +56,12 @@ if {$sdc_mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
     # Shift mode: reset synchronizers bypassed
     set_case_analysis 1 [get_ports test_mode]
-    # The tester holds rst_n deasserted for the whole of scan shift. With
-    # scan_en high every reset is synchronous and loses to the scan input,
-    # so rst_n cannot act and its paths in this mode are not real.
+    # The tester holds both resets deasserted for the whole of scan shift.
+    # With scan_en high every reset is synchronous and loses to the scan
+    # input, so neither can act and their paths in this mode are not real.
     set_case_analysis 1 [get_ports rst_n]
+    # Held deasserted by the tester (see above)
+    set_case_analysis 1 [get_ports fab_rst_n]
 }
 
 # =============================================================================
@@ -116,7 +118,7 @@ set_output_delay {*}$core -max 518 $ec_outputs
 set_output_delay {*}$core -min 0   $ec_outputs
 
 # ------------------------------------------------------------- AHB-Lite slave
-set ahb_inputs  [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready fab_rst_n}]
+set ahb_inputs  [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
 set ahb_outputs [get_ports {hrdata[*] hreadyout hresp}]
 set_input_delay  {*}$fabric -max 1000 $ahb_inputs
 set_input_delay  {*}$fabric -min 0    $ahb_inputs
@@ -140,11 +142,13 @@ set test_inputs [get_ports {scan_en test_mode}]
 set_input_delay  {*}$core -max 2000 $test_inputs
 set_input_delay  {*}$core -min 0    $test_inputs
 
-# ------------------------------------------------------------- core reset
+# ------------------------------------------------------------- resets
 # Held by case analysis in shift mode
 if {$sdc_mode ne "shift"} {
-    set_input_delay {*}$core -max 0 [get_ports rst_n]
-    set_input_delay {*}$core -min 0 [get_ports rst_n]
+    set_input_delay {*}$core   -max 0 [get_ports rst_n]
+    set_input_delay {*}$core   -min 0 [get_ports rst_n]
+    set_input_delay {*}$fabric -max 0 [get_ports fab_rst_n]
+    set_input_delay {*}$fabric -min 0 [get_ports fab_rst_n]
 }
 
 # =============================================================================
@@ -158,6 +162,11 @@ if {$sdc_mode ne "shift"} {
     set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
     # Functional reset has no hold check (see above)
     set_false_path -hold -from [get_ports rst_n]
+    # fab_rst_n is asserted asynchronously and reaches the slave through a
+    # two-flop synchronizer in fab_clk, so it takes the same bound
+    set_max_delay 941 -ignore_clock_latency -from [get_ports fab_rst_n]
+    # Asynchronous assertion has no hold check (see above)
+    set_false_path -hold -from [get_ports fab_rst_n]
 }
 
 # clk and fab_clk are asynchronous. Control crosses through two-flop

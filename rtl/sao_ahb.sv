@@ -27,6 +27,12 @@ module sao_ahb (
 );
 
   logic        accept;
+  logic        fab_reset_n;
+  logic [2:0]  age;
+  logic        fresh;
+  logic        settled;
+  logic        cancel;
+  logic        live;
   logic [11:0] addr_q;
   logic [2:0]  size_q;
   logic        write_q;
@@ -46,17 +52,48 @@ module sao_ahb (
   logic        okay_done;
   logic        request_clk;
   logic        read_clk;
+  logic        data_clk;
+  logic [31:0] wdata_q;
+
+  // ---------------------------------------------------------------- fabric reset
+  // fab_rst_n falls at any time, and the master's outputs change with it,
+  // so the pin is seen only through a synchronizer. An access goes ahead
+  // only if the reset was seen high at its address edge and at the two edges
+  // after it, which proves that its address, write flag and data were all
+  // driven before any fall.
+  sao_sync u_fab_reset_sync (
+    .clk (fab_clk),
+    .d   (fab_rst_n),
+    .q   (fab_reset_n)
+  );
+
+  always_ff @(posedge fab_clk)
+    age <= {age[1:0], accept};
+
+  assign fresh   = age[0];
+  assign settled = age == 3'b000;
 
   // ---------------------------------------------------------------- address phase
   assign accept = hsel & htrans[1] & hready;
 
   always_ff @(posedge fab_clk) begin
-    if (accept && fab_rst_n) begin
+    if (accept) begin
       addr_q  <= haddr;
       size_q  <= hsize;
       write_q <= hwrite;
     end
   end
+
+  // ---------------------------------------------------------------- write data
+  sao_clock_gate u_data_gate (
+    .clk       (fab_clk),
+    .enable    (waiting & fresh & write_q),
+    .scan_en   (scan_en),
+    .gated_clk (data_clk)
+  );
+
+  always_ff @(posedge data_clk)
+    wdata_q <= hwdata;
 
   // ---------------------------------------------------------------- decode
   assign page = addr_q[9:8];
@@ -81,11 +118,15 @@ module sao_ahb (
     .q   (ack_sync)
   );
 
+  // A fabric reset seen after the address edge cancels the access, and one
+  // seen after the launch ends the access without waiting for its answer
+  assign cancel    = !fab_reset_n & !fresh;
+  assign live      = launched & fab_reset_n;
   assign idle      = !req & !ack_sync;
-  assign launch    = core_reset_fab_n & waiting & !bad & idle;
-  assign refuse    = waiting & (!core_reset_fab_n | bad);
-  assign abort     = launched & !core_reset_fab_n;
-  assign complete  = launched & core_reset_fab_n & ack_sync;
+  assign launch    = core_reset_fab_n & waiting & !bad & idle & settled & fab_reset_n;
+  assign refuse    = waiting & !cancel & (!core_reset_fab_n | bad);
+  assign abort     = live & !core_reset_fab_n;
+  assign complete  = live & core_reset_fab_n & ack_sync;
   assign okay_done = complete & !resp_error;
 
   // A fabric reset leaves a raised request to finish its round trip, so the
@@ -109,23 +150,17 @@ module sao_ahb (
   always_ff @(posedge request_clk) begin
     req_addr  <= {page, word[3:0]};
     req_write <= write_q;
-    req_wdata <= hwdata;
+    req_wdata <= wdata_q;
   end
 
   // ---------------------------------------------------------------- data phase
+  // An access taken in the first cycle after the reset is released is fresh
+  // at the next edge, which still sees the reset, so it is kept
   always_ff @(posedge fab_clk) begin
-    if (!fab_rst_n) begin
-      waiting   <= 1'b0;
-      launched  <= 1'b0;
-      hreadyout <= 1'b1;
-      hresp     <= 1'b0;
-    end
-    else begin
-      waiting   <= accept | (waiting & !refuse & !launch);
-      launched  <= launch | (launched & !complete & !abort);
-      hreadyout <= !(accept | waiting | (launched & !okay_done));
-      hresp     <= refuse | abort | (complete & resp_error) | (hresp & !hreadyout);
-    end
+    waiting   <= accept | (waiting & !refuse & !launch & !cancel);
+    launched  <= launch | (live & !complete & !abort);
+    hreadyout <= !(accept | (waiting & !cancel) | (live & !okay_done));
+    hresp     <= refuse | abort | (complete & resp_error) | (hresp & !hreadyout);
   end
 
   sao_clock_gate u_read_gate (

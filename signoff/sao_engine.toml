@@ -158,6 +158,11 @@ modes  = ["func"]
 reason = "the core reset pin is synchronized by two flops into clk and into fab_clk"
 
 [[crossing]]
+scheme = "reset"
+from   = ["fab_rst_n"]
+reason = "the fabric reset pin is asserted asynchronously and reaches the AHB-Lite slave only through a two-flop synchronizer in fab_clk"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_ahb.req", "u_regs.ack"]
 reason = "four-phase request and acknowledge between the AHB-Lite slave and the register file"
