@@ -162,7 +162,9 @@ strap, because the block's figure assumes all of them.
 ``clk`` (941 ps) and ``fab_clk`` (2.0 ns) are asynchronous. Every path
 between them passes a two-flop synchronizer or a register that the
 four-phase handshake holds stable, so the chip must time no path between
-them and needs no phase relation. The table gives the insertion delay from
+them and needs no phase relation. Section 2 of the sao_engine Interface
+Specification gives when each clock may stop and the frequencies at which it
+may run. The table gives the insertion delay from
 each clock pin to the block's clock sinks, earliest and latest, as the
 timing model states it with an ideal edge at the pin, and the mean arrival
 at the block's registers that sign-off measured with a BUFx2 driving the pin

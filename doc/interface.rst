@@ -64,6 +64,13 @@ the data-phase registers, including the one that drives ``hreadyout``.
 ``scan_out`` is tied low in RTL and is driven by the scan chains after
 stitching. ``scan_en`` and ``test_mode`` must be 0 in functional operation.
 
+``clk`` must run whenever ``rst_n`` is high, because an AHB-Lite access waits
+for it without a bound. It may stop only while the core reset is in effect,
+after the minimum low time of section 13. ``fab_clk`` may stop while no
+access is in flight and no reset is within its minimum low time. Each clock
+may run at any frequency up to its rated one (periods of 941 ps and 2.0 ns
+or longer), in any ratio to the other.
+
 3. Sample stream
 ================
 
@@ -73,8 +80,9 @@ stitching. ``scan_en`` and ``test_mode`` must be 0 in functional operation.
 A beat is taken in a cycle in which ``smp_valid`` and ``smp_ready`` are both
 1. Once ``smp_valid`` is raised, the deblocker must keep it at 1 and keep
 ``smp_data`` unchanged until the beat is taken, because the engine may look
-at a waiting header before it takes it (section 11). ``smp_data[175]`` is 1
-on a header beat and 0 on a sample beat.
+at a waiting header before it takes it (section 11). While the core reset
+is in effect, the deblocker may withdraw or change a beat that was not taken.
+``smp_data[175]`` is 1 on a header beat and 0 on a sample beat.
 
 A CTU is one header beat followed by 768 sample beats. Every CTU is sent
 whole, including the rows below the picture's last line.
@@ -220,9 +228,10 @@ corner_avail  ``left_avail`` is 1 and the previous CTU had ``up_avail`` of 1
 
 ``column_valid`` holds one bit per CTU column (120 bits). A bit is set when a
 CTU at that column completes with 768 beats and a good header, and it is
-cleared when a CTU at that column is dropped. The core reset clears every
-bit. The line-buffer row and the up-parameter entry of a column are written
-by the pass of the CTU that set its bit. Any CTU order is accepted. For
+cleared when a CTU at that column is dropped, before the flags of the header
+that drops it are decided. The core reset clears every bit. The line-buffer
+row and the up-parameter entry of a column are written by the pass of the
+CTU that set its bit. Any CTU order is accepted. For
 example, the order (5,0), (6,0), (5,1), (6,1) gives CTU (5,1) an up neighbour
 and no left neighbour, and CTU (6,1) both.
 
@@ -567,8 +576,9 @@ The luma handoff follows the CTU's luma beats by a time that depends on how
 far its pass trails the input, so the order of the handoff and a header that
 ends the CTU after its 512th sample beat is free (section 14). When the
 stream stops inside a CTU after its 640th sample beat, with both links ready,
-the CTU still reaches its luma handoff, and a pending commit is taken while
-the CTU waits for its remaining beats.
+the CTU still reaches its luma handoff within 800 cycles of its 640th sample
+beat, and a pending commit is taken while the CTU waits for its remaining
+beats.
 
 A write to the staging copy while COMMIT reads 1 gets ERROR and changes
 nothing. A commit stays pending for as long as no CTU that is not known to
@@ -665,10 +675,15 @@ resource, or states that their order is free.
 |                                | wrote. A read and a write never share a cycle.               |
 +--------------------------------+--------------------------------------------------------------+
 | Register write and a CTU in    | CTRL is sampled when a header is taken, and the tables       |
-| flight                         | change only at a luma handoff through COMMIT. As seen from   |
-|                                | the bus, the order of a write and a header or luma handoff   |
-|                                | close to it is free, so either of the two CTUs may be the    |
-|                                | first to use the new value.                                  |
+| flight                         | change only at a luma handoff through COMMIT. The order of a |
+|                                | write and a header or luma handoff is free only for one that |
+|                                | comes during the write's transfer, from the fab_clk edge     |
+|                                | that takes its address phase to the one at which hreadyout   |
+|                                | returns to 1. A header taken before that uses the old value  |
+|                                | of CTRL, and one taken after it the new one. A luma handoff  |
+|                                | after the transfer of a write of 1 to COMMIT takes the       |
+|                                | commit under the rules of section 12.4, and one before it    |
+|                                | does not.                                                    |
 +--------------------------------+--------------------------------------------------------------+
 | Pending commit and a header    | The commit is taken at the luma handoff of the first CTU     |
 | that ends a CTU early          | that is not known to be dropped at that moment. The order of |
@@ -678,8 +693,10 @@ resource, or states that their order is free.
 |                                | either way, because the CTU ended early is sent with SAO off |
 |                                | and the next one is priced with the new table.               |
 +--------------------------------+--------------------------------------------------------------+
-| STATUS clear and a new error   | A bit that an error sets in the same cycle as a write of 1   |
-|                                | to that bit stays set.                                       |
+| STATUS clear and a new error   | An error whose beat is taken before the clear's address      |
+|                                | phase is cleared, and one whose beat is taken after its      |
+|                                | transfer stays set. For a beat taken during the transfer the |
+|                                | order is free.                                               |
 +--------------------------------+--------------------------------------------------------------+
 | Back-pressure on the two links | Each output queue has two entries, and a pass reserves one   |
 |                                | entry in each queue when it starts. A stalled link keeps its |
