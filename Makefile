@@ -38,7 +38,7 @@ lint:
 
 build/sim/Vsao_engine_tb: $(RTL) $(SIM_MODELS) tb/sao_engine_tb.sv
 	mkdir -p build/sim
-	verilator --binary --timing -Wno-fatal -Itb --top-module sao_engine_tb -Mdir build/sim/obj \
+	verilator --binary --timing -j 4 -Wno-fatal -Itb --top-module sao_engine_tb -Mdir build/sim/obj \
 	  -o ../Vsao_engine_tb $(SIM_MODELS) $(RTL) tb/sao_engine_tb.sv >build/sim/build.log
 
 sim: build/sim/Vsao_engine_tb
@@ -51,7 +51,7 @@ sim: build/sim/Vsao_engine_tb
 
 window:
 	mkdir -p build/window-bench
-	verilator --binary --timing -Wno-fatal --top-module sao_window_tb -Mdir build/window-bench/obj \
+	verilator --binary --timing -j 4 -Wno-fatal --top-module sao_window_tb -Mdir build/window-bench/obj \
 	  -o ../Vsao_window_tb $(SIM_MODELS) $(RTL) tb/sao_window_tb.sv >build/window-bench/build.log
 	build/window-bench/Vsao_window_tb | tee build/window-bench/run.log | grep -E '^(FIGURE|BENCH)'
 	[[ $$(grep '^BENCH' build/window-bench/run.log | tail -n 1) == 'BENCH PASS' ]]

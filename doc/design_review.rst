@@ -62,10 +62,13 @@ sign-off's bench check runs. ``make sim`` also runs the case
 |     |                                              |          | request ends with ERROR.                   |                                    |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
 | 8   | A two-flop synchronizer on fab_rst_n kept    | Serious  | fab_rst_n is released synchronously to     | Bench run fab_reset passes on the  |
-|     | the slave in reset for two more edges while  |          | fab_clk, as HRESETn is, and is used        | RTL.                               |
-|     | hreadyout showed 1, so a NONSEQ write in the |          | directly as the synchronous reset.         |                                    |
-|     | first cycle after release completed OKAY and |          |                                            |                                    |
-|     | was lost.                                    |          |                                            |                                    |
+|     | the slave in reset for two more edges while  |          | fab_clk, as HRESETn is. It reaches the     | RTL.                               |
+|     | hreadyout showed 1, so a NONSEQ write in the |          | slave through a two-flop synchronizer, but |                                    |
+|     | first cycle after release completed OKAY and |          | the address-phase registers and the        |                                    |
+|     | was lost.                                    |          | waiting flag load on every accepted        |                                    |
+|     |                                              |          | transfer whatever the synchronizer shows,  |                                    |
+|     |                                              |          | so the access of the first cycle after     |                                    |
+|     |                                              |          | release is kept.                           |                                    |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
 | 9   | A pass started partway through a multi-word  | Minor    | Lambda scale and bit-cost table have a     | Bench run commit passes on the     |
 |     | bit-cost table update and was priced with a  |          | staging copy that a commit makes active at | RTL.                               |
@@ -117,12 +120,17 @@ sign-off's bench check runs. ``make sim`` also runs the case
 |     | 2,464, which is 927 cycles after the last    |          |                                            |                                    |
 |     | sample of CTU n+2, against 768.              |          |                                            |                                    |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
-| 15  | fab_rst_n falling close to a fab_clk edge    | Serious  | The request's address, data and write-flag | Bench run fab_reset passes on the  |
-|     | cleared some request address bits one cycle  |          | registers have no reset and load only when | RTL. RTL simulation cannot show    |
-|     | before the write flag and data, so a write   |          | an access is accepted. The read-data       | the partial clear, because every   |
-|     | in flight could land on another core         |          | register in clk is built the same way.     | flip-flop there clears on the same |
-|     | register.                                    |          |                                            | edge, so the fix is structural and |
-|     |                                              |          |                                            | is not shown by a test.            |
+| 15  | fab_rst_n falling close to a fab_clk edge    | Serious  | fab_rst_n reaches the slave only through a | Bench run fab_reset passes on the  |
+|     | cleared some request address bits one cycle  |          | two-flop synchronizer. The request's       | RTL. RTL simulation cannot show    |
+|     | before the write flag and data, so a write   |          | address, data and write-flag registers     | the partial clear, because every   |
+|     | in flight could land on another core         |          | have no reset and load only when an access | flip-flop there clears on the same |
+|     | register. A reset that fell in a write's     |          | is accepted, the write data has its own    | edge, so the fix is structural and |
+|     | data phase launched the write with the       |          | register from the first data-phase edge,   | is not shown by a test.            |
+|     | hwdata of the master in reset.               |          | and the request is raised only once the    |                                    |
+|     |                                              |          | synchronizer has shown the reset high at   |                                    |
+|     |                                              |          | the address edge and the two edges after   |                                    |
+|     |                                              |          | it. The read-data register in clk is built |                                    |
+|     |                                              |          | the same way.                              |                                    |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
 | 16  | Software wrote the staging copy again after  | Minor    | COMMIT reads 1 while the commit is         | Bench run commit passes on the     |
 |     | setting COMMIT and before the luma handoff,  |          | pending, and a write to the staging copy   | RTL. It also checks that a pending |

@@ -198,7 +198,6 @@ Sample stream        ``smp_*``     clk       330 ps
 SAO filter link      ``sf_*``      clk       380 ps
 Entropy coder link   ``ec_*``      clk       518 ps
 AHB-Lite             ``h*``        fab_clk   1.0 ns
-Fabric reset         fab_rst_n     fab_clk   1.0 ns
 Scan data (shift)    ``scan_*``    both      2.0 ns
 ==================== ============= ========= ==========
 
@@ -328,8 +327,10 @@ fab_rst_n   asynchronously in step with fab_clk  2 ``fab_clk`` cycles
 and both output queues. It takes effect, and ends, up to three edges of each
 clock after the pin changes, and while it is in effect every AHB-Lite access
 ends in ERROR. ``fab_rst_n`` resets only the AHB-Lite slave, as HRESETn does.
-It is timed as an input with the AHB-Lite budget, and an access in the first
-cycle after it rises is taken.
+It reaches the slave through a two-flop synchronizer and, like ``rst_n``,
+is bounded to one core period inside the block, so the chip needs to time
+neither edge against ``fab_clk``. An access in the first cycle after it
+rises is taken.
 
 7. Scan
 =======

@@ -29,7 +29,7 @@ Port            Dir   Width   Side   Clock    Description
 clk             in    1       south           Core clock, 941 ps
 rst_n           in    1       south           Core reset, active low, asynchronous
 fab_clk         in    1       south           Fabric clock, 2.0 ns, asynchronous to clk
-fab_rst_n       in    1       south  fab_clk  Fabric reset, active low
+fab_rst_n       in    1       south           Fabric reset, active low, asserted asynchronously
 smp_valid       in    1       west   clk      Sample stream beat valid
 smp_ready       out   1       west   clk      Sample stream beat ready
 smp_data        in    176     west   clk      Sample stream beat
@@ -621,21 +621,33 @@ that clears every register, the ERROR that ends a pending access, and the
 return of that handshake to idle before the core leaves reset.
 
 ``fab_rst_n`` is asserted asynchronously and released synchronously to
-``fab_clk``, as HRESETn is. It is the synchronous reset of the ``fab_clk``
-logic without a synchronizer, so an access in the first cycle after it rises
-is accepted, although it may wait for the previous handshake to return to
-idle. A write that is in flight when ``fab_rst_n`` falls completes entirely
-or not at all, and never at another address or with other data, because the
-request's address, data and write flag have no reset and load only when an
-access is accepted. The minimum of 2 ``fab_clk`` cycles ensures that one full
-edge sees the reset after its asynchronous assertion.
+``fab_clk``, as HRESETn is. It reaches the AHB-Lite slave only through a
+two-flop synchronizer in ``fab_clk``. The slave takes an address phase
+whatever the synchronizer shows, so an access in the first cycle after the
+reset rises is accepted, although it may wait for the previous handshake to
+return to idle. An access raises its request only after the synchronizer has
+shown the reset high at the access's address-phase edge and at the next two
+edges, which adds three wait states to every access. A reset that the
+synchronizer shows at any of these edges cancels the access without a
+response. A reset seen after the request is raised ends the access at once,
+and the request still finishes its handshake.
+
+A write that is in flight when ``fab_rst_n`` falls therefore completes
+entirely or not at all, and never at another address or with other data,
+because the request's address, data and write flag have no reset, load only
+when an access is accepted, and reach the register file only from an access
+whose address and data were sampled before the reset fell. The slave is back
+at ``hreadyout`` = 1 and ``hresp`` = 0 with no access pending at the second
+edge after the first edge that samples the reset low. With the minimum low
+time of 2 ``fab_clk`` cycles, that is no later than the first edge after the
+release.
 
 With ``test_mode`` at 1 both synchronizers of ``rst_n`` are bypassed, so the
 core reset follows ``rst_n`` directly and scan capture controls it.
 
 The tester follows the levels in the table during scan shift. Both resets
 stay deasserted from the first shift cycle to the last, because every reset
-is synchronous and ``scan_en`` at 1 selects the scan input of every
+acts through synchronous logic and ``scan_en`` at 1 selects the scan input of every
 flip-flop, so a reset would not act.
 
 ============= ======= ============================================

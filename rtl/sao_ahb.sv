@@ -118,8 +118,9 @@ module sao_ahb (
     .q   (ack_sync)
   );
 
-  // A fabric reset seen after the address edge cancels the access, and one
-  // seen after the launch ends the access without waiting for its answer
+  // A fabric reset seen after the address edge cancels the access and any
+  // error response, and one seen after the launch ends the access without
+  // waiting for its answer
   assign cancel    = !fab_reset_n & !fresh;
   assign live      = launched & fab_reset_n;
   assign idle      = !req & !ack_sync;
@@ -160,7 +161,7 @@ module sao_ahb (
     waiting   <= accept | (waiting & !refuse & !launch & !cancel);
     launched  <= launch | (live & !complete & !abort);
     hreadyout <= !(accept | (waiting & !cancel) | (live & !okay_done));
-    hresp     <= refuse | abort | (complete & resp_error) | (hresp & !hreadyout);
+    hresp     <= !cancel & (refuse | abort | (complete & resp_error) | (hresp & !hreadyout));
   end
 
   sao_clock_gate u_read_gate (
