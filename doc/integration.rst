@@ -162,7 +162,9 @@ strap, because the block's figure assumes all of them.
 ``clk`` (941 ps) and ``fab_clk`` (2.0 ns) are asynchronous. Every path
 between them passes a two-flop synchronizer or a register that the
 four-phase handshake holds stable, so the chip must time no path between
-them and needs no phase relation. The table gives the insertion delay from
+them and needs no phase relation. Section 2 of the sao_engine Interface
+Specification gives when each clock may stop and the frequencies at which it
+may run. The table gives the insertion delay from
 each clock pin to the block's clock sinks, earliest and latest, as the
 timing model states it with an ideal edge at the pin, and the mean arrival
 at the block's registers that sign-off measured with a BUFx2 driving the pin
@@ -196,7 +198,6 @@ Sample stream        ``smp_*``     clk       330 ps
 SAO filter link      ``sf_*``      clk       380 ps
 Entropy coder link   ``ec_*``      clk       518 ps
 AHB-Lite             ``h*``        fab_clk   1.0 ns
-Fabric reset         fab_rst_n     fab_clk   1.0 ns
 Scan data (shift)    ``scan_*``    both      2.0 ns
 ==================== ============= ========= ==========
 
@@ -326,8 +327,10 @@ fab_rst_n   asynchronously in step with fab_clk  2 ``fab_clk`` cycles
 and both output queues. It takes effect, and ends, up to three edges of each
 clock after the pin changes, and while it is in effect every AHB-Lite access
 ends in ERROR. ``fab_rst_n`` resets only the AHB-Lite slave, as HRESETn does.
-It is timed as an input with the AHB-Lite budget, and an access in the first
-cycle after it rises is taken.
+It reaches the slave through a two-flop synchronizer and, like ``rst_n``,
+is bounded to one core period inside the block, so the chip needs to time
+neither edge against ``fab_clk``. An access in the first cycle after it
+rises is taken.
 
 7. Scan
 =======
