@@ -14,7 +14,7 @@ RUNS      := workload framing header_chain edges links chroma commit regs core_r
 export TMPDIR := /tmp
 
 .PHONY: all ci test cases cases-check model-test lint sim window function mutants coverage \
-        synth floorplan place cts route eco final early floorplan-check ci-flow ci-sim ci-function check-tests m7-gds-test m7-gds layout-final formal signoff views clean \
+        sustained synth floorplan place cts route eco final early floorplan-check ci-flow ci-sim ci-function check-tests m7-gds-test m7-gds layout-final formal signoff views clean \
         handoff handoff-test layout-picture hold-classes eco-hold-test ready-paths power-groups eco-hold-gate-test spares spares-test
 
 all: final
@@ -55,6 +55,15 @@ window:
 	  -o ../Vsao_window_tb $(SIM_MODELS) $(RTL) tb/sao_window_tb.sv >build/window-bench/build.log
 	build/window-bench/Vsao_window_tb | tee build/window-bench/run.log | grep -E '^(FIGURE|BENCH)'
 	[[ $$(grep '^BENCH' build/window-bench/run.log | tail -n 1) == 'BENCH PASS' ]]
+
+# The workload run on a stream of 134 CTUs back to back, for the sustained
+# CTU period and decision latency; outside CI
+sustained: build/sim/Vsao_engine_tb
+	rm -rf build/sustained && mkdir -p build/sustained
+	$(PYTHON) scripts/sustained_latency.py build/sustained/cases
+	build/sim/Vsao_engine_tb +test=workload +period_ns=0.941 +cases=build/sustained/cases/ >build/sustained/workload.log 2>&1
+	grep -E '^(FIGURE|SUMMARY|BENCH)' build/sustained/workload.log
+	[[ $$(grep '^BENCH' build/sustained/workload.log | tail -n 1) == 'BENCH PASS' ]]
 
 function:
 	signoff run signoff/sao_engine.toml --only lock,design,bench --out build/signoff/function

@@ -79,9 +79,8 @@ or longer), in any ratio to the other.
 
 A beat is taken in a cycle in which ``smp_valid`` and ``smp_ready`` are both
 1. Once ``smp_valid`` is raised, the deblocker must keep it at 1 and keep
-``smp_data`` unchanged until the beat is taken, because the engine may look
-at a waiting header before it takes it (section 11). While the core reset
-is in effect, the deblocker may withdraw or change a beat that was not taken.
+``smp_data`` unchanged until the beat is taken. While the core reset is in
+effect, the deblocker may withdraw or change a beat that was not taken.
 ``smp_data[175]`` is 1 on a header beat and 0 on a sample beat.
 
 A CTU is one header beat followed by 768 sample beats. Every CTU is sent
@@ -476,8 +475,25 @@ that would end a CTU early is held in the same way. The pass of that CTU
 does not wait for the missing sample beats, because they are excluded from
 every bin, so the held header is always taken.
 
-``smp_ready`` can also be 0 while both CTU buffer banks are in use, while a
-pass waits for an output queue entry, and during the core reset.
+Each output queue has three entries, and a pass reserves one entry in each
+queue when it starts. Passes take entries in CTU order. ``smp_ready`` is 0
+in the cycles listed in the table, and in no other.
+
+=============================================== =======================================================
+Cycles with ``smp_ready`` at 0                  Reason
+=============================================== =======================================================
+During the core reset                           The input is in reset.
+The second cycle after each header is taken     The header enters the header queue.
+While a header waits in the header queue        Both CTU buffer banks are in use.
+While a CTU is received and its pass has not    A beat could be a header that ends the CTU early.
+started, if no queue entry is left for it
+after the passes ahead of it
+The cycle after each cycle with ``smp_ready``   The beat taken in that cycle could be a header, and the
+at 1, while no queue entry would be left for a  next beat a header that ends its CTU at once.
+CTU opened after every buffered one
+The beat that would complete a CTU, until its   The hold above.
+pass reaches cycle 176
+=============================================== =======================================================
 
 12. Registers
 =============

@@ -138,6 +138,7 @@ module sao_engine
   logic [1:0]              bank_release;
   logic [1:0]              bank_far;
   logic [1:0]              bank_waiting;
+  logic [1:0]              next_credits;
   logic [1:0]              bank_full;
   sao_desc_t [1:0]         bank_desc;
   sao_cut_t [1:0]          bank_cut;
@@ -167,6 +168,7 @@ module sao_engine
     .bank_release    (bank_release),
     .bank_far        (bank_far),
     .bank_waiting    (bank_waiting),
+    .next_credits   (next_credits),
     .bank_full       (bank_full),
     .bank_desc       (bank_desc),
     .bank_cut        (bank_cut),
@@ -191,6 +193,7 @@ module sao_engine
   logic [319:0]                            lb_wr_data;
   logic [1:0][319:0]                       lb_rd_data;
   logic                                    credit_ok;
+  logic [1:0]                              credit_free;
   logic                                    pass_start;
   logic                                    win_valid;
   logic [1:0]                              win_comp;
@@ -210,6 +213,7 @@ module sao_engine
     .bank_release    (bank_release),
     .bank_far        (bank_far),
     .bank_waiting    (bank_waiting),
+    .next_credits   (next_credits),
     .bank_full       (bank_full),
     .bank_desc       (bank_desc),
     .bank_cut        (bank_cut),
@@ -223,6 +227,7 @@ module sao_engine
     .lb_wr_data      (lb_wr_data),
     .lb_rd_data      (lb_rd_data),
     .credit_ok       (credit_ok),
+    .credit_free     (credit_free),
     .pass_start      (pass_start),
     .win_valid       (win_valid),
     .win_comp        (win_comp),
@@ -400,20 +405,21 @@ module sao_engine
 
   // ---------------------------------------------------------------- output links
   sao_output u_output (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .scan_en    (scan_en),
-    .pass_start (pass_start),
-    .credit_ok  (credit_ok),
-    .dec_valid  (dec_valid),
-    .dec_ec     (dec_ec),
-    .dec_sf     (dec_sf),
-    .ec_valid   (ec_valid),
-    .ec_ready   (ec_ready),
-    .ec_data    (ec_data),
-    .sf_valid   (sf_valid),
-    .sf_ready   (sf_ready),
-    .sf_data    (sf_data)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
+    .pass_start  (pass_start),
+    .credit_ok   (credit_ok),
+    .credit_free (credit_free),
+    .dec_valid   (dec_valid),
+    .dec_ec      (dec_ec),
+    .dec_sf      (dec_sf),
+    .ec_valid    (ec_valid),
+    .ec_ready    (ec_ready),
+    .ec_data     (ec_data),
+    .sf_valid    (sf_valid),
+    .sf_ready    (sf_ready),
+    .sf_data     (sf_data)
   );
 
 endmodule

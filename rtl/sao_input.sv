@@ -29,6 +29,7 @@ module sao_input
   input  logic [1:0]           bank_release,
   input  logic [1:0]           bank_far,
   input  logic [1:0]           bank_waiting,
+  input  logic [1:0]           next_credits,
   output logic [1:0]           bank_full,
   output sao_desc_t [1:0]      bank_desc,
   output sao_cut_t [1:0]       bank_cut,
@@ -396,17 +397,20 @@ module sao_input
   // assumed to include it. The beat that completes a CTU waits until that
   // CTU's pass is far enough along for the decision deadline. A header that
   // ends a CTU early cannot be told from a sample before it is taken, so no
-  // beat is taken while the CTU's pass waits for an output credit. For the
-  // same reason, while a header is due and the next pass would wait, ready
-  // is dropped after every cycle in which it was high, so that no beat
-  // follows a header before the header has been seen.
+  // beat is taken while the CTU's pass waits for an output credit.
+  //
+  // The beat after a taken beat is admitted before the taken one is seen.
+  // When that one is a header, the next can end its CTU at once, so while a
+  // CTU opened now would wait for a credit, ready is dropped after every
+  // cycle in which it was high.
   logic [9:0] count_next;
   logic       expect_next;
   logic       queue_busy;
   logic       near_end;
   logic       pass_far;
   logic       recv_waiting;
-  logic       header_waiting;
+  logic       next_waiting;
+  logic       blind_waiting;
 
   assign count_next  = header_in ? 10'd0 : (stage ? count + 10'd1 : count);
   assign expect_next = header_in | (expect_beats & !completes);
@@ -416,16 +420,41 @@ module sao_input
                       | ((count_next == 10'(CTU_BEATS - 2)) & smp_ready));
   assign pass_far    = !bank_full[recv_bank] | bank_far[recv_bank];
 
-  assign recv_waiting   = expect_next
-                        & (pop ? bank_waiting[next_bank]
-                               : (bank_full[recv_bank] & bank_waiting[recv_bank]));
-  assign header_waiting = !expect_next & smp_ready & bank_waiting[next_bank];
+  assign recv_waiting  = expect_next
+                       & (pop ? bank_waiting[next_bank]
+                              : (bank_full[recv_bank] & bank_waiting[recv_bank]));
+  assign next_waiting  = pop ? (next_credits < 2'd2) : (next_credits == 2'd0);
+  assign blind_waiting = smp_ready & next_waiting;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       smp_ready <= 1'b0;
     else
-      smp_ready <= !queue_busy & !(near_end & !pass_far) & !recv_waiting & !header_waiting;
+      smp_ready <= !queue_busy & !(near_end & !pass_far) & !recv_waiting & !blind_waiting;
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+  // A header that ends a CTU early finds that CTU's output credit assured,
+  // with every earlier pass counted. Checks start once a reset has been
+  // seen, so a simulation from a random state is not judged before the
+  // reset has reached the queue.
+  logic reset_seen;
+
+  initial
+    reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen && ends_short && queue_valid[0])
+      assert (next_credits != 2'd0);
+    if (rst_n && reset_seen && ends_short && !queue_valid[0])
+      assert (!(bank_full[recv_bank] & bank_waiting[recv_bank]));
   end
 
 endmodule

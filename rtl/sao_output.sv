@@ -8,6 +8,7 @@ module sao_output (
   input  logic         scan_en,
   input  logic         pass_start,
   output logic         credit_ok,
+  output logic [1:0]   credit_free,
   input  logic         dec_valid,
   input  logic [127:0] dec_ec,
   input  logic [127:0] dec_sf,
@@ -24,7 +25,7 @@ module sao_output (
   wire [1:0][127:0] link_dec;
   wire [1:0]        link_valid;
   wire [1:0][127:0] link_data;
-  wire [1:0]        full;
+  wire [1:0][1:0]   free;
 
   assign link_ready = {sf_ready, ec_ready};
   assign link_dec   = {dec_sf, dec_ec};
@@ -47,14 +48,18 @@ module sao_output (
     logic         released;
     logic         head_valid;
     logic [127:0] head_data;
-    logic         spare_valid;
-    logic [127:0] spare_data;
+    logic         near_valid;
+    logic [127:0] near_data;
+    logic         far_valid;
+    logic [127:0] far_data;
     logic         head_load;
+    logic         near_load;
     logic         head_clk;
-    logic         spare_clk;
+    logic         near_clk;
+    logic         far_clk;
 
     // ---------------------------------------------------------------- entry count
-    // Entries reserved by a pass plus entries holding a beat, at most two.
+    // Entries reserved by a pass plus entries holding a beat, at most three.
     // A beat taken by the link frees its entry one cycle later, so that the
     // ready input stays beside its port and the credit to the pass start
     // leaves from a register.
@@ -72,39 +77,56 @@ module sao_output (
         used <= used + 2'(pass_start) - 2'(released);
     end
 
-    assign full[link] = used[1];
+    assign free[link] = 2'd3 - used;
 
     // ---------------------------------------------------------------- valid flags
-    // The ready input selects between two precomputed next states so that it
-    // passes through one level of logic on its way to any flop.
+    // The entries fill in order from the head. The ready input selects
+    // between two precomputed next states so that it passes through one
+    // level of logic on its way to any flop.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        head_valid  <= 1'b0;
-        spare_valid <= 1'b0;
+        head_valid <= 1'b0;
+        near_valid <= 1'b0;
+        far_valid  <= 1'b0;
       end
       else if (link_ready[link]) begin
-        head_valid  <= spare_valid | dec_valid;
-        spare_valid <= spare_valid & dec_valid;
+        head_valid <= near_valid | dec_valid;
+        near_valid <= far_valid | (near_valid & dec_valid);
+        far_valid  <= far_valid & dec_valid;
       end
       else begin
-        head_valid  <= head_valid | dec_valid;
-        spare_valid <= spare_valid | (head_valid & dec_valid);
+        head_valid <= head_valid | dec_valid;
+        near_valid <= near_valid | (head_valid & dec_valid);
+        far_valid  <= far_valid | (near_valid & dec_valid);
       end
     end
 
-    // ---------------------------------------------------------------- spare entry
-    sao_clock_gate u_spare_gate (
+    // ---------------------------------------------------------------- far entry
+    sao_clock_gate u_far_gate (
       .clk       (clk),
       .enable    (dec_valid),
       .scan_en   (scan_en),
-      .gated_clk (spare_clk)
+      .gated_clk (far_clk)
     );
 
-    always_ff @(posedge spare_clk)
-      spare_data <= link_dec[link];
+    always_ff @(posedge far_clk)
+      far_data <= link_dec[link];
+
+    // ---------------------------------------------------------------- near entry
+    assign near_load = link_ready[link] ? (far_valid | dec_valid) : (!near_valid & dec_valid);
+
+    sao_clock_gate u_near_gate (
+      .clk       (clk),
+      .enable    (near_load),
+      .scan_en   (scan_en),
+      .gated_clk (near_clk)
+    );
+
+    always_ff @(posedge near_clk)
+      near_data <= far_valid ? far_data : link_dec[link];
 
     // ---------------------------------------------------------------- output register
-    assign head_load = link_ready[link] ? (spare_valid | dec_valid) : (!head_valid & dec_valid);
+    assign head_load = link_ready[link] ? (near_valid | dec_valid) : (!head_valid & dec_valid);
 
     sao_clock_gate u_head_gate (
       .clk       (clk),
@@ -114,7 +136,7 @@ module sao_output (
     );
 
     always_ff @(posedge head_clk)
-      head_data <= spare_valid ? spare_data : link_dec[link];
+      head_data <= near_valid ? near_data : link_dec[link];
 
     assign link_valid[link] = head_valid;
     assign link_data[link]  = head_data;
@@ -122,13 +144,18 @@ module sao_output (
     // ---------------------------------------------------------------- checks
     always_ff @(posedge clk) begin
       if (rst_n && reset_seen && dec_valid)
-        assert (used > 2'(head_valid) + 2'(spare_valid) + 2'(released));
+        assert (3'(used) > 3'(head_valid) + 3'(near_valid) + 3'(far_valid) + 3'(released));
       if (rst_n && reset_seen && pass_start)
-        assert (!full[link]);
+        assert (used != 2'd3);
+      if (rst_n && reset_seen)
+        assert ((head_valid | !near_valid) & (near_valid | !far_valid));
     end
   end
 
-  assign credit_ok = !full[0] & !full[1];
+  // Entries that no pass has reserved, in the fuller queue
+  assign credit_free = (free[0] < free[1]) ? free[0] : free[1];
+  assign credit_ok   = (credit_free != 2'd0);
+
 
   assign ec_valid = link_valid[0];
   assign ec_data  = link_data[0];

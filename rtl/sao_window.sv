@@ -13,6 +13,7 @@ module sao_window
   output logic [1:0]                              bank_release,
   output logic [1:0]                              bank_far,
   output logic [1:0]                              bank_waiting,
+  output logic [1:0]                              next_credits,
   input  logic [1:0]                              bank_full,
   input  sao_desc_t [1:0]                         bank_desc,
   input  sao_cut_t [1:0]                          bank_cut,
@@ -29,6 +30,7 @@ module sao_window
   input  logic [1:0][319:0]                       lb_rd_data,
 
   input  logic                                    credit_ok,
+  input  logic [1:0]                              credit_free,
   output logic                                    pass_start,
 
   output logic                                    win_valid,
@@ -227,10 +229,30 @@ module sao_window
                      | (pass_state == PASS_FLUSH)}}
                   & {pass_bank, !pass_bank};
 
-  // A bank whose pass has not started and cannot start for want of an output
-  // credit, so that no beat can end its CTU while its decision is stuck
-  assign bank_waiting = ~({2{pass_state != PASS_IDLE}} & {pass_bank, !pass_bank})
-                      & {2{!credit_ok}};
+  // ---------------------------------------------------------------- credit waits
+  // Passes take output entries in bank order, so a full bank whose pass has
+  // not started takes a free entry before any later CTU. The queues count
+  // the entry of a starting pass only from the cycle after pass_start.
+  logic       pass_running;
+  logic [1:0] bank_unstarted;
+  logic [1:0] bank_ahead;
+  logic [1:0] credits_left;
+  logic [1:0] unstarted_count;
+
+  assign pass_running    = (pass_state != PASS_IDLE);
+  assign bank_unstarted  = bank_full & ~bank_release & ~({2{pass_running}} & {pass_bank, !pass_bank});
+  assign bank_ahead      = {2{!pass_running & bank_unstarted[pass_bank]}} & {!pass_bank, pass_bank};
+  assign credits_left    = credit_free - 2'(pass_start);
+  assign unstarted_count = 2'(bank_unstarted[0]) + 2'(bank_unstarted[1]);
+
+  // Credit wait of the CTU in each bank, or of one about to enter an empty bank
+  for (genvar bank = 0; bank < 2; bank++) begin : g_waiting
+    assign bank_waiting[bank] = !(pass_running & (pass_bank == 1'(bank)))
+                              & (credits_left <= 2'(bank_ahead[bank]));
+  end
+
+  // Entries left for a CTU that opens after every full bank
+  assign next_credits = (credits_left > unstarted_count) ? credits_left - unstarted_count : 2'd0;
 
   // ==========================================================================
   // Group counters

@@ -47,9 +47,9 @@ case $mode in
             sources+=("$work/selftest_rtl/$(basename "$file")")
         done
         target=$work/selftest_rtl/sao_output.sv
-        sed -i "s/head_valid  <= 1'b0;/head_valid  <= head_valid;/" "$target"
+        sed -i "s/head_valid <= 1'b0;/head_valid  <= head_valid;/" "$target"
         if cmp -s "$target" "$root/rtl/sao_output.sv"; then
-            echo "fourstate: the unreset copy could not be made, sao_output.sv has no 'head_valid  <= 1'b0;'" >&2
+            echo "fourstate: the unreset copy could not be made, sao_output.sv has no 'head_valid <= 1'b0;'" >&2
             verdict FAIL
         fi
         ;;
