@@ -469,31 +469,39 @@ than cycle max(t_end + 6,144 / ``LANES``, t_prev + 1).
 The engine processes each CTU in a pass over its buffered samples. To keep
 the bound after a stall, ``smp_ready`` is held at 0 on the beat that would
 complete a CTU until that CTU's pass has reached cycle 1,024 / ``LANES`` + 48
-(176). In normal flow the pass trails the input by about 70 beats, so that
-beat arrives long after cycle 176 and the hold costs no throughput. A header
-that would end a CTU early is held in the same way. The pass of that CTU
-does not wait for the missing sample beats, because they are excluded from
-every bin, so the held header is always taken.
+(176). In normal flow that beat arrives long after cycle 176, so the hold
+costs no throughput, and the decision is first presented at most 336 cycles
+after it in a sustained stream at full rate. A header that ends a CTU early
+cannot be told from a sample beat before it is taken, so no beat is taken
+while that CTU's pass would have to wait for an output queue entry. Once
+the pass has its entries it does not wait for the missing sample beats,
+because they are excluded from every bin.
 
-Each output queue has three entries, and a pass reserves one entry in each
-queue when it starts. Passes take entries in CTU order. ``smp_ready`` is 0
-in the cycles listed in the table, and in no other.
+Passes take their output queue entries in CTU order (section 14, row
+"Back-pressure on the two links"). ``smp_ready`` is 0 in the cycles listed
+in the table, and in no other.
 
-=============================================== =======================================================
-Cycles with ``smp_ready`` at 0                  Reason
-=============================================== =======================================================
-During the core reset                           The input is in reset.
-The second cycle after each header is taken     The header enters the header queue.
-While a header waits in the header queue        Both CTU buffer banks are in use.
-While a CTU is received and its pass has not    A beat could be a header that ends the CTU early.
-started, if no queue entry is left for it
-after the passes ahead of it
-The cycle after each cycle with ``smp_ready``   The beat taken in that cycle could be a header, and the
-at 1, while no queue entry would be left for a  next beat a header that ends its CTU at once.
-CTU opened after every buffered one
-The beat that would complete a CTU, until its   The hold above.
-pass reaches cycle 176
-=============================================== =======================================================
++----------------------------------------------+----------------------------------------------------+
+| Cycles with ``smp_ready`` at 0               | Reason                                             |
++==============================================+====================================================+
+| During the core reset                        | The input is in reset.                             |
++----------------------------------------------+----------------------------------------------------+
+| The second cycle after each header is taken  | The header enters the header queue.                |
++----------------------------------------------+----------------------------------------------------+
+| While a header waits in the header queue     | Both CTU buffer banks are in use.                  |
++----------------------------------------------+----------------------------------------------------+
+| While a CTU is received and its pass has not | A beat could be a header that ends the CTU early.  |
+| started, if no queue entry is left for it    |                                                    |
+| after the passes ahead of it                 |                                                    |
++----------------------------------------------+----------------------------------------------------+
+| The cycle after each cycle with              | The beat taken in that cycle could be a header,    |
+| ``smp_ready`` at 1, while no queue entry     | and the next beat a header that ends its CTU at    |
+| would be left for a CTU opened after every   | once.                                              |
+| buffered one                                 |                                                    |
++----------------------------------------------+----------------------------------------------------+
+| On the beat that would complete a CTU, until | The hold above.                                    |
+| its pass reaches cycle 176                   |                                                    |
++----------------------------------------------+----------------------------------------------------+
 
 12. Registers
 =============
@@ -726,13 +734,13 @@ resource, or states that their order is free.
 |                                | transfer stays set. For a beat taken during the transfer the |
 |                                | order is free.                                               |
 +--------------------------------+--------------------------------------------------------------+
-| Back-pressure on the two links | Each output queue has two entries, and a pass reserves one   |
+| Back-pressure on the two links | Each output queue has three entries, and a pass reserves one |
 |                                | entry in each queue when it starts. A stalled link keeps its |
 |                                | entries reserved, so the next pass cannot start, and the     |
-|                                | input stops at smp_ready on the beat that would complete the |
-|                                | CTU of that pass. Until then the other link takes its        |
-|                                | decisions without delay. It receives no new decision while   |
-|                                | passes are stopped.                                          |
+|                                | input stops at smp_ready once it has taken the header of the |
+|                                | CTU of that pass, before any of its sample beats. Until then |
+|                                | the other link takes its decisions without delay. It         |
+|                                | receives no new decision while passes are stopped.           |
 +--------------------------------+--------------------------------------------------------------+
 | AHB-Lite access and the start  | A request that is pending when the core reset is seen in     |
 | of the core reset              | fab_clk ends with ERROR. Whether its write took effect does  |
