@@ -110,27 +110,33 @@ sign-off's bench check runs. ``make sim`` also runs the case
 |     | sign-off times them.                         |          |                                            | shift-mode setup misses (+311 ps   |
 |     |                                              |          |                                            | at SS).                            |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
-| 14  | At 8 lanes a stalled link left CTUs n and    | Serious  | The beat that completes a CTU is held at   | Bench run stall_recovery passes on |
-|     | n+1 complete in the two banks. The link      |          | smp_ready until that CTU's pass has        | the RTL.                           |
-|     | recovers and pass n starts at cycle 0, its   |          | reached 1,024 / LANES + 48 cycles, which   |                                    |
-|     | bank is released at 768, and CTU n+2 enters  |          | bounds the latency at 752 cycles. In       |                                    |
-|     | from 768 to about 1,537. Pass n+1 ends at    |          | normal flow that beat comes later anyway.  |                                    |
-|     | 1,536 and pass n+2 starts, its Cr search     |          |                                            |                                    |
-|     | ends 896 cycles later and its merge at       |          |                                            |                                    |
-|     | 2,464, which is 927 cycles after the last    |          |                                            |                                    |
-|     | sample of CTU n+2, against 768.              |          |                                            |                                    |
+| 14  | At 8 lanes a stalled link left CTUs n and    | Serious  | The beat that completes a CTU is held at   | Bench run stall_recovery holds one |
+|     | n+1 complete in the two banks. The link      |          | smp_ready until that CTU's pass has        | link at 0 in 25 scenarios (from    |
+|     | recovers and pass n starts at cycle 0, its   |          | reached 1,024 / LANES + 48 cycles, which   | before the first header, in        |
+|     | bank is released at 768, and CTU n+2 enters  |          | bounds the latency at 752 cycles. In       | mid-stream, and from 0 to 4 beats  |
+|     | from 768 to about 1,537. Pass n+1 ends at    |          | normal flow that beat comes later anyway.  | after a header-only CTU opened in  |
+|     | 1,536 and pass n+2 starts, its Cr search     |          | No beat is taken while the CTU being       | the middle of a CTU) and checks    |
+|     | ends 896 cycles later and its merge at       |          | received, or one that the beat just taken  | every link beat against max(t_end  |
+|     | 2,464, which is 927 cycles after the last    |          | could open, would find no output queue     | + 768, t_prev + 1). It passes on   |
+|     | sample of CTU n+2, against 768.              |          | entry left after the passes ahead of it,   | the RTL. Rows 0 to 2, 4 to 6 and 9 |
+|     |                                              |          | and each queue has three entries           | to 11 of its stall table fail on   |
+|     |                                              |          | (Specification, section 5.5).              | the input before the repair of the |
+|     |                                              |          |                                            | ready logic.                       |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
-| 15  | fab_rst_n falling close to a fab_clk edge    | Serious  | fab_rst_n reaches the slave only through a | Bench run fab_reset passes on the  |
-|     | cleared some request address bits one cycle  |          | two-flop synchronizer. The request's       | RTL. RTL simulation cannot show    |
-|     | before the write flag and data, so a write   |          | address, data and write-flag registers     | the partial clear, because every   |
-|     | in flight could land on another core         |          | have no reset and load only when an access | flip-flop there clears on the same |
-|     | register. A reset that fell in a write's     |          | is accepted, the write data has its own    | edge, so the fix is structural and |
-|     | data phase launched the write with the       |          | register from the first data-phase edge,   | is not shown by a test.            |
-|     | hwdata of the master in reset.               |          | and the request is raised only once the    |                                    |
-|     |                                              |          | synchronizer has shown the reset high at   |                                    |
-|     |                                              |          | the address edge and the two edges after   |                                    |
-|     |                                              |          | it. The read-data register in clk is built |                                    |
-|     |                                              |          | the same way.                              |                                    |
+| 15  | fab_rst_n falling close to a fab_clk edge    | Serious  | fab_rst_n reaches the slave only through a | Bench run fab_reset: a write of 3  |
+|     | cleared some request address bits one cycle  |          | two-flop synchronizer. The request's       | over 5 to CTRL met by fab_rst_n    |
+|     | before the write flag and data, so a write   |          | address, data and write-flag registers     | 1,300 ps after its address edge,   |
+|     | in flight could land on another core         |          | have no reset and load only when an access | with hwdata 0 from the fall, then  |
+|     | register. A reset that fell in a write's     |          | is accepted, the write data has its own    | 32 writes to CTRL, SCALE and       |
+|     | data phase launched the write with the       |          | register from the first data-phase edge,   | BITCOST with the fall swept from   |
+|     | hwdata of the master in reset.               |          | and the request is raised only once the    | 400 ps before to 2,400 ps after    |
+|     |                                              |          | synchronizer has shown the reset high at   | the address edge, each read back   |
+|     |                                              |          | the address edge and the two edges after   | as its old or new value. It passes |
+|     |                                              |          | it. The read-data register in clk is built | on the RTL and fails on the slave  |
+|     |                                              |          | the same way.                              | before the repair (CTRL reads 0).  |
+|     |                                              |          |                                            | RTL simulation cannot show a       |
+|     |                                              |          |                                            | partial load, so that part of the  |
+|     |                                              |          |                                            | fix is structural.                 |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
 | 16  | Software wrote the staging copy again after  | Minor    | COMMIT reads 1 while the commit is         | Bench run commit passes on the     |
 |     | setting COMMIT and before the luma handoff,  |          | pending, and a write to the staging copy   | RTL. It also checks that a pending |
@@ -145,9 +151,11 @@ sign-off's bench check runs. ``make sim`` also runs the case
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
 | 18  | Three header-only CTUs at the start of the   | Serious  | After a flush row the next flush row       | Bench case header_chain (in run    |
 |     | stream, or four after a complete CTU. Each   |          | follows 8 cycles later instead of 128,     | framing and alone) passes on the   |
-|     | dropped CTU held the window for 384 cycles,  |          | since a flush row starts no search. The    | RTL, with the latest decision 538  |
+|     | dropped CTU held the window for 384 cycles,  |          | since a flush row starts no search. The    | RTL, with the latest decision 537  |
 |     | so the third was decided 1,032 cycles after  |          | 128-cycle spacing after a searched         | cycles early. It failed before the |
-|     | its end, against 768.                        |          | component stays.                           | fix.                               |
+|     | its end, against 768.                        |          | component stays.                           | fix. With a link stalled the same  |
+|     |                                              |          |                                            | chains run in bench run            |
+|     |                                              |          |                                            | stall_recovery (row 14).           |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
 | 19  | A pending COMMIT was taken by a CTU that a   | Minor    | The specification gives the commit to the  | Case commit_cut in bench run       |
 |     | header cut short after its luma handoff,     |          | first CTU not known to be dropped at its   | commit passes on the RTL. Held     |

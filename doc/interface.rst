@@ -648,13 +648,15 @@ return of that handshake to idle before the core leaves reset.
 ``fab_clk``, as HRESETn is. It reaches the AHB-Lite slave only through a
 two-flop synchronizer in ``fab_clk``. The slave takes an address phase
 whatever the synchronizer shows, so an access in the first cycle after the
-reset rises is accepted, although it may wait for the previous handshake to
-return to idle. An access raises its request only after the synchronizer has
-shown the reset high at the access's address-phase edge and at the next two
-edges, which adds three wait states to every access. A reset that the
-synchronizer shows at any of these edges cancels the access without a
-response. A reset seen after the request is raised ends the access at once,
-and the request still finishes its handshake.
+reset rises is accepted. It may wait for the previous handshake to return to
+idle, and its address phase is held one edge longer when the reset cut an
+access in flight and was sampled low at only two edges, because ``hreadyout``
+is then still 0 at the first edge after the release. An access raises its
+request only after the synchronizer has shown the reset high at the access's
+address-phase edge and at the next two edges, which adds three wait states to
+every access. A reset that the synchronizer shows at any of these edges
+cancels the access without a response. A reset seen after the request is
+raised ends the access at once, and the request still finishes its handshake.
 
 A write that is in flight when ``fab_rst_n`` falls therefore completes
 entirely or not at all, and never at another address or with other data,
@@ -664,7 +666,9 @@ whose address and data were sampled before the reset fell. The slave is back
 at ``hreadyout`` = 1 and ``hresp`` = 0 with no access pending at the second
 edge after the first edge that samples the reset low. With the minimum low
 time of 2 ``fab_clk`` cycles, that is no later than the first edge after the
-release.
+release. Until then ``hreadyout`` can stay at 0 from an access that the
+reset cut, although AHB-Lite expects it at 1 during reset. The master is in
+reset over those edges and samples nothing.
 
 With ``test_mode`` at 1 both synchronizers of ``rst_n`` are bypassed, so the
 core reset follows ``rst_n`` directly and scan capture controls it.
