@@ -330,7 +330,10 @@ ends in ERROR. ``fab_rst_n`` resets only the AHB-Lite slave, as HRESETn does.
 It reaches the slave through a two-flop synchronizer and, like ``rst_n``,
 is bounded to one core period inside the block, so the chip needs to time
 neither edge against ``fab_clk``. An access in the first cycle after it
-rises is taken.
+rises is taken, one edge later when the reset cut an access in flight and
+lasted its minimum. Unlike the AHB-Lite rule, ``hreadyout`` can stay at 0
+for up to two ``fab_clk`` edges into the reset, while the master is in reset
+too.
 
 7. Scan
 =======

@@ -253,6 +253,17 @@ These were found by probes, runs or reasoning and are not yet fixed.
   either; the cause was not traced. Run 18 then repeated run 17: its
   `3_place.odb`, `4_cts.odb`, `5_2_route.odb` and `6_final.odb` of
   1.0.1 have run 17's checksums (`5_1_grt.odb` does not, untraced).
+- After a fabric reset is sampled, `hreadyout` can stay at 0 for up to
+  two `fab_clk` edges from an access that the reset cut, although
+  AHB-Lite expects it at 1 during reset, and after a reset that was
+  sampled low at only two edges the first access waits one edge more
+  (Interface Specification, section 13). Both come from the two-flop
+  synchronizer that the repair of the write met by the reset put in
+  front of the slave; the bench's `fab_reset` run checks both.
+- The table of every cycle with `smp_ready` at 0 (Interface
+  Specification, section 11) was written from the ready equation in
+  `rtl/sao_input.sv`. No test checks that the list is complete; the bench
+  checks the deadline of every link beat and the CTU period.
 - One control mutant survives the sign-off's mutants check
   (`strip_pending` held at 1 in `sao_window`), since that check simulates
   a netlist without assertions through port-level benches. `make formal`
@@ -278,6 +289,7 @@ generated result and is never committed.
 | `make test` | the landing checks that CI runs (`.ci/run`), in three streams: the flow to global placement with its checks and `signoff --early`, the simulations and checkers' tests, and lock, design, bench, mutants and coverage; it prints the counts of passed and failed checks it measured |
 | `make model-test`, `make cases` | reference model tests; regenerate `tests/cases/` |
 | `make sim`, `make window` | top-level testbench runs and the window-path testbench on the RTL |
+| `make sustained` | the workload run on a stream of 134 CTUs back to back (`scripts/sustained_latency.py`), for the sustained CTU period and decision latency; outside CI |
 | `make function` | `signoff run --only lock,design,bench` |
 | `make synth floorplan place cts route final` | the flow, one stage after another; the spare cells are placed in the global placement step (`flow/spares.tcl`) |
 | `make eco` | repair on the routed database, the stage between `route` and `final`: extraction, one-corner readings of hold at FF and setup at SS (`flow/eco_hold_read.tcl`) and the delay-cell plan (`flow/eco_hold_gate.py`), repair (`flow/eco.tcl`), detailed route of the touched nets with every other wire held (`flow/eco_route.tcl`, `flow/clock_wires.tcl`; if it does not complete, every signal wire is routed again with the clock wires held), extraction again and a Vt-swap trim (`flow/eco_trim.tcl`, `flow/eco_swap.tcl`), the readings again and the gate, and one more round of delay cells only if an endpoint is left under the target |
