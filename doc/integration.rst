@@ -249,9 +249,9 @@ reaches. The two slews are measured one at a time, and their effects are
 added. An output's arrival is the value at the constraints' load (4 fF and
 the pin's capacitance), and the load dependence of ``write_timing_model``'s
 table, which follows the block's output driver, is scaled by the late or
-early derate. ``rst_n`` keeps ``write_timing_model``'s arcs without
-derates, because it is asynchronous and the block bounds it by a maximum
-delay that ignores clock latency. The late arcs of ``scan_out``, whose
+early derate. ``rst_n`` and ``fab_rst_n`` keep ``write_timing_model``'s
+arcs without derates, because they are asserted asynchronously and the block
+bounds them by a maximum delay that ignores clock latency. The late arcs of ``scan_out``, whose
 setup is a false path in the functional mode, are ``write_timing_model``'s
 times 1.05.
 
@@ -451,8 +451,8 @@ them or accept them.
   loads by ideal edges and 4 fF loads. The model's tables cover slews up to
   120 ps and loads from 1.44 to 92.16 fF, and a reader extrapolates beyond
   them.
-* ``rst_n`` keeps ``write_timing_model``'s arcs without derates and is not
-  compared (section 5.3).
+* ``rst_n`` and ``fab_rst_n`` keep ``write_timing_model``'s arcs without
+  derates and are not compared (section 5.3).
 * The model was read by OpenSTA only. No other timer was tried with its
   ``path_timing`` mode, which keeps the late and the early clock to output
   apart.

@@ -21,9 +21,12 @@ OPTIMISM   = {"SS": 5.0, "TT": 5.0, "FF": 5.0}
 PESSIMISM  = 5.0
 INSERTION  = 0.5
 
-# The block's constraints bound rst_n by set_max_delay without clock latency,
-# while the model's setup arcs for it include the latency.
-EXCEPTED = {"rst_n": "asynchronous reset, bounded by set_max_delay -ignore_clock_latency"}
+# The block's constraints bound both resets by set_max_delay without clock
+# latency, while the model's setup arcs for them include the latency.
+EXCEPTED = {
+    "rst_n": "asynchronous reset, bounded by set_max_delay -ignore_clock_latency",
+    "fab_rst_n": "asynchronous reset, bounded by set_max_delay -ignore_clock_latency",
+}
 
 COLUMNS = ["ocv_max_rise", "ocv_max_fall", "ocv_min_rise", "ocv_min_fall"]
 SHOWN = 20
