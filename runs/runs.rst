@@ -49,6 +49,9 @@ Run   RTL          Stage        WNS, ps    TNS, ns    Hold     Overflow   DRC   
 18    ``04d3f6a``  sign-off     +7.2       0          0        0          0     92,690       run18_release.rst
 19    ``b907c86``  global route +11.1      0          --       0          --    92,603       run19_dev_build.rst
 19    ``b907c86``  detail route --         --         --       --         0     92,603       run19_dev_build.rst
+20    ``2f5b518``  global route +9.0       0          --       0          --    92,549       run20_release.rst
+20    ``2f5b518``  ECO route    --         --         --       --         0     92,549       run20_release.rst
+20    ``2f5b518``  sign-off     +2.1       0          0        0          0     92,549       run20_release.rst
 ===== ============ ============ ========== ========== ======== ========== ===== ============ ==================================
 
 Run 11 was stopped in global routing (its port chains, see the record).
@@ -110,5 +113,11 @@ run 19's route: every spare gate had its supply pins unconnected, which
 rule, all 13 passed in 20 min 46 s on an otherwise idle machine, in three
 streams, the gate test of the repair among them.
 
-Run 19's global-route figures are the flow's own report of that stage, not
-``scripts/worst_paths.tcl``.
+Run 19's and run 20's global-route figures are the flow's own report of
+that stage, not ``scripts/worst_paths.tcl``. Run 20 lays out the repaired
+RTL of ``2f5b518`` on a clean clone; its sign-off ran with the clone at
+``3b4b84e`` (bench and documents only) and failed on the port skew, on
+the equivalence of the gated spare flip-flops and on the record.
+
+The landing checks passed 13 of 13 on ``3fbbb23`` (the repaired RTL with
+its bench) in 19 min 23 s, beside run 20's global and detailed route.

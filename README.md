@@ -9,15 +9,16 @@ merge with the left and up CTUs, and sends one decision per CTU to the
 entropy coder and one to the SAO filter. It is one flat block in ASAP7 with
 16 SRAM macros, closed at 941 ps (1.0625 GHz) at the SS corner.
 
-![Final layout of run 18 (release 1.1) by unit, with the SRAM macros and the pins](doc/layout_units.png)
+![Final placement of run 20 by unit, with the SRAM macros, the spare groups and the pins](doc/layout_units.png)
 
-The picture is the final placement of run 18's release 1.1, drawn by
-`scripts/layout_units.py` (`make layout-picture` at `04d3f6a`). Cells that
-synthesis left without a unit name are given the unit of the nets they
-touch, which put about 3% of a test set in the wrong colour (run 6). The
-specification is `doc/spec.rst`, the port and register datasheet is
-`doc/interface.rst`, the review table is `doc/design_review.rst`, and the
-integration notes for the chip team are `doc/integration.rst`.
+The picture is the final placement of run 20, the layout of the repaired
+RTL, drawn by `scripts/layout_units.py` (`make layout-picture`), with the
+54 spare-cell groups ringed. Cells that synthesis left without a unit name
+are given the unit of the nets they touch, which put about 3% of a test
+set in the wrong colour (run 6). The specification is `doc/spec.rst`, the
+port and register datasheet is `doc/interface.rst`, the review table is
+`doc/design_review.rst`, and the integration notes for the chip team are
+`doc/integration.rst`.
 
 **Release 1.1 is commit `04d3f6a`, signed off by run 18.** It is change
 ECO 1 on the final database of release 1.0.1: the deblocker marks slice
@@ -27,96 +28,96 @@ Specification, sections 3.2 and 8). Run 18 is `make signoff` on a clean
 clone of `04d3f6a` with an empty build folder and 14 threads (5 h 19 min),
 and make ended with exit status 0. Its sign-off of 1.1 gave SIGNOFF PASS
 with 31 checks and record 20 of 20, with setup +7.2 ps at SS, hold
-+6.8 ps at FF and the port skew 5.85 ps under its limit. Release 1.1 is
-rebuilt by `make signoff` at `04d3f6a`, the only commit that holds its
-ECO stage, patch and configuration (specification, section 12). Release
-1.0.1 (`590ea96`, run 14) stays signed off for a chip that does not take
-the change.
++6.8 ps at FF and the port skew 5.85 ps under its limit. Release 1.1 has
+two defects that release 1.2 repairs (below). Change ECO 1's patch,
+scripts, make targets and sign-off configuration are no longer part of the
+build or CI. They are kept in `eco/eco1` and run at commit `04d3f6a`
+(`eco/eco1/README.md`). Release 1.0.1 (`590ea96`, run 14) stays signed
+off for a chip that does not take the change.
 
-**Release 1.2 is in progress on main and is not signed off.** It is the
-next implementation of the block from its sources, with the same limits,
+**Release 1.2 is laid out (run 20) but not signed off.** It is the next
+implementation of the block from its sources, with the same limits,
 outline, pins, pin order, macro placement, power grid and M7 reservation
-as release 1.1:
+as release 1.1, and its LEF abstract equals 1.1's:
 
 - Change ECO 1 is in the RTL, model, testbench and cases, and the four
-  cut-bit faults are faults of `signoff/sao_engine.toml`, written against
-  `rtl/` (`tests/faults`). Lock, design, bench (16 of 16) and faults (4 of
-  4) pass on it.
-- 54 spare-cell groups of 19 cells (1,026 cells) are placed after global
-  placement, ahead of the scan stitch, so that a later fix can be made in
-  metal alone (specification, section 7.7; `flow/spares.tcl`). The spare
-  flip-flops are in the scan chains, which grow to 98 and 2,503 stages.
-  `make spares` checks them on the final database.
-- The repair on the routed database (`make eco`) gives an endpoint under
-  5 ps of hold at FF a delay cell where setup at SS keeps 110 ps, reads
-  hold and setup one corner a session with the sign-off's constraints,
-  and fails when an endpoint stays under the target (specification,
-  section 9).
-- Release 1.1's LEF abstract is committed in `views/release_1.1` and the
-  sign-off holds each new abstract equal to it (`[[rebuilt]]`).
+  cut-bit faults are faults of `signoff/sao_engine.toml`.
+- A write met by a falling `fab_rst_n` in its data phase landed in 1.1
+  with data that software never wrote. `fab_rst_n` now reaches the
+  AHB-Lite slave only through a two-flop synchronizer, the request's
+  address, data and write flag load only when an access is accepted, and
+  a request is raised only once the synchronizer has shown the reset high
+  at the access's address edge and the two edges after it (three more
+  wait states; Interface Specification, section 13). `design.json` and
+  the sign-off declare `fab_rst_n` asynchronous, with a reset-scheme
+  crossing entry.
+- With a link stalled, a header that ended a header-only CTU could be
+  taken while that CTU's pass could not start, and its decision missed
+  the deadline of section 11. The input now drops `smp_ready` after each
+  beat while a CTU opened by that beat would find no output queue entry,
+  and each queue has three entries so that this never happens in normal
+  flow (Specification, section 5.5). The CTU period stays at 774 cycles
+  and the worst sustained latency at 336 (`make sustained`).
+- 54 spare-cell groups of 19 cells are placed after global placement
+  (specification, section 7.7; `flow/spares.tcl`), and the repair on the
+  routed database (`make eco`) gives an endpoint under 5 ps of hold at
+  FF a delay cell where setup at SS keeps 110 ps.
 
-Run 19, the first build of these sources, ran stage by stage in the
-working folder and reached the routed database with 0 router violations
-and 0 overflow at global route (`runs/run19_dev_build.rst`); its repair on
-the routed database did not complete. Its repair
-showed that the flow's hold repair, with both corners loaded, read port
-paths 8.4 ps away from the one-corner figures and bought about a hundred
-needless buffers; port paths are now left to the one-corner plan. Its
-sign-off had not run when this was written, and the spare check's clock
-arrival item fails there on 19 of 108 spare flip-flops. Both are listed
-under known weaknesses. Release 1.2 becomes a release only when `make
-signoff` on a clean checkout ends with status 0.
-
-![Run 19's routed placement with the 54 spare groups ringed](doc/layout_spares.png)
-
-The second picture is run 19's routed placement, drawn by
-`scripts/layout_units.py` from a DEF of its `5_3_fillcell.odb`, with each
-spare group ringed.
+Run 20 laid out the repaired RTL once, on a clean clone, and ran `make
+signoff` (`runs/run20_release.rst`). Its sign-off gave SIGNOFF FAIL with
+28 checks passed: the port skew is 48.09 ps at SS against 47.05 ps
+(`u_input.port_valid`, 6 of 391 port registers over), the equivalence
+check leaves the 43 spare flip-flops on gated branches undecided, and
+the record failed on the new cell area and exceptions, which were then
+recorded. Both open items stand in `signoff/pending`. Setup is +2.1 ps
+at SS, under the release's own margin of +5 ps. The hand-off's model
+check failed on `fab_rst_n`, which it compared as a synchronous input
+(mended in `3fd61e3` and run again on run 20's build, see the record).
+Release 1.2 becomes a release only when `make signoff` on a clean
+checkout ends with status 0.
 
 ## Targets and results
 
-The table gives release 1.1's figures. Every figure names the run that
-gave it, and the commands it names are those of `04d3f6a`. Runs are listed in
-`runs/runs.rst`; run 19 is recorded in `runs/run19_dev_build.rst`, run 18 in `runs/run18_release.rst`, run 17
-in `runs/run17_release.rst`, run 16
-in `runs/run16_eco1_lab.rst`, run 15 in `runs/run15_eco1_lab.rst`, run
-14 in `runs/run14_release.rst`, run 13
-in `runs/run13_release.rst`, runs 11
-and 12 in `runs/run11_12_release.rst`, runs 9 and 10 in
-`runs/run09_10_release.rst`. SRAM-based figures rest on the kit's
-abstract, typical-only fakeram views and are estimates.
+The table gives run 20's figures, the layout of release 1.2's sources,
+which is not signed off. Every figure names the run that gave it. Runs
+are listed in `runs/runs.rst`, and each has its record there (run 20 in
+`runs/run20_release.rst`, release 1.1's run 18 in
+`runs/run18_release.rst`). SRAM-based figures rest on the kit's abstract,
+typical-only fakeram views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained CTU period | at most 800 cycles (6,144/LANES + 32), 1,085 for 8K120 | 774 cycles | testbench run `workload` (run 18 sign-off of 1.1, bench) |
-| Decision latency | at most 768 cycles after the last sample | at most 258 cycles; header-only CTUs in a row 537 cycles inside the deadline | testbench, checked in every run (run 18 sign-off of 1.1, bench) |
+| Sustained CTU period | at most 800 cycles (6,144/LANES + 32), 1,085 for 8K120 | 774 cycles, also over 134 CTUs back to back | run 20 sign-off, bench; `make sustained` |
+| Decision latency | each link beat by max(t_end + 768, t_prev + 1) | every beat of every bench run within it; worst 260 cycles in the workload case, 336 over 134 CTUs back to back; header-only CTUs in a row 537 cycles inside; 25 stall scenarios of `stall_recovery` pass | run 20 sign-off, bench; `make sustained` |
 | Window read latency | at most 6 cycles | 6 cycles | `make window` |
 | Lanes | 6 to 10, planned 8 | 8 | `sao_pkg` |
-| Testbench | every run passes | 12 of 12 in the sign-off of 1.1 and of 1.0.1; 13 of 13 in `make sim` on the patched copy | run 18 sign-off, bench; `make sim` on the patched copy of `47ca1fe` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | run 18 sign-off of 1.1, mutants |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | run 18 sign-off of 1.1, coverage |
-| Standard cells | about 50,000 (ceiling 100,000) | 92,690 after synthesis of the patched RTL (87,794 logic; 91,589 for 1.0.1), 102,581 placed | run 18 sign-off of 1.1, size and placement |
-| Die | 2:1, at most 73,291 um2 | 382.86 x 191.43 um (73,291 um2), utilization 50.2% | run 18 sign-off of 1.1, placement |
-| Setup at SS, routed | slack >= 0 | +7.2 ps (func, `u_search.g_eval[1].u_evaluator.step_operand[0]` to `delta[24]`), +300 ps (shift); 1.0.1 rebuild +8.6 ps | run 18 sign-off, slack |
-| Hold, routed, every corner and mode | slack >= 0 | +6.8 ps at FF (`smp_data[149]` to `u_input.port_data[149]`), +13.5 ps at TT, +16.3 ps at SS; at the repaired endpoint `u_search.g_eval[6].u_evaluator.step_operand[1]` +40.5 ps at FF; 1.0.1 rebuild +4.9 ps at FF there | run 18 sign-off, slack |
-| Port skew | at most 47.05 ps from the mean arrival | 41.20 ps at SS (late, `u_input.port_valid`), 0 of 389 port registers over; 1.0.1 rebuild 40.35 ps | run 18 sign-off, clocks |
-| Clock slew | at most 60 ps at TT | 41.0 ps, 0 of 17,511 clock pins over | run 18 sign-off of 1.1, clocks |
-| Electrical limits | within limits | 0 slew and 0 load misses; worst slew at SS 312.3 ps (`u_input.bank_cut[2]/SI`, a new flop) against 320 ps | run 18 sign-off of 1.1, electrical |
-| ECO 1 on the 1.0.1 database | at most 300 cells added, at most 1,000 nets rerouted, frozen pins, outline, placement and clock tree | 108 cells added (14 flops, 70 gates, 13 branch buffers, 10 repair buffers, 1 delay cell), 6 removed, 359 nets rerouted with 0 markers, 102,368 held wires unchanged (route 31.9 minutes, 26.1 GB); frozen 0 changes beyond the listed ones | run 18, `flow/eco1.sh` report and sign-off goals and frozen |
-| ECO on the routed database (1.0.1) | the last tens of picoseconds | 207 cells added, 31 Vt swaps and 5 resized; touched-net route with the other 101,458 wires held (0 changed, 0 markers, 26 minutes); setup -11.2 ps before, +1.0 ps after the route and +8.6 ps after 9 Vt swaps, hold -3.6 to +4.9 ps | run 17, `make eco` report (run 18 gave the same database) |
-| Hold buffers | as few as possible | 3,851 after the tree, 4,296 after global route, 4,520 in the final database (SRAM inputs 0, scan 298, ports 221, other 4,001; run 13: 3,739 final, run 6: 6,288) | run 14, `make hold-classes` |
-| Routing | no marker | 0 markers, 0 open nets, 697.5 mm of wire | run 18 sign-off of 1.1, routing |
-| DRC | no marker beyond the stock ones | 0 judged markers; the deck ran on 156 of the die's 780 windows, the SRAMs as black boxes, and 52,421 markers in 15 rules that stock blocks also break are not judged | run 18 sign-off of 1.1, drc |
-| LVS, equivalence, RTL match, gate simulation | pass | pass | run 18 sign-off of 1.1 |
-| Static IR drop | at most 3% per rail | 2.77% VDD (19.4 mV), 2.22% VSS | run 18 sign-off of 1.1, ir |
-| Power | reported | 173.2 mW, SRAMs 136.2 mW (estimate) | run 18 sign-off of 1.1, power, workload at TT |
-| Reserved M7 tracks, final | no block shape on them | 0 hits on 1,995 reserved tracks in the GDS; floorplan check on the database passes | run 18 on 1.1, `scripts/check_m7_gds.py`, `scripts/check_floorplan.tcl` |
-| SLVT share, final | at most 25% of cells | 1.90% (1,946 of 102,581 cells) | run 18 on 1.1, `scripts/check_vt.py` on `6_final` |
-| Scan shift on the final netlist | every chain shifts a pattern with no mismatch | pass: 8 chains (96 and 2,487 to 2,488 stages), 0 mismatches | run 18 on 1.1, `scripts/scan_shift.sh` on `6_final` |
-| Bus-plan table, routed | every segment >= 0 at SS | pass: 17 buses, 56 segments, least 51 ps (`u_input.bank_words` to `u_window`); ready inputs 223 ps (`sf_ready`) and 107 ps (`ec_ready`) | run 18 on 1.1, `scripts/bus_table.py` with the sign-off SS parasitics |
-| Held-wire encoding, final | every clock wire kept exactly; a changed held wire named | pass: 2,731 clock wires back exactly after FIXED and ROUTED; the changed wires named. Against 1.0.1, only the 7 listed clock leaves differ, and a shortened wire is named | run 18 on 1.1, `make eco-hold-test`, `make eco1-clock-wires` |
-| Ready inputs | reach only registers beside the port, the count from registers | valid flags and load enable within 15 um of the ports; the release flags about 240 um away (`sf_ready` +222.3 ps, `ec_ready` +114.3 ps, flow constraints); least hold `sf_ready` +6.0 ps at FF | run 18 on 1.1, `make ready-paths` |
-| Hand-off views | LEF abstract and Liberty models checked | LEF: 548 pins as placed, equal to 1.0.1's, supplies on M8 and M9 only, 1,995 reserved M7 tracks free; Liberty within 0.00 ps of the flat layout with the sign-off derates on every port check at SS, TT and FF, against 5 ps; with a BUFx2 at every input 7.5 ps optimistic (`smp_ready` output hold), a listed miss | run 18, `make handoff` in the patched copy |
+| Testbench | every run passes | 12 of 12 (bench 16 of 16 items, 5.1 s of simulation); `make sim` 13 of 13 | run 20 sign-off, bench |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | run 20 sign-off, mutants |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches | run 20 sign-off, coverage |
+| Standard cells | about 50,000 (ceiling 100,000) | 92,549 after synthesis (87,640 logic), 104,543 placed | run 20 sign-off, size and placement |
+| Die | 2:1, at most 73,291 um2 | 382.86 x 191.43 um (73,291 um2), utilization 50.6% | run 20 sign-off, placement |
+| Setup at SS, routed | slack >= 0; the release's own margin +5 ps | +2.1 ps (func, `u_stats.sum_acc[205]`), under the margin; +276 ps (shift) | run 20 sign-off, slack |
+| Hold, routed, every corner and mode | slack >= 0; own margin +5 ps at FF | +5.3 ps at FF (`smp_data[100]` to `u_input.port_data[100]`), +9.7 ps at TT, +5.3 ps at SS | run 20 sign-off, slack |
+| Port skew | at most 47.05 ps from the mean arrival | **missed**: 48.09 ps at SS (late, `u_input.port_valid`), 6 of 391 port registers over; 39.34 ps at TT, 36.06 ps at FF | run 20 sign-off, clocks |
+| Clock slew | at most 60 ps at TT | 45.8 ps (`u_input.port_valid`), 0 of 17,878 clock pins over | run 20 sign-off, clocks |
+| Electrical limits | within limits | 0 slew and 0 load misses; worst slew at SS 285 ps against 320 ps | run 20 sign-off, electrical |
+| Crossings | every crossing declared and of its scheme | 700 crossings, `fab_rst_n` judged as an asynchronous reset input | run 20 sign-off, crossings |
+| Repair on the routed database | no endpoint under +5 ps hold at FF | 72 endpoints under the target before, 245 cells added (241 delay cells), 63 + 19 Vt swaps, 504 nets and 644 neighbours rerouted with 102,413 held wires unchanged, 0 markers (route 42 min, 43.4 GB); hold +5.33 ps at FF and setup +2.14 ps at SS after | run 20, `make eco` report |
+| Routing | no marker | 0 markers, 0 open nets, 704.5 mm of wire | run 20 sign-off, routing |
+| DRC | no marker beyond the stock ones | 0 judged markers; the deck ran on 156 of the die's 780 windows, the SRAMs as black boxes, and 53,539 markers in 15 rules that stock blocks also break are not judged | run 20 sign-off, drc |
+| LVS, RTL match, gate simulation | pass | pass | run 20 sign-off |
+| Equivalence with the synthesized netlist | pass | **open**: 43 spare flip-flops on gated branches undecided, a limit of the check (`signoff/pending`) | run 20 sign-off, equiv |
+| Static IR drop | at most 3% per rail | 2.77% VDD (19.4 mV), 2.22% VSS | run 20 sign-off, ir |
+| Power | reported | 174.4 mW, SRAMs 136.2 mW (estimate) | run 20 sign-off, power, workload at TT |
+| SLVT share, final | at most 25% of cells | 1.52% (1,593 of 104,543 cells) | run 20, `scripts/check_vt.py` on `6_final` |
+| Reserved M7 tracks, final | no block shape on them | 0 hits on 1,995 reserved tracks in the GDS; floorplan check on the final database passes | run 20, `scripts/check_m7_gds.py`, `scripts/check_floorplan.tcl` |
+| Scan shift on the final netlist | every chain shifts a pattern with no mismatch | pass: 8 chains (135 and 2,534 to 2,535 stages), 0 mismatches | run 20, `scripts/scan_shift.sh` on `6_final` |
+| Four-state simulation | no control output unknown after reset | pass, and its bad-input copy fails | run 20, `make fourstate` |
+| Bus-plan table, routed | every segment >= 0 at SS | pass: 18 buses, 61 segments, least 46 ps (`u_stats.hand_desc` to `u_search`); `doc/bus_plan.rst` | run 20, `scripts/bus_table.py` with the sign-off SS parasitics |
+| Held-wire encoding, final | every clock wire kept exactly; a changed held wire named | pass | run 20, `make eco-hold-test` |
+| Ready inputs | reach only registers beside the port, the count from registers | valid flags, gate enables and load enables within 25 um of the ports; the release flags 246 to 255 um away (`sf_ready` +179.4 ps, `ec_ready` +66.8 ps of setup, flow constraints); least hold `ec_ready` +10.3 ps at FF | run 20, `make ready-paths` |
+| Spare cells | every group complete, tied, open, dont_touch; every register within 30 um; each spare flop in a chain on its clock | every structural item passes (17,770 registers, worst 25.25 um); **the arrival item fails**: 87 of 108 spare flip-flops within their branch's span | run 20, `make spares` |
+| Hand-off views | LEF abstract and Liberty models checked | LEF: 548 pins as placed, equal to 1.1's, supplies on M8 and M9 only, 1,995 reserved M7 tracks free; Liberty within 0.00 ps of the flat layout with the sign-off derates at SS, TT and FF against 5 ps, after `3fd61e3` (the run's own hand-off failed on `fab_rst_n`); with a BUFx2 at every input 7.14 ps optimistic (`ec_data` output hold), a listed miss | run 20, `make handoff` |
 
 The cell count is well
 above the plan's estimate of 50,000; the specification (section 6) gives
@@ -128,68 +129,60 @@ the count by unit and why the lane count stays at 8. The die of
 
 These were found by probes, runs or reasoning and are not yet fixed.
 
-- Release 1.2 has no sign-off yet. Run 19 built its sources in the
-  working folder, not from a clean clone, and stopped in the repair on
-  the routed database (`runs/run19_dev_build.rst`).
-- The spare check's arrival item fails on run 19's routed database for
-  19 of 108 spare flip-flops, so `make own-checks` and `make signoff`
-  fail there. Eleven flip-flops have no register of their branch within
-  30 um and were hung by the tree builder on leaves that carry only spare
-  flip-flops, and eight lie 5.0 to 28.9 ps outside the span of their
-  branch's registers in reach (bar: that span widened by 5 ps). The bar
-  was not loosened. Hanging each spare flip-flop on an existing leaf of
-  its branch after the tree is built, as the SRAM clock pins are, passed
-  90 of 108 in a lab copy (88 of 108 on run 19's own tree, both with
-  placement parasitics). The misses lie where the branch's nearest
-  registers are far from the group, in the empty south-west of the band,
-  so that change was not kept.
+- Release 1.2 is not signed off. Run 20's sign-off failed on the port
+  skew at SS (48.09 ps against 47.05 ps, `u_input.port_valid` clocked
+  48.1 ps after the mean, 6 of 391 port registers over; its clock pin also
+  has the block's worst clock slew, 45.8 ps at TT). The repair on the
+  routed database read the mean register arrival at 470.5 ps against the
+  sign-off's 441.2 ps and delayed no port chain, so the stage did not see
+  the miss. The cause of the difference was not traced. A change to the
+  sample port's clock chains needs a new layout.
+- The equivalence check leaves the next state of the 43 spare flip-flops
+  on gated branches undecided, because they have no counterpart in the
+  synthesized netlist and hold their own state while the branch is gated.
+  The RTL check passes with those points on random runs. The row in
+  `signoff/pending` starts with 'tool:', and the spare check's open-output
+  item stands in.
+- Setup at SS is +2.1 ps on run 20, under the release's own margin of
+  +5 ps. The Vt trim of the repair, which aims at +8 ps, found no swap
+  beyond its 19.
+- The spare check's arrival item fails on run 20's final database for 21
+  of 108 spare flip-flops (19 on run 19's routed database), so `make
+  own-checks` and `make signoff` fail there. Twelve have no register of
+  their branch within 30 um and hang on leaves that carry no register
+  either, and nine lie outside the span of their branch's registers in
+  reach (bar: that span widened by 5 ps). The bar was not loosened. Hanging each spare
+  flip-flop on an existing leaf of its branch after the tree is built
+  passed 90 of 108 in a lab copy of run 19, so that change was not kept.
+  The misses lie where the branch's nearest registers are far from the
+  group, in the empty south-west of the band.
 - With both corners loaded, the port budgets count from one reference
   register for both corners, and port paths read 3.3 ps (run 18) to
-  8.4 ps (run 19) away from the one-corner figures of the sign-off. The
-  repair now reads hold one corner a session and leaves port paths out
-  of the flow's own hold repair (`de68c95`). The gate refuses a delay
-  cell at an output port, so an output under 5 ps of hold at FF would
-  fail the stage with no repair. In run 19 every output read at least
-  +7.1 ps.
+  14.5 ps (run 20) away from the one-corner figures of the sign-off. The
+  repair reads hold one corner a session and leaves port paths out of the
+  flow's own hold repair (`de68c95`). The gate refuses a delay cell at an
+  output port, so an output under 5 ps of hold at FF would fail the stage
+  with no repair. In run 20 no output port path read under 10 ps.
 - Endpoints with less than 110 ps of setup at SS are refused a planned
-  delay cell (15 bits of `u_search.u_reduce.cb_param` in run 19) and are
-  left to the repair's own hold buffers; one still under the target after
-  the route fails the stage. The second round then has no cell to add.
-- The repair's touched-net route peaked at 43.7 GB on run 19 (978 nets
-  and 1,003 neighbours) and was killed by the kernel when other checks
-  ran beside it on the 47 GB machine. The stage then fell back to
-  routing every signal net again. Nothing may run beside the repair's
-  route; `make signoff` runs nothing beside it. With the port fix, the
-  touched route (756 nets, 903 neighbours) stopped after 33 minutes with
-  DRT-1231 on `u_stats.g_tree[35].hit_value[12]/SE`, a `scan_en` pin
-  that no edit touched, as runs 8 and 10 did before the held route; the
-  stage's retry was stopped before it ended, so whether it converges is
-  not known.
-- The same RTL gave 92,603 cells in run 19's synthesis and 92,690 in
-  release 1.1's patched copy; the difference was not traced.
+  delay cell (3 bits of `u_search.u_reduce.cb_param` in run 20, 15 in
+  run 19) and are left to the repair's own hold buffers; one still under
+  the target after the route fails the stage. The second round then has
+  no cell to add.
+- The repair's touched-net route peaks at 43.4 GB (run 20: 504 nets and
+  644 neighbours) of the machine's 47 GB, and on run 19 it was killed by
+  the kernel when other checks ran beside it. Nothing may run beside it;
+  `make signoff` runs nothing beside it. On run 19 it stopped once with
+  DRT-1231 on an untouched `scan_en` pin; on run 20 it converged in six
+  iterations without a retry.
 - Release 1.1 meets the +5 ps hold margin only because its ECO edit
   repaired released endpoints: the rebuild of 1.0.1 keeps +4.9 ps at FF
   (runs 17 and 18), on `u_stats.hand_count[286]` to
   `u_search.g_eval[6].u_evaluator.step_operand[1]`, and a delay cell in
   the edit lifts that endpoint to +40.5 ps (run 18). That rule is now the
   repair's on the routed database.
-- The worst slew of release 1.1 at SS is 312.3 ps against 320 ps, at the
-  scan input of the new flop `u_input.bank_cut[2]` (run 18; 314.1 ps in
-  run 17). The edit's estimate had read at most 262.8 ps on any touched
-  net, so for this net the estimate was about 50 ps low. The branch
-  buffers of the edit (run 16) removed run 15's misses of up to 453 ps.
-- ECO 1's route converged in runs 17 and 18 (818, 119, 78, 2, 2 and 0
-  violations, 30 minutes, in run 18), but in run 16 an earlier edit of the same
-  kind on run 14's database reached 1 violation by the sixth iteration
-  and then stayed at 5 to the forty-sixth, when it was stopped. Its
-  markers were not written, so the cause is not known, and nothing in
-  the stage retries a route that does not converge.
-- ECO 1's first route stopped at 16 shorts: held wires of released nets
-  ran on M2 over new cells, and the route cannot move them. ECO 1's edit
-  (at `04d3f6a`) reroutes every held signal net with an M1 or M2 shape or via inside a
-  new cell's footprint (194 in run 18) and keeps new cells off held clock
-  wires. Its check reads wire paths and leaves patch rectangles out; its
-  bad-input case (a new gate moved onto a held M2 wire) fails it.
+- The weaknesses of change ECO 1's stage (its route, its estimate of
+  slew) are in the records of runs 15 to 18. That stage is no longer
+  built (`eco/eco1`).
 - The `left_cut` bit of the second header-queue entry can
   never change a decision: a header waits there only behind a CTU that it
   ends, so its `left_avail` is 0. The flop stays, because the entry is
@@ -198,8 +191,6 @@ These were found by probes, runs or reasoning and are not yet fixed.
   about 240 um west of its ready port (run 14), so `ec_ready` and
   `sf_ready` still cross the die to one register each. The valid flags
   and the output register's load enable sit within 15 um of the ports.
-  The hold of `sf_ready` to its spare flag is the block's worst hold at
-  FF (+6.6 ps).
 - The ECO's route holds every wire that it keeps by writing it as
   FIXED, which the router neither rips up nor rewrites, and checks after
   the route that each held wire is exactly what it was
@@ -271,10 +262,11 @@ These were found by probes, runs or reasoning and are not yet fixed.
   k-induction, and proves the mutant false by property-directed
   reachability (a counterexample 740 cycles from the start).
 
-Margins of release 1.1 (run 18): setup at SS +7.2 ps (target +5), hold
-at FF +6.8 ps (+5), port skew 5.85 ps under its limit (1 ps), and every
-bus-plan segment at least 51 ps (25 ps). All four are met. Release 1.2
-keeps the same targets, and no build of it has been signed off yet.
+Margins of run 20: setup at SS +2.1 ps (target +5), hold at FF +5.3 ps
+(+5), port skew 1.04 ps over its limit (target 1 ps under), and every
+bus-plan segment at least 46 ps (25 ps). Hold and the bus plan meet
+their targets; setup and port skew do not. Release 1.1 (run 18) met all
+four.
 
 ## Use
 
