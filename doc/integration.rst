@@ -19,9 +19,12 @@ ECO 1 in the RTL (section 10), and it carries 54 groups of spare cells for
 metal-only changes (section 11). Its outline, pins, pin order, macro
 placement, power grid and M7 reservation are those of release 1.1. The
 chip's floorplan, routing and timing therefore take it in place of release
-1.1 unchanged, and only the chip's scan test program changes (section 7).
-Release 1.2 is not signed off yet. Figures from its development build name
-run 19.
+1.1 unchanged. Only the chip's scan test program (section 7) and the
+number of wait states of a register access (sao_engine Interface
+Specification, section 13) change.
+Release 1.2 is laid out (run 20) but not signed off: its port skew is
+1.04 ps over the limit at SS (section 9). Figures from its layout name run
+20.
 
 Unless another run is named, the figures of sections 2 to 6 come from flow
 run 14, which built release 1.0.1 of the block with ``make signoff`` on a
@@ -356,27 +359,27 @@ must be 0.
 
 The table gives the chains of both releases, with ``scan_out`` against the
 bit shifted in. The release 1.1 figures come from the scan shift simulation
-on run 18's final netlist of release 1.1. The release 1.2 figures come from
-the scan stitch of run 19, and the scan shift simulation on run 19's final
-netlist has not run yet.
+on run 18's final netlist, and the release 1.2 figures from the scan shift
+simulation on run 20's final netlist.
 
 ====== ========= =========== ============= =========== =============
 Chain  Clock     1.1 length  1.1 output    1.2 length  1.2 output
 ====== ========= =========== ============= =========== =============
-0      fab_clk   96          same          98          same
-1      clk       2,488       same          2,503       inverted
-2      clk       2,488       same          2,503       inverted
-3      clk       2,488       same          2,503       inverted
-4      clk       2,487       inverted      2,503       inverted
-5      clk       2,488       same          2,503       inverted
-6      clk       2,488       same          2,503       inverted
-7      clk       2,488       same          2,503       inverted
+0      fab_clk   96          same          135         inverted
+1      clk       2,488       same          2,535       inverted
+2      clk       2,488       same          2,534       same
+3      clk       2,488       same          2,535       inverted
+4      clk       2,487       inverted      2,535       inverted
+5      clk       2,488       same          2,535       inverted
+6      clk       2,488       same          2,534       same
+7      clk       2,488       same          2,535       inverted
 ====== ========= =========== ============= =========== =============
 
 The new chain lengths and polarities are the one change that the chip's test
-program takes from release 1.1 to release 1.2. Chains 1, 2, 3, 5, 6 and 7
-become inverting, and chain 4 stays inverting. A later metal-only change
-that uses spare flops leaves every chain as it is (section 11.3).
+program takes from release 1.1 to release 1.2. Chains 0, 1, 3, 5 and 7
+become inverting, chain 4 stays inverting, and chains 2 and 6 stay as
+they were. A later metal-only change that uses spare flops leaves every
+chain as it is (section 11.3).
 
 8. Power
 ========
@@ -384,21 +387,20 @@ that uses spare flops leaves every chain as it is (section 11.3).
 The sign-off reports power at TT with the activity of the testbench's
 sustained workload. The table splits it by cell group. It was made by
 ``scripts/power_groups.tcl`` from the sign-off's power of every instance
-in run 18's rebuild of release 1.0.1, and run 19's table of release 1.2
-will replace it. All figures are in mW.
+in run 20's layout of release 1.2. All figures are in mW.
 
 ========================== ======== ========== =========== ========= =========
 Group                      Cells    Internal   Switching   Leakage   Total
 ========================== ======== ========== =========== ========= =========
-Clock network              4,554    8.472      6.150       0.017     14.639
-Sequential                 17,497   13.577     0.920       0.049     14.547
-Combinational              80,213   2.946      4.759       0.105     7.810
-Macro (SRAM)               16       45.784     0.329       2.062     48.175
-Taps and fill              202,278  0.000      0.000       0.000     0.000
-Leakage, all groups                                        2.234
-Instances                                                            85.171
+Clock network              4,832    9.087      6.451       0.018     15.556
+Sequential                 17,878   13.674     0.919       0.050     14.643
+Combinational              81,510   3.029      4.880       0.102     8.011
+Macro (SRAM)               16       45.785     0.325       2.062     48.173
+Taps and fill              201,766  0.000      0.000       0.000     0.000
+Leakage, all groups                                        2.233
+Instances                                                            86.383
 SRAM allowance (estimate)  16                                        88.000
-Total                                                                173.171
+Total                                                                174.383
 ========================== ======== ========== =========== ========= =========
 
 The clock network is every buffer, inverter and clock gate between the
@@ -407,7 +409,7 @@ is the specification's SRAM power for the drop analysis, 6 mW for each of
 the 14 ``fakeram_256x128`` and 2 mW for each of the 2 ``fakeram7_128x64``,
 which the sign-off adds to the instances whatever the activity.
 
-The macros' internal power of 45.784 mW is the charge that the fakeram
+The macros' internal power of 45.785 mW is the charge that the fakeram
 view books on every clock edge, enabled or not, 1.345 pJ on each rising
 and each falling edge of every macro (16 x 2 x 1.345 pJ x 1.0625 GHz =
 45.7 mW).
@@ -462,14 +464,15 @@ them or accept them.
   the netlist with supplies was compared with no layout.
 * Dynamic drop and current density were not analysed. The ASAP7 technology
   LEF states no current limits.
-* Release 1.2 is not signed off. Run 19's repair on the routed database
-  did not complete, so its sign-off, hand-off checks and scan shift
-  simulation have not run. The power of section 8 is therefore run 18's,
-  and the release 1.2 chains of section 7 are those of run 19's stitch.
-* The spare check (section 11.3) ran on run 19's routed database. Every
-  structural item passed, with the farthest register 25.32 um from a
-  group, but the clock arrival item failed for 19 of 108 spare flops:
-  11 hang on leaves that carry only spare flops, and 8 lie 5.0 to 28.9 ps
+* Release 1.2 is not signed off. Run 20's sign-off failed on the port
+  skew at SS, 48.09 ps against 47.05 ps (``u_input.port_valid``, 6 of 391
+  port registers over), and its equivalence check leaves the 43 spare
+  flip-flops on gated branches undecided. Setup is +2.1 ps at SS and hold
+  +5.3 ps at FF.
+* The spare check (section 11.3) ran on run 20's final database. Every
+  structural item passed, with the farthest register 25.25 um from a
+  group, but the clock arrival item failed for 21 of 108 spare flops:
+  12 hang on leaves that carry no register of their branch, and 9 lie
   outside the span of their branch's registers within 30 um. A change
   that uses one of those flops must be timed with its own arrival.
 * No metal-only change has been made with the spare cells of section 11,
@@ -495,8 +498,10 @@ Release  Commit    Database                                     Run     Sign-off
 1.0.1    590ea96   built from the sources                       14      SIGNOFF PASS
 1.1      04d3f6a   change ECO 1 as an edit of the final         18      SIGNOFF PASS
                    database of release 1.0.1
-1.2      none yet  built from the sources, with change ECO 1    19      not yet
-                   in the RTL and the spare cells of section 11
+1.2      none yet  built from the sources, with change ECO 1    20      SIGNOFF FAIL
+                   in the RTL, the spare cells of section 11
+                   and the repairs of the fabric reset and the
+                   input's ready
 ======== ========= ============================================ ======= ==============
 
 Release 1.1 is rebuilt from its own commit. ``make signoff`` on a checkout
@@ -516,7 +521,11 @@ table gives.
 ============================= ================================== ==================
 Item                          Release 1.2 against release 1.1    At the chip
 ============================= ================================== ==================
-Ports, function, registers    the same                           no change
+Ports, registers              the same                           no change
+AHB-Lite accesses             three more wait states; a write    register access
+                              met by fab_rst_n lands whole or    timing
+                              not at all (section 6)
+Output queues                 three entries for each link        no change
 Outline, pins, pin order      the same, LEF abstract equal       no change
 Macro placement, power grid   the same                           no change
 M7 reservation                the same                           no change
@@ -531,9 +540,10 @@ reference of the pins, and the sign-off holds the abstract of every build
 of release 1.2 equal to it. The abstract obstructs every layer but the
 pins, the reserved M7 tracks and the supply straps, so nothing inside the
 block reaches it. The chip's floorplan, routing and timing constraints
-therefore take release 1.2 in place of release 1.1 unchanged, and only the
-chip's scan test program takes the new chain lengths and ``scan_out``
-polarities.
+therefore take release 1.2 in place of release 1.1 unchanged. The chip's
+scan test program takes the new chain lengths and ``scan_out``
+polarities, and software sees three more wait states on each register
+access.
 
 11. Spare cells
 ===============
