@@ -90,9 +90,11 @@ passed and three failed::
   open-output item standing in.
 - The port skew is 1.04 ps over its limit at SS: ``u_input.port_valid``
   is clocked 48.1 ps after the mean register arrival of 441.2 ps, and 6 of
-  391 port registers are over. Run 18 read 41.20 ps. The repair on the
-  routed database read the mean at 470.5 ps and delayed no port chain, so
-  it saw nothing to mend. This is a miss of the layout. It is listed in
+  391 port registers are over. Run 18 read 41.20 ps. The register's
+  clock pin also has the block's worst clock slew (45.8 ps at TT). The
+  repair's port-skew step only adds a stage to a chain that comes early,
+  and it read the mean at 470.5 ps, so it saw nothing to mend. This is a
+  miss of the layout. It is listed in
   ``signoff/pending`` and needs a change to the sample port's clock chains
   in the next layout.
 - The record failed on the new RTL's cell area and on the fabric reset's

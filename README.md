@@ -132,11 +132,12 @@ These were found by probes, runs or reasoning and are not yet fixed.
 - Release 1.2 is not signed off. Run 20's sign-off failed on the port
   skew at SS (48.09 ps against 47.05 ps, `u_input.port_valid` clocked
   48.1 ps after the mean, 6 of 391 port registers over; its clock pin also
-  has the block's worst clock slew, 45.8 ps at TT). The repair on the
-  routed database read the mean register arrival at 470.5 ps against the
-  sign-off's 441.2 ps and delayed no port chain, so the stage did not see
-  the miss. The cause of the difference was not traced. A change to the
-  sample port's clock chains needs a new layout.
+  has the block's worst clock slew, 45.8 ps at TT). The repair's
+  port-skew step (`flow/port_skew.tcl`) only adds a stage to a chain whose
+  registers come early, and it read the mean register arrival at 470.5 ps
+  against the sign-off's 441.2 ps (the cause of that difference was not
+  traced). A late chain needs a stronger last buffer or one stage less,
+  and so a new layout.
 - The equivalence check leaves the next state of the 43 spare flip-flops
   on gated branches undecided, because they have no counterpart in the
   synthesized netlist and hold their own state while the branch is gated.
