@@ -120,4 +120,6 @@ RTL of ``2f5b518`` on a clean clone; its sign-off ran with the clone at
 the equivalence of the gated spare flip-flops and on the record.
 
 The landing checks passed 13 of 13 on ``3fbbb23`` (the repaired RTL with
-its bench) in 19 min 23 s, beside run 20's global and detailed route.
+its bench) in 19 min 23 s, beside run 20's global and detailed route, and
+13 of 13 on ``e50d003`` (run 20's record) in 19 min 7 s on an otherwise
+idle machine.
