@@ -29,6 +29,7 @@ set start [clock seconds]
 
 namespace eval sao {}
 source $::env(SAO_ROOT)/flow/port_skew.tcl
+source $::env(SAO_ROOT)/flow/eco_port_clocks.tcl
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -112,7 +113,8 @@ if {!$hold_only
     && [sta::worst_slack_cmd min] * 1e12 >= $hold_floor_ps
     && [sta::max_slew_violation_count] == 0
     && [sta::max_capacitance_violation_count] == 0
-    && [llength [sao::port_skew_repair 40.0 0]] == 0} {
+    && [llength [sao::port_skew_repair 40.0 0]] == 0
+    && [llength [sao::port_late_repair 38.0 0]] == 0} {
     puts $report "no repair needed"
     puts $report "minutes [expr {([clock seconds] - $start) / 60}]"
     close $report
@@ -153,6 +155,17 @@ unset_dont_use [get_lib_cells {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_A
 if {!$hold_only} {
     # Port registers first, as the hold repair below must see their clocks
     sao::port_skew_repair 40.0
+    sao::port_late_repair 38.0
+
+    # Useful skew candidates, read before the repairs
+    set skew_below_ps 8.0
+    set skew_candidates {}
+    foreach path [find_timing_paths -path_delay max -corner slow -sort_by_slack \
+            -group_path_count 50 -endpoint_path_count 1 -slack_max $skew_below_ps] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]]
+        if {[$inst findITerm CLK] eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} continue
+        lappend skew_candidates [list $inst [get_property $path slack]]
+    }
 
     # Slew and load first, with a small margin, as these are the sign-off's
     # own parasitics
@@ -162,6 +175,45 @@ if {!$hold_only} {
     # gets delay cells, as after the tree.
     repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
         -repair_tns 100
+
+    # Useful skew. A register under the setup margin in the routed database
+    # takes a buffer in front of its clock pin, which delays its capture by
+    # about 15 ps at SS, when the paths it launches and the hold at its
+    # inputs have room for it. The candidates are read before the repairs
+    # above, whose gains on them the touched-net route undid in run 20: its
+    # worst path, into u_stats.sum_acc[205], read 18 ps in this session after
+    # them and 1.2 ps once routed. That path was captured 99 ps before it was
+    # launched.
+    set skew_room_ps 40.0
+    set skew_master  BUFx2_ASAP7_75t_L
+    set dbu [$block getDbUnitsPerMicron]
+    set skewed 0
+    foreach entry $skew_candidates {
+        lassign $entry inst setup
+        set clock [$inst findITerm CLK]
+        set clock_pin [get_pins [$inst getName]/CLK]
+        set launched [lindex [find_timing_paths -from $clock_pin -path_delay max -corner slow -group_path_count 1] 0]
+        set hold 1e9
+        foreach input {D SI} {
+            set slack [sao::pin_slack [get_pins [$inst getName]/$input] min fast]
+            if {$slack ne ""} { set hold [expr {min($hold, $slack)}] }
+        }
+        set launched_text [expr {$launched eq "" ? "none" : [format "%.2f ps" [get_property $launched slack]]}]
+        if {($launched ne "" && [get_property $launched slack] < $skew_room_ps) || $hold < $skew_room_ps} {
+            puts $report [format "useful skew: %s setup %.2f ps left, launched paths %s, hold %.2f ps" \
+                [$inst getName] $setup $launched_text $hold]
+            continue
+        }
+        set box [$inst getBBox]
+        insert_buffer -buffer_cell $skew_master -load_pins $clock_pin -buffer_name eco_skew -net_name eco_skew_net \
+            -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+        [$clock getNet] setSigType CLOCK
+        incr skewed
+        puts $report [format "useful skew: %s setup %.2f ps delayed, launched paths %s, hold %.2f ps" \
+            [$inst getName] $setup $launched_text $hold]
+    }
+    puts $report "useful skew: $skewed clock buffers"
+
     # With both corners loaded one reference register serves both for the
     # port budgets, and port paths read up to 8.4 ps off the sign-off's
     # figure (run 19), so their hold is left to the one-corner plan below
@@ -229,13 +281,14 @@ if {$hold_only && $hold_cells == 0} {
 }
 
 # ----------------------------------------------------------------------------- legalization
-# Cells that kept their master stay where they are, so only new and
-# resized cells move
+# Cells that kept their master and place stay where they are, so only new,
+# resized and moved cells move
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells $name]} continue
-    if {[lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} continue
+    lassign [dict get $cells $name] master location
+    if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
