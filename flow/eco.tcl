@@ -7,11 +7,13 @@
 #   eco_hold_read.tcl  hold at FF and setup at SS, one corner a session, and
 #                      eco_hold_gate.py, which plans the delay cells
 #                      (5_4_eco_hold_plan.txt)
-#   eco.tcl            repair with those parasitics and the planned delay
-#                      cells; the nets whose pins changed or moved lose their
-#                      wires and get new guides in an incremental global
-#                      route; every other wire stays (5_4_eco_edit.odb,
-#                      5_4_eco_nets.txt)
+#   eco_spares.tcl     a clock leaf for every spare flop whose arrival at FF
+#                      misses the spare check's bar (5_4_eco_spare_plan.txt)
+#   eco.tcl            repair with those parasitics, the spare flops' leaves
+#                      and the planned delay cells; the nets whose pins
+#                      changed or moved lose their wires and get new guides
+#                      in an incremental global route; every other wire
+#                      stays (5_4_eco_edit.odb, 5_4_eco_nets.txt)
 #   eco_route.tcl      detailed route of those nets only (5_4_eco_routed.odb)
 #   eco_trim.tcl       extraction again, and a Vt swap of any setup miss that
 #                      the route left, which changes no wire (5_4_eco.odb)
@@ -96,6 +98,17 @@ foreach line [split [string trim [read $plan_file]] \n] {
 }
 close $plan_file
 
+# ----------------------------------------------------------------------------- spare flop plan
+set spare_moves {}
+if {!$hold_only} {
+    set spare_file [open $::env(RESULTS_DIR)/5_4_eco_spare_plan.txt]
+    foreach line [split [string trim [read $spare_file]] \n] {
+        lassign [split $line \t] name old_net new_net
+        if {$line ne ""} { lappend spare_moves [list $name $old_net $new_net] }
+    }
+    close $spare_file
+}
+
 # ----------------------------------------------------------------------------- nothing to repair
 # A detailed route with nothing to route still builds its workers over the
 # whole die for three iterations, so a clean database is written unchanged.
@@ -106,6 +119,7 @@ set setup_floor_ps 5.0
 set hold_floor_ps 5.0
 if {!$hold_only
     && $under_target == 0
+    && [llength $spare_moves] == 0
     && [string is double -strict $one_corner_hold] && $one_corner_hold >= $hold_floor_ps
     && [string is double -strict $one_corner_setup] && $one_corner_setup >= $setup_floor_ps
     && [sta::worst_slack_cmd max] * 1e12 >= $setup_floor_ps
@@ -151,6 +165,20 @@ global_route -start_incremental
 unset_dont_use [get_lib_cells {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 
 if {!$hold_only} {
+    # Spare flops onto their planned leaves ahead of every repair, which must
+    # see the new loads
+    foreach move $spare_moves {
+        lassign $move name old_net new_net
+        set inst [$block findInst $name]
+        set net  [$block findNet $new_net]
+        if {$inst eq "NULL" || $net eq "NULL" || [[[$inst findITerm CLK] getNet] getName] ne $old_net} {
+            error "eco: spare plan entry $name $old_net $new_net does not match the database"
+        }
+        [$inst findITerm CLK] disconnect
+        [$inst findITerm CLK] connect $net
+    }
+    puts $report "spare flops moved to another clock leaf [llength $spare_moves]"
+
     # Port registers first, as the hold repair below must see their clocks
     sao::port_skew_repair 40.0
 

@@ -198,7 +198,8 @@ case $stage in
             # a note that make signoff reports as a failure at its end
             rm -f "$results"/5_4_eco.odb "$results"/5_4_eco_*.odb "$results"/5_4_eco_*.spef \
                 "$results/5_4_eco_retry.txt" "$results/5_4_eco_nets.txt" "$results/5_4_eco_swaps.txt" \
-                "$results"/5_4_eco_hold_*.txt "$eco_reports/5_4_eco.txt" "$eco_reports/5_4_eco_hold.tsv" "$failed"
+                "$results"/5_4_eco_hold_*.txt "$eco_reports/5_4_eco.txt" "$eco_reports/5_4_eco_hold.tsv" "$failed" \
+                "$results/5_4_eco_spare_plan.txt" "$eco_reports/5_4_eco_spares.txt"
             rm -rf "$readings"
             mkdir -p "$eco_reports" "$readings"
             script "$root/flow/eco_extract.tcl" "$@" || true
@@ -206,6 +207,15 @@ case $stage in
             # Delay cells for the endpoints under the hold target at FF
             eco_read before 5_3_fillcell.odb 5_4_eco_before.spef "$@"
             if ! eco_gate plan before; then
+                eco_fail "the final stage takes the routed database as it was"
+                exit 0
+            fi
+
+            # Spare flops whose clock arrival misses the spare check's bar
+            script "$root/flow/eco_spares.tcl" "$@" || true
+            if [[ ! -e $results/5_4_eco_spare_plan.txt ]]; then
+                echo "the spare flop plan was not written, see logs/asap7/sao_engine/$variant/eco_spares.log" \
+                    >"$readings/gate.txt"
                 eco_fail "the final stage takes the routed database as it was"
                 exit 0
             fi

@@ -156,7 +156,15 @@ These were found by probes, runs or reasoning and are not yet fixed.
   flip-flop on an existing leaf of its branch after the tree is built
   passed 90 of 108 in a lab copy of run 19, so that change was not kept.
   The misses lie where the branch's nearest registers are far from the
-  group, in the empty south-west of the band.
+  group, in the empty south-west of the band. The repair on the routed
+  database now moves a spare flip-flop that misses its bar onto a leaf of
+  its branch whose predicted arrival lies inside it (`flow/eco_spares.tcl`).
+  On run 20's routed database it plans 7 of the 21 and finds no leaf for
+  14: the twelve without a register of their branch in reach, whose
+  nearest fitting leaves would need stubs of 38 um or more and land too
+  late, and the two flip-flops of spare_00, whose only registers in reach
+  are on the port register chains, which the repair leaves alone because
+  of the port skew limit. This has not yet been laid out.
 - With both corners loaded, the port budgets count from one reference
   register for both corners, and port paths read 3.3 ps (run 18) to
   14.5 ps (run 20) away from the one-corner figures of the sign-off. The
@@ -285,7 +293,7 @@ generated result and is never committed.
 | `make sustained` | the workload run on a stream of 134 CTUs back to back (`scripts/sustained_latency.py`), for the sustained CTU period and decision latency; outside CI |
 | `make function` | `signoff run --only lock,design,bench` |
 | `make synth floorplan place cts route final` | the flow, one stage after another; the spare cells are placed in the global placement step (`flow/spares.tcl`) |
-| `make eco` | repair on the routed database, the stage between `route` and `final`: extraction, one-corner readings of hold at FF and setup at SS (`flow/eco_hold_read.tcl`) and the delay-cell plan (`flow/eco_hold_gate.py`), repair (`flow/eco.tcl`), detailed route of the touched nets with every other wire held (`flow/eco_route.tcl`, `flow/clock_wires.tcl`; if it does not complete, every signal wire is routed again with the clock wires held), extraction again and a Vt-swap trim (`flow/eco_trim.tcl`, `flow/eco_swap.tcl`), the readings again and the gate, and one more round of delay cells only if an endpoint is left under the target |
+| `make eco` | repair on the routed database, the stage between `route` and `final`: extraction, one-corner readings of hold at FF and setup at SS (`flow/eco_hold_read.tcl`) and the delay-cell plan (`flow/eco_hold_gate.py`), the spare flip-flop plan (`flow/eco_spares.tcl`), repair (`flow/eco.tcl`), detailed route of the touched nets with every other wire held (`flow/eco_route.tcl`, `flow/clock_wires.tcl`; if it does not complete, every signal wire is routed again with the clock wires held), extraction again and a Vt-swap trim (`flow/eco_trim.tcl`, `flow/eco_swap.tcl`), the readings again and the gate, and one more round of delay cells only if an endpoint is left under the target |
 | `make handoff` | builds the hand-off views from the final database into `build/handoff` and checks the LEF abstract and the Liberty models |
 | `make spares`, `make spares-test` | the spare check on the final database; the same check on damaged copies, each of which must fail its item |
 | `make power-groups` | the sign-off's power per instance by cell group, with the SRAM allowance on its own line, and a table it cannot read that must fail |
