@@ -206,28 +206,31 @@ if {!$hold_only} {
 
     # Useful skew. A register under the setup margin in the routed database
     # takes a buffer in front of its clock pin, which delays its capture by
-    # about 15 ps at SS, when the paths it launches and the hold at its
-    # inputs have room for it. The candidates are read before the repairs
-    # above, whose gains on them the touched-net route undid in run 20: its
-    # worst path, into u_stats.sum_acc[205], read 18 ps in this session after
-    # them and 1.2 ps once routed. That path was captured 99 ps before it was
-    # launched.
-    set skew_room_ps 40.0
-    set skew_master  BUFx2_ASAP7_75t_L
+    # about 15 ps at SS and 10 ps at FF, when the paths it launches and the
+    # hold at its inputs have room for it. The candidates are read before
+    # the repairs above, whose gains on them the touched-net route undid in
+    # run 20: its worst path, into u_stats.sum_acc[205], read 18 ps in this
+    # session after them and 1.2 ps once routed. That path was captured
+    # 99 ps before it was launched.
+    set skew_setup_room_ps 40.0
+    set skew_hold_room_ps  20.0
+    set skew_master        BUFx2_ASAP7_75t_L
     set dbu [$block getDbUnitsPerMicron]
     set skewed 0
     foreach entry $skew_candidates {
         lassign $entry inst setup
         set clock [$inst findITerm CLK]
         set clock_pin [get_pins [$inst getName]/CLK]
+        # A path end lives only until the next search
         set launched [lindex [find_timing_paths -from $clock_pin -path_delay max -corner slow -group_path_count 1] 0]
+        set launched [expr {$launched eq "" ? "" : [get_property $launched slack]}]
         set hold 1e9
         foreach input {D SI} {
             set slack [sao::pin_slack [get_pins [$inst getName]/$input] min fast]
             if {$slack ne ""} { set hold [expr {min($hold, $slack)}] }
         }
-        set launched_text [expr {$launched eq "" ? "none" : [format "%.2f ps" [get_property $launched slack]]}]
-        if {($launched ne "" && [get_property $launched slack] < $skew_room_ps) || $hold < $skew_room_ps} {
+        set launched_text [expr {$launched eq "" ? "none" : [format "%.2f ps" $launched]}]
+        if {($launched ne "" && $launched < $skew_setup_room_ps) || $hold < $skew_hold_room_ps} {
             puts $report [format "useful skew: %s setup %.2f ps left, launched paths %s, hold %.2f ps" \
                 [$inst getName] $setup $launched_text $hold]
             continue
