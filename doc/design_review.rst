@@ -361,17 +361,18 @@ sign-off's bench check runs. ``make sim`` also runs the case
 |     | least 84 um from a group, against about 30   |          | often: 54 groups, 1,026 cells (b907c86).   | worst 25.32 um. Not yet run on a   |
 |     | um.                                          |          |                                            | final database.                    |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
-| 42  | A spare flip-flop on an ungated leaf cannot  | Serious  | One flip-flop of each group on the largest | Open. Run 20 final database: 21 of |
+| 42  | A spare flip-flop on an ungated leaf cannot  | Serious  | One flip-flop of each group on the largest | Open. Run 21 final database: 14 of |
 |     | replace a gated register at FF: an ungated   |          | gated branch within 30 um, two HB4xp67     | 108 spare flip-flops fail the      |
-|     | spare launching 22.6 ps ahead of a column-1  |          | delay cells in each group, and the spare   | arrival item (12 on leaves that    |
-|     | capture misses the +5 ps hold target by      |          | check compares each spare flip-flop's FF   | carry no register of their branch, |
-|     | about 7 ps.                                  |          | arrival with the registers of its branch   | 9 outside the span of their        |
-|     |                                              |          | in reach.                                  | branch's registers in reach; run   |
-|     |                                              |          |                                            | 19: 19). A gated flip-flop moved   |
-|     |                                              |          |                                            | to the ungated leaf fails it       |
-|     |                                              |          |                                            | (bad-input test, 15 of 16 cases    |
-|     |                                              |          |                                            | pass, the miss being the good      |
-|     |                                              |          |                                            | database).                         |
+|     | spare launching 22.6 ps ahead of a column-1  |          | delay cells in each group, and the spare   | arrival item (12 with no register  |
+|     | capture misses the +5 ps hold target by      |          | check compares each spare flip-flop's FF   | of their branch within 30 um or on |
+|     | about 7 ps.                                  |          | arrival with the registers of its branch   | their leaf, and spare_00's two,    |
+|     |                                              |          | in reach. The repair on the routed         | whose registers in reach are on    |
+|     |                                              |          | database moves a spare flip-flop that      | port chains; run 20: 21). The 7    |
+|     |                                              |          | misses its bar onto a fitting clock leaf   | that the repair moved pass. A      |
+|     |                                              |          | of its branch (flow/eco_spares.tcl).       | gated flip-flop moved to the       |
+|     |                                              |          |                                            | ungated leaf fails it (bad-input   |
+|     |                                              |          |                                            | test, 15 of 16 cases pass, the     |
+|     |                                              |          |                                            | miss being the good database).     |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
 | 43  | Retiring the ECO 1 stage removed the checks  | Serious  | Release 1.1's LEF abstract committed as    | Sign-off faults 4 of 4 on the main |
 |     | behind the drop-in claim: no 1.1 abstract    |          | the reference and held equal by            | configuration (lock, design,       |

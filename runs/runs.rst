@@ -52,6 +52,8 @@ Run   RTL          Stage        WNS, ps    TNS, ns    Hold     Overflow   DRC   
 20    ``2f5b518``  global route +9.0       0          --       0          --    92,549       run20_release.rst
 20    ``2f5b518``  ECO route    --         --         --       --         0     92,549       run20_release.rst
 20    ``2f5b518``  sign-off     +2.1       0          0        0          0     92,549       run20_release.rst
+21    ``d4bab5f``  ECO route    --         --         --       --         0     92,549       run21_eco.rst
+21    ``d4bab5f``  sign-off     +8.3       0          0        0          0     92,549       run21_eco.rst
 ===== ============ ============ ========== ========== ======== ========== ===== ============ ==================================
 
 Run 11 was stopped in global routing (its port chains, see the record).
@@ -123,3 +125,9 @@ The landing checks passed 13 of 13 on ``3fbbb23`` (the repaired RTL with
 its bench) in 19 min 23 s, beside run 20's global and detailed route, and
 13 of 13 on ``e50d003`` (run 20's record) in 19 min 7 s on an otherwise
 idle machine.
+
+Run 21 runs the repair on run 20's routed database again with the late
+port-register step, useful skew and the spare flip-flop plan of
+``d4bab5f``, and every stage after it, in run 20's build folder; the
+stages before the repair were not rebuilt. Its sign-off met the port skew
+and failed only on the pending row left for it, which ``f4191e7`` removes.
