@@ -131,3 +131,6 @@ port-register step, useful skew and the spare flip-flop plan of
 ``d4bab5f``, and every stage after it, in run 20's build folder; the
 stages before the repair were not rebuilt. Its sign-off met the port skew
 and failed only on the pending row left for it, which ``f4191e7`` removes.
+
+The landing checks passed 13 of 13 on ``d68baca`` (run 21's record) in
+26 min 56 s on an otherwise idle machine.
