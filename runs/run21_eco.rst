@@ -105,8 +105,10 @@ the same build (its own output folder) then gave::
     OPEN  equiv        5 of 6 items passed, 64 s
     SIGNOFF PARTIAL sao_engine (not signed off): 1 passed; open: equiv; not run: lock, design, ...
 
-With every other check of the whole run passed, the full verdict on this
-build is expected to be SIGNOFF OPEN, which was not run. ``equiv`` again leaves the 43
+The whole sign-off then ran again on the same build at ``f4191e7`` (its
+own output folder, 08:31 to 09:12)::
+
+    SIGNOFF OPEN sao_engine (not signed off): 30 passed; open: equiv; not applicable: frozen, antenna, levels ``equiv`` again leaves the 43
 gated spare flip-flops undecided under signoff 1.6d, as the 'tool:' row
 in ``signoff/pending`` says.
 

@@ -80,8 +80,8 @@ it in the same build folder (`runs/run21_eco.rst`). Its whole sign-off
 met every limit: port skew 39.46 ps at SS, setup +8.3 ps at SS, hold
 +5.7 ps at FF, record 20 of 20. It ended SIGNOFF FAIL only on the pending
 row that run 20 had left for the port skew, which `f4191e7` removes
-(`--only clocks,equiv` on the same build then passed clocks and left
-equiv open). The
+(the whole sign-off run again on the same build then gave SIGNOFF OPEN,
+30 passed, equiv open). The
 equivalence check still leaves the 43 spare flip-flops on gated branches
 undecided under signoff 1.6d, a limit of the check listed in
 `signoff/pending`, so the verdict cannot be SIGNOFF PASS. The spare
