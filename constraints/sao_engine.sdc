@@ -162,8 +162,10 @@ if {$sdc_mode ne "shift"} {
     set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
     # Functional reset has no hold check (see above)
     set_false_path -hold -from [get_ports rst_n]
-    # fab_rst_n is asserted asynchronously and reaches the slave through a
-    # two-flop synchronizer in fab_clk, so it takes the same bound
+    # fab_rst_n is asserted asynchronously and released synchronously to
+    # fab_clk. It reaches the slave through a two-flop synchronizer in
+    # fab_clk and, as their synchronous reset, the hreadyout and hresp
+    # registers, so it takes the same bound
     set_max_delay 941 -ignore_clock_latency -from [get_ports fab_rst_n]
     # Asynchronous assertion has no hold check (see above)
     set_false_path -hold -from [get_ports fab_rst_n]

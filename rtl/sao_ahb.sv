@@ -57,7 +57,8 @@ module sao_ahb (
 
   // ---------------------------------------------------------------- fabric reset
   // fab_rst_n falls at any time, and the master's outputs change with it,
-  // so the pin is seen only through a synchronizer. An access goes ahead
+  // so the access logic sees the pin only through a synchronizer (the
+  // response registers below also take the pin itself). An access goes ahead
   // only if the reset was seen high at its address edge and at the two edges
   // after it, which proves that its address, write flag and data were all
   // driven before any fall.
@@ -158,10 +159,27 @@ module sao_ahb (
   // An access taken in the first cycle after the reset is released is fresh
   // at the next edge, which still sees the reset, so it is kept
   always_ff @(posedge fab_clk) begin
-    waiting   <= accept | (waiting & !refuse & !launch & !cancel);
-    launched  <= launch | (live & !complete & !abort);
-    hreadyout <= !(accept | (waiting & !cancel) | (live & !okay_done));
-    hresp     <= !cancel & (refuse | abort | (complete & resp_error) | (hresp & !hreadyout));
+    waiting  <= accept | (waiting & !refuse & !launch & !cancel);
+    launched <= launch | (live & !complete & !abort);
+  end
+
+  // The response registers take fab_rst_n itself as a synchronous reset, as
+  // AHB-Lite asks of a slave in reset: the outputs registered at the first
+  // edge that samples the pin low are hreadyout = 1 and hresp = 0, and they
+  // stay so until the release, whatever the access that the reset cut. The
+  // release is synchronous to fab_clk and timed. A fall that meets an edge
+  // may leave the two registers unsettled for that edge only, while the
+  // master is in reset, and the next edge samples the pin low. By the first
+  // edge after the release the synchronizer shows the reset, so the cut
+  // access is cancelled there and cannot raise an ERROR or a wait of its own.
+  always_ff @(posedge fab_clk) begin
+    if (!fab_rst_n) begin
+      hreadyout <= 1'b1;
+      hresp     <= 1'b0;
+    end else begin
+      hreadyout <= !(accept | (waiting & !cancel) | (live & !okay_done));
+      hresp     <= !cancel & (refuse | abort | (complete & resp_error) | (hresp & !hreadyout));
+    end
   end
 
   sao_clock_gate u_read_gate (
