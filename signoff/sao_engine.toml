@@ -158,6 +158,12 @@ modes  = ["func"]
 reason = "the core reset pin is synchronized by two flops into clk and into fab_clk"
 
 [[crossing]]
+scheme = "other"
+from   = ["fab_rst_n"]
+to     = ["u_ahb.hreadyout", "u_ahb.hresp"]
+reason = "the AHB-Lite response registers take the fabric reset pin itself as a synchronous reset, so that they show hreadyout 1 and hresp 0 from the first edge that samples it low; the release is synchronous to fab_clk and timed, and a fall that meets an edge can leave them unsettled for that edge only, while the master is in reset"
+
+[[crossing]]
 scheme = "reset"
 from   = ["fab_rst_n"]
 reason = "the fabric reset pin is asserted asynchronously and reaches the AHB-Lite slave only through a two-flop synchronizer in fab_clk"
