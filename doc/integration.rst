@@ -330,13 +330,14 @@ fab_rst_n   asynchronously in step with fab_clk  2 ``fab_clk`` cycles
 and both output queues. It takes effect, and ends, up to three edges of each
 clock after the pin changes, and while it is in effect every AHB-Lite access
 ends in ERROR. ``fab_rst_n`` resets only the AHB-Lite slave, as HRESETn does.
-It reaches the slave through a two-flop synchronizer and, like ``rst_n``,
-is bounded to one core period inside the block, so the chip needs to time
-neither edge against ``fab_clk``. An access in the first cycle after it
-rises is taken, one edge later when the reset cut an access in flight and
-lasted its minimum. Unlike the AHB-Lite rule, ``hreadyout`` can stay at 0
-for up to two ``fab_clk`` edges into the reset, while the master is in reset
-too.
+It reaches the access logic through a two-flop synchronizer, and the
+``hreadyout`` and ``hresp`` registers directly as their synchronous reset,
+so the slave shows ``hreadyout`` = 1 and ``hresp`` = 0 from the first
+``fab_clk`` edge that samples the reset low. Inside the block the pin is
+bounded to one core period (941 ps), like ``rst_n``. The fall needs no
+timing, but the release must reach the pin within 1.0 ns of a ``fab_clk``
+edge, which a reset released in step with ``fab_clk`` meets. An access in
+the first cycle after the release is taken.
 
 7. Scan
 =======

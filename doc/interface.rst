@@ -56,11 +56,13 @@ scan_out        out   8       south  both     Scan chain outputs
 =============== ===== ======= ====== ======== ==========================================
 
 Every functional output is driven directly by a flip-flop. Every input goes
-directly to its first flip-flop, with two exceptions. ``ec_ready`` and
+directly to its first flip-flop, with three exceptions. ``ec_ready`` and
 ``sf_ready`` only drive their own link's valid flags, release flag and
 output-register load enable, and
 the AHB-Lite address-phase decode (``hsel``, ``htrans[1]``, ``hready``) feeds
 the data-phase registers, including the one that drives ``hreadyout``.
+``fab_rst_n`` goes to its synchronizer and, as their synchronous reset, to
+the ``hreadyout`` and ``hresp`` registers (section 13).
 ``scan_out`` is tied low in RTL and is driven by the scan chains after
 stitching. ``scan_en`` and ``test_mode`` must be 0 in functional operation.
 
@@ -645,13 +647,18 @@ that clears every register, the ERROR that ends a pending access, and the
 return of that handshake to idle before the core leaves reset.
 
 ``fab_rst_n`` is asserted asynchronously and released synchronously to
-``fab_clk``, as HRESETn is. It reaches the AHB-Lite slave only through a
-two-flop synchronizer in ``fab_clk``. The slave takes an address phase
-whatever the synchronizer shows, so an access in the first cycle after the
-reset rises is accepted. It may wait for the previous handshake to return to
-idle, and its address phase is held one edge longer when the reset cut an
-access in flight and was sampled low at only two edges, because ``hreadyout``
-is then still 0 at the first edge after the release. An access raises its
+``fab_clk``, as HRESETn is. The registers that drive ``hreadyout`` and
+``hresp`` take the pin itself as a synchronous reset, so the outputs
+registered at the first edge that samples it low, and at every later edge
+until the release, are ``hreadyout`` = 1 and ``hresp`` = 0, whatever access
+the reset cut. Because the release also reaches these two registers, it must
+arrive at the pin within 1.0 ns of a ``fab_clk`` edge (the 2.0 ns period
+less the block's bound of 941 ps).
+
+The access logic sees the pin only through a two-flop synchronizer in
+``fab_clk``. The slave takes an address phase whatever the synchronizer
+shows, so an access in the first cycle after the reset rises is accepted. It
+may wait for the previous handshake to return to idle. An access raises its
 request only after the synchronizer has shown the reset high at the access's
 address-phase edge and at the next two edges, which adds three wait states to
 every access. A reset that the synchronizer shows at any of these edges
@@ -662,13 +669,11 @@ A write that is in flight when ``fab_rst_n`` falls therefore completes
 entirely or not at all, and never at another address or with other data,
 because the request's address, data and write flag have no reset, load only
 when an access is accepted, and reach the register file only from an access
-whose address and data were sampled before the reset fell. The slave is back
-at ``hreadyout`` = 1 and ``hresp`` = 0 with no access pending at the second
-edge after the first edge that samples the reset low. With the minimum low
-time of 2 ``fab_clk`` cycles, that is no later than the first edge after the
-release. Until then ``hreadyout`` can stay at 0 from an access that the
-reset cut, although AHB-Lite expects it at 1 during reset. The master is in
-reset over those edges and samples nothing.
+whose address and data were sampled before the reset fell. With the minimum
+low time of 2 ``fab_clk`` cycles the synchronizer shows the reset by the
+first edge after the release, which cancels the access that the reset cut.
+That edge therefore answers OKAY, and no wait or ERROR of the cut access
+follows it.
 
 With ``test_mode`` at 1 both synchronizers of ``rst_n`` are bypassed, so the
 core reset follows ``rst_n`` directly and scan capture controls it.
