@@ -7,7 +7,7 @@ The plan of ``sao_engine`` was reviewed twice, the plan of change ECO 1
 fault that the reviews showed with a failing case, rows 1 to 13 from the
 first review, rows 14 to 17 from the second, rows 31 to 37 from the review
 of ECO 1 and rows 41 to 47 from the review of release 1.2, and in rows 18
-to 30 and 38 to 40 the faults that later tests, probes and flow runs
+to 30, 38 to 40 and 48 the faults that later tests, probes and flow runs
 showed, each with its severity, its fix and the test or run that shows the
 fix, or what is still open. A bench run is one of
 the twelve runs of the top-level testbench (``sao_engine_tb``) that the
@@ -404,4 +404,12 @@ sign-off's bench check runs. ``make sim`` also runs the case
 |     | ECO edit's delay cell.                       |          | fails when an endpoint stays under the     | (16.2 ps estimated). Run 19: 81    |
 |     |                                              |          | target (2af4bc8).                          | endpoints planned; sign-off hold   |
 |     |                                              |          |                                            | at FF not yet measured.            |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| 48  | With fab_rst_n low the slave kept hreadyout  | Serious  | The hreadyout and hresp registers take     | Bench run fab_reset: 42 accesses   |
+|     | at 0 for up to two edges from the access     |          | fab_rst_n as their synchronous reset and   | cut at their address edge by       |
+|     | that the reset cut, and a refused access     |          | show 1 and 0 from the first edge that      | resets sampled low at 2, 3, 4 and  |
+|     | began its ERROR response during the reset.   |          | samples it low (8919cb5). The access logic | 6 edges, judged at every edge. It  |
+|     | After a minimum reset its second cycle met   |          | keeps the synchronizer, which shows the    | passes on the RTL and fails on the |
+|     | the master's first cycle (AMBA 3 AHB-Lite,   |          | reset by the first edge after the release. | slave before the fix (hreadyout 0  |
+|     | section 7.1.2).                              |          |                                            | at E2, ERROR at E3).               |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+

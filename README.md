@@ -274,6 +274,15 @@ These were found by probes, runs or reasoning and are not yet fixed.
   either; the cause was not traced. Run 18 then repeated run 17: its
   `3_place.odb`, `4_cts.odb`, `5_2_route.odb` and `6_final.odb` of
   1.0.1 have run 17's checksums (`5_1_grt.odb` does not, untraced).
+- A write cut by `fab_rst_n` lands whole only if the fall reaches the
+  first stage of the reset synchronizer no later than the master's
+  reset-driven change of `hwdata` reaches the write-data register at the
+  first data-phase edge. The constraints bound `fab_rst_n` to 941 ps and
+  let `hwdata` arrive with no delay, so they do not hold this order, and
+  the zero-delay bench changes both at the same instant. This was found
+  by reasoning and has no constraint, proof or measured figure yet. A
+  fall that meets a `fab_clk` edge, which can leave the `hreadyout` and
+  `hresp` registers unsettled for that edge, is not simulated either.
 - The table of every cycle with `smp_ready` at 0 (Interface
   Specification, section 11) was written from the ready equation in
   `rtl/sao_input.sv`. No test checks that the list is complete; the bench
