@@ -3,7 +3,7 @@
 # =============================================================================
 
 # Reads the ECO's routed database with its own extraction
-# (5_4_eco_after.spef, from eco_extract.tcl in a session of its own) and
+# (ECO_TRIM_SPEF, from eco_extract.tcl in a session of its own) and
 # writes the swaps to 5_4_eco_swaps.txt, which eco_swap.tcl applies to the
 # routed database in a plain session. The resizer needs the incremental
 # global route open, and closing it removed the wires of every net on a
@@ -27,8 +27,13 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 set ::clock_tree_built 1
 read_sdc $::env(SAO_SDC_FILE)
+# Round 1 reads 5_4_eco_after.spef, the second round its own extraction
+set spef 5_4_eco_after.spef
+if {[env_var_exists_and_non_empty ECO_TRIM_SPEF]} {
+    set spef $::env(ECO_TRIM_SPEF)
+}
 foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_after.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/$spef
 }
 set report [open $::env(REPORTS_DIR)/5_4_eco.txt a]
 
@@ -74,6 +79,23 @@ if {$setup >= $trim_below_ps} {
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [$inst getMaster]
     }
+
+    # The dont-use list bars the delay cells' faster flavours, so the resizer
+    # took a BUFx4 for an HB4xp67 on a setup path, which the check below
+    # undid. The delay cells in use may take their own faster flavours.
+    set freed {}
+    foreach master [lsort -unique [dict values $masters]] {
+        if {![regexp {^(HB[0-9]xp67_ASAP7_75t_)(L|R)$} [$master getName] -> stem]} continue
+        set twin [[ord::get_db] findMaster ${stem}SL]
+        if {$twin ne "NULL"} {
+            dict set freed [$twin getName] 1
+        }
+    }
+    if {[dict size $freed] > 0} {
+        unset_dont_use [dict keys $freed]
+    }
+    puts $report "trim: [dict size $freed] delay cell flavours freed: [lsort [dict keys $freed]]"
+
     # The resizer's callbacks mark the swapped cells' nets for the global
     # router, which must be open (without it, the swap crashed in
     # GlobalRouter::addDirtyNet). Only guides change; no wire is touched.

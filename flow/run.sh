@@ -142,7 +142,17 @@ eco_hold_round() {
     fi
     script "$root/flow/eco_extract.tcl" ECO_EXTRACT_DB=5_4_eco_routed.odb \
         ECO_EXTRACT_SPEF=5_4_eco_after2.spef "$@" || true
-    cp "$results/5_4_eco_routed.odb" "$results/5_4_eco.odb"
+
+    # This route moves paths too, so the round ends with the trim, as round 1
+    # does
+    rm -f "$results/5_4_eco_swaps.txt"
+    script "$root/flow/eco_trim.tcl" ECO_TRIM_SPEF=5_4_eco_after2.spef "$@" || true
+    if [[ -e $results/5_4_eco_swaps.txt ]]; then
+        script "$root/flow/eco_swap.tcl" "$@" || true
+    fi
+    if [[ ! -s $results/5_4_eco.odb || $results/5_4_eco.odb -ot $results/5_4_eco_routed.odb ]]; then
+        cp "$results/5_4_eco_routed.odb" "$results/5_4_eco.odb"
+    fi
     eco_read after2 5_4_eco.odb 5_4_eco_after2.spef "$@"
 }
 
