@@ -315,7 +315,7 @@ generated result and is never committed.
 | `make sustained` | the workload run on a stream of 134 CTUs back to back (`scripts/sustained_latency.py`), for the sustained CTU period and decision latency; outside CI |
 | `make function` | `signoff run --only lock,design,bench` |
 | `make synth floorplan place cts route final` | the flow, one stage after another; the spare cells are placed in the global placement step (`flow/spares.tcl`) |
-| `make eco` | repair on the routed database, the stage between `route` and `final`: extraction, one-corner readings of hold at FF and setup at SS (`flow/eco_hold_read.tcl`) and the delay-cell plan (`flow/eco_hold_gate.py`), the spare flip-flop plan (`flow/eco_spares.tcl`), repair (`flow/eco.tcl`, with the late port registers of `flow/eco_port_clocks.tcl` and useful skew), detailed route of the touched nets with every other wire held (`flow/eco_route.tcl`, `flow/clock_wires.tcl`; if it does not complete, every signal wire is routed again with the clock wires held), extraction again and a Vt-swap trim (`flow/eco_trim.tcl`, `flow/eco_swap.tcl`), the readings again and the gate, and one more round of delay cells only if an endpoint is left under the target |
+| `make eco` | repair on the routed database, the stage between `route` and `final`: extraction, one-corner readings of hold at FF and setup at SS (`flow/eco_hold_read.tcl`) and the delay-cell plan (`flow/eco_hold_gate.py`), the spare flip-flop plan (`flow/eco_spares.tcl`), repair (`flow/eco.tcl`, with the late port registers of `flow/eco_port_clocks.tcl` and useful skew), detailed route of the touched nets with every other wire held (`flow/eco_route.tcl`, `flow/clock_wires.tcl`; if it does not complete, every signal wire is routed again with the clock wires held), extraction again and a Vt-swap trim (`flow/eco_trim.tcl`, `flow/eco_swap.tcl`), the readings again and the gate, and one more round of delay cells only if an endpoint is left under the target, which ends with its own trim (the trim may give a delay cell its SLVT flavour) |
 | `make handoff` | builds the hand-off views from the final database into `build/handoff` and checks the LEF abstract and the Liberty models |
 | `make spares`, `make spares-test` | the spare check on the final database; the same check on damaged copies, each of which must fail its item |
 | `make power-groups` | the sign-off's power per instance by cell group, with the SRAM allowance on its own line, and a table it cannot read that must fail |
