@@ -54,6 +54,9 @@ Run   RTL          Stage        WNS, ps    TNS, ns    Hold     Overflow   DRC   
 20    ``2f5b518``  sign-off     +2.1       0          0        0          0     92,549       run20_release.rst
 21    ``d4bab5f``  ECO route    --         --         --       --         0     92,549       run21_eco.rst
 21    ``d4bab5f``  sign-off     +8.3       0          0        0          0     92,549       run21_eco.rst
+22    ``8919cb5``  global route +10.1      0          --       0          --    92,742       run22_release.rst
+22    ``af09ddc``  ECO route    --         --         --       --         0     92,742       run22_release.rst
+22    ``af09ddc``  sign-off     +8.2       0          0        0          0     92,742       run22_release.rst
 ===== ============ ============ ========== ========== ======== ========== ===== ============ ==================================
 
 Run 11 was stopped in global routing (its port chains, see the record).
@@ -134,3 +137,11 @@ and failed only on the pending row left for it, which ``f4191e7`` removes.
 
 The landing checks passed 13 of 13 on ``d68baca`` (run 21's record) in
 26 min 56 s on an otherwise idle machine.
+
+Run 22 is the layout of the sources with the AHB-Lite reset repair
+(``8919cb5``) on a clean clone. The second round of its repair on the
+routed database had no trim; ``73d20e7`` adds it, and that trim, the
+final stage and the sign-off ran at ``af09ddc``. The DRC column counts
+judged DRC markers; the routing and LVS checks found one short that the
+router had not marked (the record).
+

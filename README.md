@@ -9,10 +9,10 @@ merge with the left and up CTUs, and sends one decision per CTU to the
 entropy coder and one to the SAO filter. It is one flat block in ASAP7 with
 16 SRAM macros, closed at 941 ps (1.0625 GHz) at the SS corner.
 
-![Final placement of run 21 by unit, with the SRAM macros, the spare groups and the pins](doc/layout_units.png)
+![Final placement of run 22 by unit, with the SRAM macros, the spare groups and the pins](doc/layout_units.png)
 
-The picture is the final placement of run 21, run 20's layout of the
-repaired RTL after the repair on the routed database was run again, drawn
+The picture is the final placement of run 22, the layout of release
+1.2's sources with the AHB-Lite reset repair, drawn
 by `scripts/layout_units.py` (`make layout-picture`), with the
 54 spare-cell groups ringed. Cells that synthesis left without a unit name
 are given the unit of the nets they touch, which put about 3% of a test
@@ -36,7 +36,7 @@ build or CI. They are kept in `eco/eco1` and run at commit `04d3f6a`
 (`eco/eco1/README.md`). Release 1.0.1 (`590ea96`, run 14) stays signed
 off for a chip that does not take the change.
 
-**Release 1.2 is laid out (runs 20 and 21) but not signed off.** It is the next
+**Release 1.2 is laid out (run 22) but not signed off.** It is the next
 implementation of the block from its sources, with the same limits,
 outline, pins, pin order, macro placement, power grid and M7 reservation
 as release 1.1, and its LEF abstract equals 1.1's:
@@ -45,7 +45,7 @@ as release 1.1, and its LEF abstract equals 1.1's:
   cut-bit faults are faults of `signoff/sao_engine.toml`.
 - A write met by a falling `fab_rst_n` in its data phase landed in 1.1
   with data that software never wrote. `fab_rst_n` now reaches the
-  AHB-Lite slave only through a two-flop synchronizer, the request's
+  slave's access logic only through a two-flop synchronizer, the request's
   address, data and write flag load only when an access is accepted, and
   a request is raised only once the synchronizer has shown the reset high
   at the access's address edge and the two edges after it (three more
@@ -81,68 +81,67 @@ as release 1.1, and its LEF abstract equals 1.1's:
   spare check's arrival bar onto a clock leaf of its branch that fits
   (`flow/eco_spares.tcl`).
 
-Run 20 laid out the repaired RTL once, on a clean clone
-(`runs/run20_release.rst`). Its sign-off failed on the port skew at SS
-(48.09 ps against 47.05 ps, `u_input.port_valid`), and setup was +2.1 ps,
-under the release's own margin of +5 ps. Run 21 ran the repair on run
-20's routed database again, with the steps above, and every stage after
-it in the same build folder (`runs/run21_eco.rst`). Its whole sign-off
-met every limit: port skew 39.46 ps at SS, setup +8.3 ps at SS, hold
-+5.7 ps at FF, record 20 of 20. It ended SIGNOFF FAIL only on the pending
-row that run 20 had left for the port skew, which `f4191e7` removes
-(the whole sign-off run again on the same build then gave SIGNOFF OPEN,
-30 passed, equiv open). The
-equivalence check still leaves the 43 spare flip-flops on gated branches
-undecided under signoff 1.6d, a limit of the check listed in
-`signoff/pending`, so the verdict cannot be SIGNOFF PASS. The spare
-check's arrival item fails for 14 of 108 spare flip-flops, so `make
-signoff` ends non-zero. Release 1.2 becomes a release only when `make
-signoff` on a clean checkout ends with status 0.
+Runs 20 and 21 laid out release 1.2 before the AHB-Lite reset repair
+(`runs/run20_release.rst`, `runs/run21_eco.rst`). Run 22 is the one
+layout of the sources with that repair, on a clean clone of `8919cb5`
+(`runs/run22_release.rst`). The second round of its repair on the routed
+database left -1.6 ps of setup at SS, which `73d20e7` mends with a Vt
+swap of a delay cell. That round's trim ran by hand on run 22's database
+as `make eco` now runs it, and the final stage and `make signoff` ran
+after it. Run 22 meets every timing, clock, power and DRC limit (setup
++8.2 ps at SS, hold +8.0 ps at FF, port skew 17.00 ps at SS), but its
+sign-off ends SIGNOFF FAIL on one short in the routed database: the
+repair placed a hold buffer under two wires that its route held, and
+joined the buffer's input to both (the routing and LVS checks, listed in
+`signoff/pending` with the cause). The equivalence check still leaves the
+spare flip-flops on gated branches undecided under signoff 1.6d, a limit
+of the check also listed there, and the spare check's arrival item fails
+for 10 of 108 spare flip-flops. Release 1.2 becomes a release
+only when `make signoff` on a clean checkout ends with status 0.
 
 ## Targets and results
 
-The table gives run 21's figures, run 20's layout of release 1.2's
-sources after run 21's repair on the routed database, which is not signed
-off. Every figure names the run that gave it. Runs are listed in
-`runs/runs.rst`, and each has its record there (run 21 in
-`runs/run21_eco.rst`, run 20 in `runs/run20_release.rst`, release 1.1's
-run 18 in
-`runs/run18_release.rst`). SRAM-based figures rest on the kit's abstract,
+The table gives run 22's figures, the layout of release 1.2's sources
+with the AHB-Lite reset repair, which is not signed off. Every figure
+names the run that gave it. Runs are listed in `runs/runs.rst`, and each
+has its record there (run 22 in `runs/run22_release.rst`, runs 20 and 21
+in `runs/run20_release.rst` and `runs/run21_eco.rst`, release 1.1's run
+18 in `runs/run18_release.rst`). SRAM-based figures rest on the kit's abstract,
 typical-only fakeram views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained CTU period | at most 800 cycles (6,144/LANES + 32), 1,085 for 8K120 | 774 cycles, also over 134 CTUs back to back | run 21 sign-off, bench; `make sustained` |
-| Decision latency | each link beat by max(t_end + 768, t_prev + 1) | every beat of every bench run within it; worst 260 cycles in the workload case, 336 over 134 CTUs back to back; header-only CTUs in a row 537 cycles inside; 25 stall scenarios of `stall_recovery` pass | run 21 sign-off, bench; `make sustained` |
+| Sustained CTU period | at most 800 cycles (6,144/LANES + 32), 1,085 for 8K120 | 774 cycles, also over 134 CTUs back to back | run 22 sign-off, bench; `make sustained` |
+| Decision latency | each link beat by max(t_end + 768, t_prev + 1) | every beat of every bench run within it; worst 260 cycles in the workload case, 336 over 134 CTUs back to back; header-only CTUs in a row 537 cycles inside; 25 stall scenarios of `stall_recovery` pass | run 22 sign-off, bench; `make sustained` |
 | Window read latency | at most 6 cycles | 6 cycles | `make window` |
 | Lanes | 6 to 10, planned 8 | 8 | `sao_pkg` |
-| Testbench | every run passes | 12 of 12 (bench 16 of 16 items, 5.1 s of simulation); `make sim` 13 of 13 | run 21 sign-off, bench |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | run 21 sign-off, mutants |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches | run 21 sign-off, coverage |
-| Standard cells | about 50,000 (ceiling 100,000) | 92,549 after synthesis (87,640 logic, run 20), 104,558 placed | run 21 sign-off, size and placement |
-| Die | 2:1, at most 73,291 um2 | 382.86 x 191.43 um (73,291 um2), utilization 50.6% | run 21 sign-off, placement |
-| Setup at SS, routed | slack >= 0; the release's own margin +5 ps | +8.3 ps (func, `u_search.eval_rate_step[2]` to `u_search.g_eval[15].u_evaluator.increment[25]`); +278 ps (shift) | run 21 sign-off, slack |
-| Hold, routed, every corner and mode | slack >= 0; own margin +5 ps at FF | +5.7 ps at FF (`smp_data[155]` to `u_input.port_data[155]`), +8.7 ps at TT, +6.3 ps at SS | run 21 sign-off, slack |
-| Port skew | at most 47.05 ps from the mean arrival | 39.46 ps at SS (`u_input.port_data[97]`), 0 of 391 port registers over; 33.37 ps at TT, 30.90 ps at FF (run 20: 48.09 ps at SS, missed) | run 21 sign-off, clocks |
-| Clock slew | at most 60 ps at TT | 45.0 ps (`u_input.staged1[89]`), 0 of 17,878 clock pins over | run 21 sign-off, clocks |
-| Electrical limits | within limits | 0 slew and 0 load misses; worst slew at SS 272 ps against 320 ps | run 21 sign-off, electrical |
-| Crossings | every crossing declared and of its scheme | 700 crossings, `fab_rst_n` judged as an asynchronous reset input | run 21 sign-off, crossings |
-| Repair on the routed database | no endpoint under +5 ps hold at FF | 72 endpoints under the target before; 260 cells added (238 delay cells, 16 useful-skew buffers, 2 port-chain buffers), 2 port-chain buffers moved, 7 spare flip-flops moved, 63 + 2 Vt swaps; the touched-net route kept one short, and the fallback routed every signal wire again with the 2,861 clock wires held, 0 markers (66 min, 44.0 GB); hold +5.72 ps at FF and setup +8.35 ps at SS after | run 21, `make eco` report |
-| Routing | no marker | 0 markers, 0 open nets, 703.2 mm of wire | run 21 sign-off, routing |
-| DRC | no marker beyond the stock ones | 0 judged markers; the SRAMs are black boxes, and 53,318 markers in rules that stock blocks also break are not judged | run 21 sign-off, drc |
-| LVS, RTL match, gate simulation | pass | pass | run 21 sign-off |
-| Equivalence with the synthesized netlist | pass | **open**: 43 spare flip-flops on gated branches undecided under signoff 1.6d, a limit of the check (`signoff/pending`) | run 21 sign-off, equiv |
-| Static IR drop | at most 3% per rail | 2.77% VDD (19.4 mV), 2.22% VSS | run 21 sign-off, ir |
-| Power | reported | 174.4 mW, SRAMs 136.2 mW (estimate) | run 21 sign-off, power, workload at TT |
-| SLVT share, final | at most 25% of cells | 1.51% (1,576 of 104,558 cells) | run 21, `scripts/check_vt.py` on `6_final` |
-| Reserved M7 tracks, final | no block shape on them | 0 hits on 1,995 reserved tracks in the GDS; floorplan check on the final database passes | run 21, `scripts/check_m7_gds.py`, `scripts/check_floorplan.tcl` |
-| Scan shift on the final netlist | every chain shifts a pattern with no mismatch | pass: 8 chains (135 and 2,534 to 2,535 stages), 0 mismatches | run 21, `scripts/scan_shift.sh` on `6_final` |
-| Four-state simulation | no control output unknown after reset | pass, and its bad-input copy fails | run 21, `make fourstate` |
-| Bus-plan table, routed | every segment >= 0 at SS | pass: 18 buses, 61 segments, least 47 ps (`u_stats.hand_desc` to `u_search`); `doc/bus_plan.rst` | run 21, `scripts/bus_table.py` with the sign-off SS parasitics |
-| Held-wire encoding, final | every clock wire kept exactly; a changed held wire named | pass | run 21, `make eco-hold-test` |
-| Ready inputs | reach only registers beside the port, the count from registers | valid flags, gate enables and load enables within 25 um of the ports; the release flags 246 to 255 um away (`sf_ready` +179.4 ps, `ec_ready` +66.8 ps of setup, flow constraints); least hold `ec_ready` +10.6 ps at FF | run 21, `make ready-paths` |
-| Spare cells | every group complete, tied, open, dont_touch; every register within 30 um; each spare flop in a chain on its clock | every structural item passes (17,770 registers, worst 25.25 um); **the arrival item fails**: 94 of 108 spare flip-flops within their branch's span (run 20: 87) | run 21, `make spares` |
-| Hand-off views | LEF abstract and Liberty models checked | LEF: 548 pins as placed, equal to 1.1's, supplies on M8 and M9 only, 1,995 reserved M7 tracks free; Liberty within 0.00 ps of the flat layout with the sign-off derates at SS, TT and FF against 5 ps; with a BUFx2 at every input 7.21 ps optimistic (`ec_data` output hold), a listed miss | run 21, `make handoff` |
+| Testbench | every run passes | 12 of 12 (bench 16 of 16 items, 5.0 s of simulation); `make sim` 13 of 13 | run 22 sign-off, bench |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | run 22 sign-off, mutants |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches | run 22 sign-off, coverage |
+| Standard cells | about 50,000 (ceiling 100,000) | 92,742 after synthesis (87,925 logic), 103,420 placed | run 22 sign-off, size and placement |
+| Die | 2:1, at most 73,291 um2 | 382.86 x 191.43 um (73,291 um2), utilization 50.5% | run 22 sign-off, placement |
+| Setup at SS, routed | slack >= 0; the release's own margin +5 ps | +8.2 ps (func, `u_stats.increment_sum[638]` to `u_stats.sum_acc[1056]`); +325 ps (shift) | run 22 sign-off, slack |
+| Hold, routed, every corner and mode | slack >= 0; own margin +5 ps at FF | +8.0 ps at FF (`scan_in[2]` to `u_window.g_column[0].column[505]`), +10.6 ps at TT, +8.6 ps at SS | run 22 sign-off, slack |
+| Port skew | at most 47.05 ps from the mean arrival | 17.00 ps at SS (`u_input.port_data[28]`), 0 of 391 port registers over; 17.04 ps at TT, 17.46 ps at FF | run 22 sign-off, clocks |
+| Clock slew | at most 60 ps at TT | 48.0 ps (`u_input.port_data[175]`), 0 of 17,878 clock pins over | run 22 sign-off, clocks |
+| Electrical limits | within limits | 0 slew and 0 load misses; worst slew at SS 282 ps against 320 ps | run 22 sign-off, electrical |
+| Crossings | every crossing declared and of its scheme | 702 crossings; `fab_rst_n` judged as an asynchronous reset input into its synchronizer, and its path to the `hreadyout` and `hresp` registers listed as scheme `other`, printed as not verified | run 22 sign-off, crossings |
+| Repair on the routed database | no endpoint under +5 ps hold at FF | 32 endpoints under the target and setup -4.4 ps at SS before; round 1 added 216 cells (206 delay cells, 6 useful-skew buffers), moved 2 spare flip-flops and swapped 14 Vt, with the touched-net route in 42 min (one DRT-1231 retry, peak 43.9 GB); round 2 added 1 delay cell (33 min); the trim of `73d20e7` swapped 1 delay cell to SLVT; hold +7.96 ps at FF and setup +8.23 ps at SS after | run 22, `make eco` report |
+| Routing | no marker | **fails**: 2 shorts at the A pin of `hold18555` (M2 and M3 at 236.817, 53.649 um), which the router did not mark; 0 open nets, 696.4 mm of wire (`signoff/pending`) | run 22 sign-off, routing |
+| DRC | no marker beyond the stock ones | 0 judged markers; the SRAMs are black boxes, and 53,262 markers in rules that stock blocks also break are not judged | run 22 sign-off, drc |
+| LVS, RTL match, gate simulation | pass | LVS **fails** on the same short (3 nets joined); RTL match and gate simulation pass | run 22 sign-off |
+| Equivalence with the synthesized netlist | pass | **open**: 40 spare flip-flops on gated branches undecided under signoff 1.6d, a limit of the check (`signoff/pending`) | run 22 sign-off, equiv |
+| Static IR drop | at most 3% per rail | 2.77% VDD (19.4 mV), 2.22% VSS | run 22 sign-off, ir |
+| Power | reported | 173.8 mW, SRAMs 136.1 mW (estimate) | run 22 sign-off, power, workload at TT |
+| SLVT share, final | at most 25% of cells | 0.92% (952 of 103,420 cells) | run 22, `scripts/check_vt.py` on `6_final` |
+| Reserved M7 tracks, final | no block shape on them | 0 hits on 1,995 reserved tracks in the GDS; floorplan check on the final database passes | run 22, `scripts/check_m7_gds.py`, `scripts/check_floorplan.tcl` |
+| Scan shift on the final netlist | every chain shifts a pattern with no mismatch | pass: 8 chains (135 and 2,534 to 2,535 stages), 0 mismatches | run 22, `scripts/scan_shift.sh` on `6_final` |
+| Four-state simulation | no control output unknown after reset | pass, and its bad-input copy fails | run 22, `make fourstate` |
+| Bus-plan table, routed | every segment >= 0 at SS | pass: 19 buses, 65 segments, least 60 ps (`u_stats` statistics handoff to `u_search`); `doc/bus_plan.rst` | run 22, `scripts/bus_table.py` with the sign-off SS parasitics |
+| Held-wire encoding, final | every clock wire kept exactly; a changed held wire named | pass | run 22, `make eco-hold-test` |
+| Ready inputs | reach only registers beside the port, the count from registers | valid flags, gate enables and load enables within 26 um of the ports; the release flags 245 to 255 um away (`sf_ready` +151.6 ps, `ec_ready` +65.6 ps of setup, flow constraints); least hold `ec_ready` +19.4 ps at FF | run 22, `make ready-paths` |
+| Spare cells | every group complete, tied, open, dont_touch; every register within 30 um; each spare flop in a chain on its clock | every structural item passes (17,770 registers, worst 25.52 um); **the arrival item fails**: 98 of 108 spare flip-flops within their branch's span (run 21: 94) | run 22, `make spares` |
+| Hand-off views | LEF abstract and Liberty models checked | LEF: 548 pins as placed, equal to 1.1's, supplies on M8 and M9 only, 1,995 reserved M7 tracks free; Liberty within 0.00 ps of the flat layout with the sign-off derates at SS, TT and FF against 5 ps; with a BUFx2 at every input 7.45 ps optimistic (`smp_valid` input setup, `smp_ready` output hold), a listed miss | run 22, `make handoff` |
 
 The cell count is well
 above the plan's estimate of 50,000; the specification (section 6) gives
@@ -154,53 +153,65 @@ the count by unit and why the lane count stays at 8. The die of
 
 These were found by probes, runs or reasoning and are not yet fixed.
 
-- Release 1.2 is not signed off. Run 21's sign-off met every limit but
-  ended SIGNOFF FAIL on the stale pending row for the port skew (removed
-  in `f4191e7`), the equivalence item below stays open, and the spare
-  check's arrival item fails, so `make signoff` ends non-zero.
-- The equivalence check leaves the next state of the 43 spare flip-flops
-  on gated branches undecided, because they have no counterpart in the
+- Release 1.2 is not signed off. Run 22's sign-off met every timing,
+  clock, electrical, power and DRC limit but failed on one short in the
+  routed database (routing and LVS) and on the record's count of excepted
+  endpoints, the equivalence item below stays open, and the spare check's
+  arrival item fails, so `make signoff` ends non-zero.
+- The repair on the routed database can place a new cell under a wire
+  that its route holds and then reach the cell's pin through that wire.
+  In run 22 the hold buffer `hold18555` went under an M3 wire of
+  `_006079_` and an M2 wire of `spare_15_flop_gated_qn`, and the route
+  joined both to `_005320_` at its A pin with 0 router markers; the
+  sign-off's routing and LVS checks found the short. The repair releases
+  only the wires of nets on new or moved cells and of the cells beside
+  them in their row. Releasing every held wire that crosses a new or
+  moved cell, and routing those three nets again, are still to be made.
+- The equivalence check leaves the next state of the spare flip-flops
+  on gated branches undecided (40 in run 22, 43 in runs 20 and 21),
+  because they have no counterpart in the
   synthesized netlist and hold their own state while the branch is gated.
   The RTL check passes with those points on random runs. Tried again
-  with signoff 1.6d on run 21, the check gave the same 43 points. The row
+  with signoff 1.6d on runs 21 and 22, the check left them undecided
+  again. The row
   in `signoff/pending` starts with 'tool:', and the spare check's
   open-output item stands in.
-- Setup at SS (+8.3 ps on run 21) rests on 16 useful-skew buffers that
-  the repair put ahead of the clock pins of registers under 8 ps, as the
-  touched-net route undid the sizing gains on them in run 20. Each costs
+- Setup at SS (+8.2 ps on run 22) rests on the repair: 6 useful-skew
+  buffers ahead of the clock pins of registers under 8 ps (16 in run 21),
+  and an SLVT delay cell on the worst path after the route
+  (`hold18507`, -1.6 ps before). Each costs
   its register's input hold about 10 ps at FF, which the repair checks
   only against a room of 20 ps before the hold repair.
-- The spare check's arrival item fails on run 21's final database for 14
-  of 108 spare flip-flops (run 20: 21), so `make own-checks` and `make
-  signoff` fail there. The repair on the routed database moves a spare
-  flip-flop that misses its bar onto a clock leaf of its branch whose
-  predicted arrival lies inside it (`flow/eco_spares.tcl`), and the 7 it
-  moved in run 21 all pass. The 14 left cannot be mended that way:
-  twelve have no register of their branch within 30 um and hang on leaves
-  that carry no register either, and the two flip-flops of spare_00 have
-  only port-chain registers in reach, whose clocks the repair leaves
-  alone because of the port skew limit. They lie where the groups fall
-  in the empty south-west of the band and beside the SRAM rows, so they
-  need the groups placed nearer registers of their branch, which is a
-  new placement. The bar was not loosened.
+- The spare check's arrival item fails on run 22's final database for 10
+  of 108 spare flip-flops (run 21: 14, run 20: 21), so `make own-checks`
+  and `make signoff` fail there. Six (spare_01's two, spare_30 and
+  spare_31's free flops, spare_46's two) have no register of their
+  branch within 30 um and hang on leaves that carry none either. The
+  repair moved two flip-flops onto a fitting leaf (`flow/eco_spares.tcl`),
+  and one of them, spare_40's gated flop, still misses its bar by 0.1 ps
+  (289.8 ps against up to 289.7 ps at FF); spare_41's free flop and
+  spare_43's two found no leaf. The groups need placing nearer registers
+  of their branch, which is a new placement. The bar was not loosened.
 - With both corners loaded, the port budgets count from one reference
   register for both corners, and port paths read 3.3 ps (run 18) to
-  14.5 ps (run 20; 14.3 ps in run 21) away from the one-corner figures of
-  the sign-off. The
+  14.5 ps (run 20; 14.3 ps in run 21, 1.9 ps in run 22) away from the
+  one-corner figures of the sign-off. The
   repair reads hold one corner a session and leaves port paths out of the
   flow's own hold repair (`de68c95`). The gate refuses a delay cell at an
   output port, so an output under 5 ps of hold at FF would fail the stage
-  with no repair. In run 20 no output port path read under 10 ps.
+  with no repair. In runs 20 and 22 no output port path read under 10 ps.
 - Endpoints with less than 110 ps of setup at SS are refused a planned
-  delay cell (3 bits of `u_search.u_reduce.cb_param` in run 20, 15 in
-  run 19) and are left to the repair's own hold buffers; one still under
+  delay cell (1 bit of `u_search.u_reduce.cb_param` in run 22, 3 in run
+  20, 15 in run 19) and are left to the repair's own hold buffers; one still under
   the target after the route fails the stage. The second round then has
   no cell to add.
 - The repair's touched-net route peaks at 44 GB of the machine's 47 GB
   (run 21: 543 nets and 707 neighbours; run 20: 43.4 GB), and on run 19
   it was killed by the kernel when other checks ran beside it. Nothing
   may run beside it; `make signoff` runs nothing beside it. On run 19 it
-  stopped once with DRT-1231 on an untouched `scan_en` pin. On run 21 it
+  stopped once with DRT-1231 on an untouched `scan_en` pin, and on run 22
+  on `u_window.station2_word[253]/SE`, whose net the retry routed too
+  (peak 43.9 GB). On run 21 it
   kept one short between a held wire's net and the clock net of a new
   useful-skew buffer, and the stage's fallback, which routes every signal
   wire again with the clock wires held, took 66 minutes more.
@@ -294,10 +305,10 @@ These were found by probes, runs or reasoning and are not yet fixed.
   k-induction, and proves the mutant false by property-directed
   reachability (a counterexample 740 cycles from the start).
 
-Margins of run 21: setup at SS +8.3 ps (target +5), hold at FF +5.7 ps
-(+5), port skew 7.59 ps under its limit (target 1 ps under), and every
-bus-plan segment at least 47 ps (25 ps). All four meet their targets, as
-release 1.1's run 18 did; run 20 missed setup and port skew.
+Margins of run 22: setup at SS +8.2 ps (target +5), hold at FF +8.0 ps
+(+5), port skew 30.05 ps under its limit (target 1 ps under), and every
+bus-plan segment at least 60 ps (25 ps). All four meet their targets, as
+release 1.1's run 18 and run 21 did; run 20 missed setup and port skew.
 
 ## Use
 
