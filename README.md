@@ -93,7 +93,9 @@ after it. Run 22 meets every timing, clock, power and DRC limit (setup
 sign-off ends SIGNOFF FAIL on one short in the routed database: the
 repair placed a hold buffer under two wires that its route held, and
 joined the buffer's input to both (the routing and LVS checks, listed in
-`signoff/pending` with the cause). The equivalence check still leaves the
+`signoff/pending` with the cause). The record check fails on the count
+of excepted endpoints (1694 against 1690), which the bound on `fab_rst_n`
+raised and which is renewed only from a passing run. The equivalence check still leaves the
 spare flip-flops on gated branches undecided under signoff 1.6d, a limit
 of the check also listed there, and the spare check's arrival item fails
 for 10 of 108 spare flip-flops. Release 1.2 becomes a release
