@@ -145,3 +145,6 @@ final stage and the sign-off ran at ``af09ddc``. The DRC column counts
 judged DRC markers; the routing and LVS checks found one short that the
 router had not marked (the record).
 
+
+The landing checks passed 13 of 13 on ``cc1de9b`` (run 22's figures in the
+README) in 21 min 29 s, beside the last of run 22's own checks.
