@@ -32,6 +32,7 @@ set start [clock seconds]
 namespace eval sao {}
 source $::env(SAO_ROOT)/flow/port_skew.tcl
 source $::env(SAO_ROOT)/flow/eco_port_clocks.tcl
+source $::env(SAO_ROOT)/flow/eco_release.tcl
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -356,7 +357,7 @@ proc sao::same_pins {old new} {
 
 set touched {}
 set changed_cells {}
-set changed_boxes {}
+set changed_insts {}
 set added {}
 set resized 0
 set swapped 0
@@ -386,8 +387,7 @@ foreach inst [$block getInsts] {
     }
     if {!$change} continue
     dict set changed_cells $name 1
-    set box [$inst getBBox]
-    lappend changed_boxes [list [$box yMin] [$box xMin] [$box xMax]]
+    lappend changed_insts $inst
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
@@ -400,41 +400,11 @@ foreach net [$block getNets] {
         dict set touched $name $net
     }
 }
-# ----------------------------------------------------------------------------- neighbours
-# The router works out pin access again for a cell whose neighbour is new
-# or moved, and an untouched wire could then end on a pin that has no
-# access point left. The signal nets of the cells within four sites of a
-# changed cell in its row are therefore routed again as well; clock nets
-# keep their wires, so that the tree stays as built. This does not cover
-# the stops seen so far: the lab on run 10's database stopped with DRT-1231
-# on u_regs.active_bitcost[64]/D (as run 8 did) and then on
-# u_regs.g_staging[2].value[12]/SE, and neither cell had a new or moved
-# cell beside it in its row (the hold buffer beside the first, hold17856,
-# is in the routed database before the ECO). run.sh retries such stops.
-set gap [expr {4 * [[lindex [$block getRows] 0] getSpacing]}]
-set rows {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE"} continue
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set neighbours {}
-foreach changed $changed_boxes {
-    lassign $changed y x0 x1
-    if {![dict exists $rows $y]} continue
-    foreach entry [dict get $rows $y] {
-        lassign $entry xmin xmax inst
-        if {$xmax < $x0 - $gap || $xmin > $x1 + $gap} continue
-        if {[dict exists $changed_cells [$inst getName]]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-            if {[$iterm getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {CLK GCLK}} continue
-            if {[dict exists $touched [$net getName]]} continue
-            dict set neighbours [$net getName] $net
-        }
-    }
-}
+# ----------------------------------------------------------------------------- released wires
+# The nets of the changed cells' row neighbours lose their wires too
+# (eco_release.tcl)
+set released [sao::released_nets $block $changed_insts $touched]
+set neighbours [dict get $released neighbours]
 
 set removed 0
 dict for {name entry} $cells {
