@@ -401,10 +401,15 @@ foreach net [$block getNets] {
     }
 }
 # ----------------------------------------------------------------------------- released wires
-# The nets of the changed cells' row neighbours lose their wires too
-# (eco_release.tcl)
+# The nets of the changed cells' row neighbours and every net whose wire
+# crosses a changed cell on M1 to M3 lose their wires too (eco_release.tcl)
 set released [sao::released_nets $block $changed_insts $touched]
 set neighbours [dict get $released neighbours]
+set crossing [dict get $released crossing]
+set crossing_clocks 0
+dict for {name entry} $crossing {
+    if {[[lindex $entry 0] getSigType] eq "CLOCK"} { incr crossing_clocks }
+}
 
 set removed 0
 dict for {name entry} $cells {
@@ -417,8 +422,9 @@ foreach net [dict values $touched] {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# The neighbours keep their guides, as their pins did not move
-foreach net [dict values $neighbours] {
+# The neighbours and the crossing nets keep their guides, as their pins
+# did not move
+foreach net [concat [dict values $neighbours] [lmap entry [dict values $crossing] {lindex $entry 0}]] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
@@ -433,6 +439,10 @@ puts $report "cells added $added_count ([join $added_text {, }])"
 puts $report "cells resized $resized, Vt swapped $swapped, moved $moved, removed $removed"
 puts $report "nets with new connections or cells [dict size $touched], their wires removed"
 puts $report "nets of cells beside a new or moved cell [dict size $neighbours], their wires removed"
+puts $report "nets whose wires cross a new or moved cell on M1 to M3 [dict size $crossing] ($crossing_clocks clock nets), their wires removed"
+dict for {name entry} $crossing {
+    puts $report "  crossing: [string map {\\ {}} $name] over [string map {\\ {}} [lindex $entry 1]]"
+}
 
 # ----------------------------------------------------------------------------- hand-over
 # The touched nets leave this session unrouted with new guides, and every
@@ -440,7 +450,7 @@ puts $report "nets of cells beside a new or moved cell [dict size $neighbours], 
 # that a router stop (DRT-1231 on an untouched pin) can be retried from
 # this database.
 set nets [open $::env(RESULTS_DIR)/5_4_eco_nets.txt w]
-foreach name [lsort [concat [dict keys $touched] [dict keys $neighbours]]] { puts $nets $name }
+foreach name [lsort [concat [dict keys $touched] [dict keys $neighbours] [dict keys $crossing]]] { puts $nets $name }
 close $nets
 write_db $::env(RESULTS_DIR)/5_4_eco_edit.odb
 puts $report "minutes [expr {([clock seconds] - $start) / 60}] (edits)"

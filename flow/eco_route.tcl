@@ -3,7 +3,9 @@
 # =============================================================================
 
 # Reads the database that eco.tcl wrote, where the nets whose pins changed
-# or moved have no wire and new guides, and every other net keeps its wire.
+# or moved have no wire and new guides, the nets that eco_release.tcl names
+# (row neighbours of the changed cells, and wires crossing them on M1 to
+# M3) have no wire and their old guides, and every other net keeps its wire.
 #
 # ECO_REROUTE = touched (default): only those nets are routed, together with
 #   the nets of pins named in 5_4_eco_retry.txt (run.sh adds a pin there
