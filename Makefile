@@ -15,7 +15,7 @@ export TMPDIR := /tmp
 
 .PHONY: all ci test cases cases-check model-test lint sim window function mutants coverage \
         sustained synth floorplan place cts route eco final early floorplan-check ci-flow ci-sim ci-function check-tests m7-gds-test m7-gds layout-final formal signoff views clean \
-        handoff handoff-test layout-picture hold-classes eco-hold-test ready-paths power-groups eco-hold-gate-test spares spares-test
+        handoff handoff-test layout-picture hold-classes eco-hold-test eco-crossing-test ready-paths power-groups eco-hold-gate-test spares spares-test
 
 all: final
 
@@ -231,6 +231,19 @@ eco-hold-test:
 	CHECK_ODB=$(CURDIR)/$(RESULTS)/6_final.odb $(FLOW) script scripts/test_clock_wires.tcl
 	test "$$(tail -n 1 $(REPORTS)/test_clock_wires.txt)" = PASS
 
+# A delay cell placed under an M2 and an M3 wire of other nets on the
+# routed database that the repair starts from: the repair's own selection
+# must release both wires, and the touched-net route of a block cut down
+# round the cell must end with every held wire unchanged and no short
+# within 2 um of the cell in the router's design-rule check. About 6
+# minutes and two threads.
+eco-crossing-test:
+	mkdir -p build/checks/eco_crossing
+	CHECK_ODB=$(CURDIR)/$(RESULTS)/5_3_fillcell.odb CHECK_REPORT=$(CURDIR)/build/checks/eco_crossing/test_eco_crossing.txt \
+	  NUM_CORES=2 $(FLOW) script scripts/test_eco_crossing.tcl
+	cat build/checks/eco_crossing/test_eco_crossing.txt
+	test "$$(tail -n 1 build/checks/eco_crossing/test_eco_crossing.txt)" = PASS
+
 # The ECO's hold gate on kept readings: a good case passes; an endpoint left
 # under the target, a refused delay cell and a missing or cut reading fail
 eco-hold-gate-test:
@@ -270,7 +283,7 @@ power-groups:
 	grep -q '^FAIL  unparsed line' build/checks/power/bad_input.txt
 	cat build/checks/power/power_groups.txt
 
-own-checks: fourstate vt scan bus-table m7-gds layout-final formal eco-hold-test ready-paths power-groups spares spares-test
+own-checks: fourstate vt scan bus-table m7-gds layout-final formal eco-hold-test eco-crossing-test ready-paths power-groups spares spares-test
 
 # ---------------------------------------------------------------- hand-off views
 HANDOFF         := build/handoff
