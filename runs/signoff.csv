@@ -7,7 +7,7 @@ sao_engine,cell_area_um2,15819.6
 sao_engine,core_area_um2,72055.1
 sao_engine,ctu_cycles_over_plan,-26
 sao_engine,die_area_um2,73290.9
-sao_engine,excepted_endpoints,1690
+sao_engine,excepted_endpoints,1694
 sao_engine,exceptions,16
 sao_engine,hold_slack_ns,0.006627
 sao_engine,max_delays_ns,0.941

@@ -122,8 +122,22 @@ set shapes [shapes_by_row $block {M2 M3} $row_height]
 # The first place, row by row from the bottom and left to right, where a
 # site-aligned cell in a free stretch has an M2 and an M3 wire of two other
 # nets over its A pin
+# CHECK_PLACE = "x y cell/pin" gives the place (dbu, a free one) and the
+# sink instead of the search; the cell is a name or a pattern of string
+# match on the name without escapes
+set place [expr {[info exists ::env(CHECK_PLACE)] ? $::env(CHECK_PLACE) : ""}]
+proc wires_over {shapes r a} {
+    set over {}
+    foreach shape [dict get $shapes $r] {
+        lassign $shape layer sx0 sy0 sx1 sy1 name
+        if {$sx1 <= [lindex $a 0] || $sx0 >= [lindex $a 2] || $sy1 <= [lindex $a 1] || $sy0 >= [lindex $a 3]} continue
+        dict set over $layer $name
+    }
+    return $over
+}
 set spot {}
 foreach y [lsort -integer [dict keys $gaps]] {
+    if {$place ne "" && $y != [lindex $place 1]} continue
     set r [expr {$y / $row_height}]
     if {![dict exists $shapes $r]} continue
     foreach gap [dict get $gaps $y] {
@@ -137,13 +151,9 @@ foreach y [lsort -integer [dict keys $gaps]] {
             set a_y1 [expr {$y + $pin_y1}]
         }
         for {set x $g0} {$x + $width <= $g1} {incr x $site_width} {
+            if {$place ne "" && $x != [lindex $place 0]} continue
             set a [list [expr {$x + $pin_x0}] $a_y0 [expr {$x + $pin_x1}] $a_y1]
-            set over {}
-            foreach shape [dict get $shapes $r] {
-                lassign $shape layer sx0 sy0 sx1 sy1 name
-                if {$sx1 <= [lindex $a 0] || $sx0 >= [lindex $a 2] || $sy1 <= [lindex $a 1] || $sy0 >= [lindex $a 3]} continue
-                dict set over $layer $name
-            }
+            set over [wires_over $shapes $r $a]
             if {[dict exists $over M2] && [dict exists $over M3] && [dict get $over M2] ne [dict get $over M3]} {
                 set spot [list $x $y [dict get $over M2] [dict get $over M3]]
                 break
@@ -162,7 +172,25 @@ lassign $spot x y m2_net m3_net
 # crossing nets), as the repair inserts one before a hold endpoint
 set sink ""
 set best 0
-foreach inst [$block getInsts] {
+if {$place ne ""} {
+    set pin [lindex $place 2]
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+        # A pattern of string match on the name without escapes, since
+        # make expands a dollar sign in the environment
+        set pattern [string range $pin 0 [expr {$slash - 1}]]
+        foreach candidate [$block getInsts] {
+            if {[string match $pattern [string map {\\ {}} [$candidate getName]]]} {
+                set inst $candidate
+                break
+            }
+        }
+    }
+    if {$inst ne "NULL"} { set sink [$inst findITerm [string range $pin [expr {$slash + 1}] end]] }
+    if {$sink eq "NULL"} { set sink "" }
+}
+foreach inst [expr {$place ne "" ? {} : [$block getInsts]}] {
     if {[[$inst getMaster] getType] ne "CORE"} continue
     set box [$inst getBBox]
     set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
