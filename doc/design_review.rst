@@ -7,7 +7,7 @@ The plan of ``sao_engine`` was reviewed twice, the plan of change ECO 1
 fault that the reviews showed with a failing case, rows 1 to 13 from the
 first review, rows 14 to 17 from the second, rows 31 to 37 from the review
 of ECO 1 and rows 41 to 47 from the review of release 1.2, and in rows 18
-to 30, 38 to 40 and 48 the faults that later tests, probes and flow runs
+to 30, 38 to 40, 48 and 49 the faults that later tests, probes and flow runs
 showed, each with its severity, its fix and the test or run that shows the
 fix, or what is still open. A bench run is one of
 the twelve runs of the top-level testbench (``sao_engine_tb``) that the
@@ -412,4 +412,12 @@ sign-off's bench check runs. ``make sim`` also runs the case
 |     | After a minimum reset its second cycle met   |          | keeps the synchronizer, which shows the    | passes on the RTL and fails on the |
 |     | the master's first cycle (AMBA 3 AHB-Lite,   |          | reset by the first edge after the release. | slave before the fix (hreadyout 0  |
 |     | section 7.1.2).                              |          |                                            | at E2, ERROR at E3).               |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| 49  | The repair on the routed database held every | Serious  | Every wire that crosses a new, moved or    | make eco-crossing-test: a delay    |
+|     | wire of an untouched net as FIXED, also one  |          | resized cell on M1 to M3 is released with  | cell under held M2 and M3 wires;   |
+|     | over a new cell's pin: in run 22 the route   |          | its guides and routed again, in both       | fails on the stage before the fix  |
+|     | joined hold18555's A pin to an M2 and an M3  |          | rounds (cd263ab). Clock nets are released  | (both wires held) and passes after |
+|     | wire of two other nets with 0 markers, and   |          | too.                                       | it. Run 23: 642 crossing nets      |
+|     | LVS found the short.                         |          |                                            | released in round 1; 0 shorts in   |
+|     |                                              |          |                                            | routing and LVS.                   |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+

@@ -22,8 +22,8 @@ chip's floorplan, routing and timing therefore take it in place of release
 1.1 unchanged. Only the chip's scan test program (section 7) and the
 number of wait states of a register access (sao_engine Interface
 Specification, section 13) change.
-Release 1.2 is laid out (run 22) but not signed off (section 9). Figures
-from its layout name run 22, the layout of its sources with the AHB-Lite
+Release 1.2 is laid out (run 23) but not signed off (section 9). Figures
+from its layout name run 23, the layout of its sources with the AHB-Lite
 reset repair.
 
 Unless another run is named, the figures of sections 2 to 6 come from flow
@@ -361,7 +361,7 @@ must be 0.
 The table gives the chains of both releases, with ``scan_out`` against the
 bit shifted in. The release 1.1 figures come from the scan shift simulation
 on run 18's final netlist, and the release 1.2 figures from the scan shift
-simulation on run 22's final netlist (runs 20 and 21 gave the same).
+simulation on run 23's final netlist (runs 20, 21 and 22 gave the same).
 
 ====== ========= =========== ============= =========== =============
 Chain  Clock     1.1 length  1.1 output    1.2 length  1.2 output
@@ -388,13 +388,13 @@ chain as it is (section 11.3).
 The sign-off reports power at TT with the activity of the testbench's
 sustained workload. The table splits it by cell group. It was made by
 ``scripts/power_groups.tcl`` from the sign-off's power of every instance
-in run 22's layout of release 1.2. All figures are in mW.
+in run 23's layout of release 1.2. All figures are in mW.
 
 ========================== ======== ========== =========== ========= =========
 Group                      Cells    Internal   Switching   Leakage   Total
 ========================== ======== ========== =========== ========= =========
-Clock network              4,756    8.870      6.321       0.018     15.209
-Sequential                 17,878   13.673     0.954       0.049     14.677
+Clock network              4,756    8.870      6.322       0.018     15.210
+Sequential                 17,878   13.673     0.954       0.049     14.676
 Combinational              80,463   2.909      4.744       0.093     7.746
 Macro (SRAM)               16       45.785     0.286       2.062     48.133
 Taps and fill              202,260  0.000      0.000       0.000     0.000
@@ -465,18 +465,16 @@ them or accept them.
   the netlist with supplies was compared with no layout.
 * Dynamic drop and current density were not analysed. The ASAP7 technology
   LEF states no current limits.
-* Release 1.2 is not signed off. Run 22's sign-off met every timing,
-  clock, electrical, power and DRC limit (port skew 17.00 ps at SS
-  against 47.05 ps, setup +8.2 ps at SS, hold +8.0 ps at FF), but its
-  routed database holds one short at a hold buffer that the repair on the
-  routed database placed under two held wires, and its equivalence check
-  leaves the 40 spare flip-flops on gated branches undecided, a limit of
-  the check.
-* The spare check (section 11.3) ran on run 22's final database. Every
+* Release 1.2 is not signed off. Run 23's sign-off met every timing,
+  clock, electrical, power, DRC, routing and LVS limit (port skew
+  17.08 ps at SS against 47.05 ps, setup +8.7 ps at SS, hold +7.6 ps at
+  FF), but its equivalence check leaves the 40 spare flip-flops on gated
+  branches undecided, a limit of the check.
+* The spare check (section 11.3) ran on run 23's final database. Every
   structural item passed, with the farthest register 25.52 um from a
   group, but the clock arrival item failed for 10 of 108 spare flops:
   6 hang on leaves that carry no register of their branch within 30 um,
-  and 4 lie up to 3.2 ps outside their branch's span widened by 5 ps.
+  and 4 lie up to 3.3 ps outside their branch's span widened by 5 ps.
   A change that uses one of those flops must be timed with its own
   arrival.
 * No metal-only change has been made with the spare cells of section 11,

@@ -12,10 +12,9 @@
 # ----------------------------------------------------------------------------- crossing wires
 # A held wire that crosses a new or moved cell, on the layers of
 # that cell's pin access (M1 to M3 and the cuts between them), leaves the
-# router a pin whose access lands on a wire that it may not move: in run
-# 22 the router stacked the A pin's vias of the hold buffer hold18555 on a
-# held M2 and a held M3 wire and reported no marker. Every such wire is
-# therefore released (removed, its guides kept) and routed again with the
+# router a pin whose access lands on a wire that it may not move, and the
+# router can then stack the pin's vias on that wire without a marker.
+# Every such wire is therefore released (removed, its guides kept) and routed again with the
 # touched nets.
 
 namespace eval sao {}

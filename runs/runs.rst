@@ -57,6 +57,8 @@ Run   RTL          Stage        WNS, ps    TNS, ns    Hold     Overflow   DRC   
 22    ``8919cb5``  global route +10.1      0          --       0          --    92,742       run22_release.rst
 22    ``af09ddc``  ECO route    --         --         --       --         0     92,742       run22_release.rst
 22    ``af09ddc``  sign-off     +8.2       0          0        0          0     92,742       run22_release.rst
+23    ``cd263ab``  ECO route    --         --         --       --         0     92,742       run23_eco.rst
+23    ``7a5d37d``  sign-off     +8.7       0          0        0          0     92,742       run23_eco.rst
 ===== ============ ============ ========== ========== ======== ========== ===== ============ ==================================
 
 Run 11 was stopped in global routing (its port chains, see the record).
@@ -145,6 +147,12 @@ final stage and the sign-off ran at ``af09ddc``. The DRC column counts
 judged DRC markers; the routing and LVS checks found one short that the
 router had not marked (the record).
 
+Run 23 runs the repair of ``cd263ab``, which releases every held wire
+that crosses a new or moved cell, on run 22's routed database, in a copy
+of run 22's build folder (the stages before the repair were not rebuilt;
+their sources are unchanged), and the final stage; its sign-off ran with
+the clone at ``7a5d37d`` (the stage's test). Routing and LVS found no
+short, and the three pending rows of run 22's short were removed.
 
 The landing checks passed 13 of 13 on ``cc1de9b`` (run 22's figures in the
 README) in 21 min 29 s, beside the last of run 22's own checks.

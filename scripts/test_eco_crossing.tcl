@@ -17,9 +17,8 @@
 # router's own design-rule check round the cell must then find no short,
 # and every held wire must come back unchanged.
 #
-# Run 22's first repair round left such a short (hold18555 under wires of
-# _006079_ and spare_15_flop_gated_qn); the stage before the release of
-# crossing wires fails this test.
+# The stage before the release of crossing wires fails this test on its
+# selection items.
 
 source $::env(SAO_ROOT)/flow/clock_wires.tcl
 source $::env(SAO_ROOT)/flow/eco_release.tcl

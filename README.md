@@ -9,10 +9,11 @@ merge with the left and up CTUs, and sends one decision per CTU to the
 entropy coder and one to the SAO filter. It is one flat block in ASAP7 with
 16 SRAM macros, closed at 941 ps (1.0625 GHz) at the SS corner.
 
-![Final placement of run 22 by unit, with the SRAM macros, the spare groups and the pins](doc/layout_units.png)
+![Final placement of run 23 by unit, with the SRAM macros, the spare groups and the pins](doc/layout_units.png)
 
-The picture is the final placement of run 22, the layout of release
-1.2's sources with the AHB-Lite reset repair, drawn
+The picture is the final placement of run 23, the layout of release
+1.2's sources with the AHB-Lite reset repair (the same picture as run
+22's, whose placement run 23 keeps), drawn
 by `scripts/layout_units.py` (`make layout-picture`), with the
 54 spare-cell groups ringed. Cells that synthesis left without a unit name
 are given the unit of the nets they touch, which put about 3% of a test
@@ -36,7 +37,7 @@ build or CI. They are kept in `eco/eco1` and run at commit `04d3f6a`
 (`eco/eco1/README.md`). Release 1.0.1 (`590ea96`, run 14) stays signed
 off for a chip that does not take the change.
 
-**Release 1.2 is laid out (run 22) but not signed off.** It is the next
+**Release 1.2 is laid out (run 23) but not signed off.** It is the next
 implementation of the block from its sources, with the same limits,
 outline, pins, pin order, macro placement, power grid and M7 reservation
 as release 1.1, and its LEF abstract equals 1.1's:
@@ -81,69 +82,73 @@ as release 1.1, and its LEF abstract equals 1.1's:
   spare check's arrival bar onto a clock leaf of its branch that fits
   (`flow/eco_spares.tcl`).
 
+- The repair's touched-net route holds every wire it does not reroute.
+  It now also releases every wire that crosses a new, moved or resized
+  cell on M1 to M3, with its guides kept (`flow/eco_release.tcl`), so
+  that a new cell's pin access cannot land on a held wire of another
+  net; `make eco-crossing-test` tests that rule.
+
 Runs 20 and 21 laid out release 1.2 before the AHB-Lite reset repair
-(`runs/run20_release.rst`, `runs/run21_eco.rst`). Run 22 is the one
-layout of the sources with that repair, on a clean clone of `8919cb5`
-(`runs/run22_release.rst`). The second round of its repair on the routed
-database left -1.6 ps of setup at SS, which `73d20e7` mends with a Vt
-swap of a delay cell. That round's trim ran by hand on run 22's database
-as `make eco` now runs it, and the final stage and `make signoff` ran
-after it. Run 22 meets every timing, clock, power and DRC limit (setup
-+8.2 ps at SS, hold +8.0 ps at FF, port skew 17.00 ps at SS), but its
-sign-off ends SIGNOFF FAIL on one short in the routed database: the
-repair placed a hold buffer under two wires that its route held, and
-joined the buffer's input to both (the routing and LVS checks, listed in
-`signoff/pending` with the cause). The record check fails on the count
-of excepted endpoints (1694 against 1690), which the bound on `fab_rst_n`
-raised and which is renewed only from a passing run. The equivalence check still leaves the
-spare flip-flops on gated branches undecided under signoff 1.6d, a limit
-of the check also listed there, and the spare check's arrival item fails
-for 10 of 108 spare flip-flops. Release 1.2 becomes a release
-only when `make signoff` on a clean checkout ends with status 0.
+(`runs/run20_release.rst`, `runs/run21_eco.rst`). Run 23 is the layout
+of the sources with the reset repair: the repair of `cd263ab` on run 22's
+routed database (`runs/run22_release.rst`), whose earlier stages read the
+same sources,
+then `make final` and `make signoff` (`runs/run23_eco.rst`). It meets
+every timing, clock, power, DRC, routing and LVS limit (setup +8.7 ps at
+SS, hold +7.6 ps at FF, port skew 17.08 ps at SS). With the record
+renewed, its sign-off gives
+`SIGNOFF OPEN sao_engine (not signed off): 30 passed; open: equiv`: the
+equivalence check leaves the spare flip-flops on gated branches
+undecided under signoff 1.6d, a limit of the check listed in
+`signoff/pending`. The spare check's arrival item fails for 10 of 108
+spare flip-flops, so `make signoff` ends non-zero. Release 1.2 becomes a
+release only when `make signoff` on a clean checkout ends with status 0.
 
 ## Targets and results
 
-The table gives run 22's figures, the layout of release 1.2's sources
+The table gives run 23's figures, the layout of release 1.2's sources
 with the AHB-Lite reset repair, which is not signed off. Every figure
 names the run that gave it. Runs are listed in `runs/runs.rst`, and each
-has its record there (run 22 in `runs/run22_release.rst`, runs 20 and 21
+has its record there (run 23 in `runs/run23_eco.rst`, run 22 in
+`runs/run22_release.rst`, runs 20 and 21
 in `runs/run20_release.rst` and `runs/run21_eco.rst`, release 1.1's run
 18 in `runs/run18_release.rst`). SRAM-based figures rest on the kit's abstract,
 typical-only fakeram views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained CTU period | at most 800 cycles (6,144/LANES + 32), 1,085 for 8K120 | 774 cycles, also over 134 CTUs back to back | run 22 sign-off, bench; `make sustained` |
-| Decision latency | each link beat by max(t_end + 768, t_prev + 1) | every beat of every bench run within it; worst 260 cycles in the workload case, 336 over 134 CTUs back to back; header-only CTUs in a row 537 cycles inside; 25 stall scenarios of `stall_recovery` pass | run 22 sign-off, bench; `make sustained` |
+| Sustained CTU period | at most 800 cycles (6,144/LANES + 32), 1,085 for 8K120 | 774 cycles, also over 134 CTUs back to back | run 23 sign-off, bench; `make sustained` |
+| Decision latency | each link beat by max(t_end + 768, t_prev + 1) | every beat of every bench run within it; worst 260 cycles in the workload case, 336 over 134 CTUs back to back; header-only CTUs in a row 537 cycles inside; 25 stall scenarios of `stall_recovery` pass | run 23 sign-off, bench; `make sustained` |
 | Window read latency | at most 6 cycles | 6 cycles | `make window` |
 | Lanes | 6 to 10, planned 8 | 8 | `sao_pkg` |
-| Testbench | every run passes | 12 of 12 (bench 16 of 16 items, 5.0 s of simulation); `make sim` 13 of 13 | run 22 sign-off, bench |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | run 22 sign-off, mutants |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches | run 22 sign-off, coverage |
-| Standard cells | about 50,000 (ceiling 100,000) | 92,742 after synthesis (87,925 logic), 103,420 placed | run 22 sign-off, size and placement |
-| Die | 2:1, at most 73,291 um2 | 382.86 x 191.43 um (73,291 um2), utilization 50.5% | run 22 sign-off, placement |
-| Setup at SS, routed | slack >= 0; the release's own margin +5 ps | +8.2 ps (func, `u_stats.increment_sum[638]` to `u_stats.sum_acc[1056]`); +325 ps (shift) | run 22 sign-off, slack |
-| Hold, routed, every corner and mode | slack >= 0; own margin +5 ps at FF | +8.0 ps at FF (`scan_in[2]` to `u_window.g_column[0].column[505]`), +10.6 ps at TT, +8.6 ps at SS | run 22 sign-off, slack |
-| Port skew | at most 47.05 ps from the mean arrival | 17.00 ps at SS (`u_input.port_data[28]`), 0 of 391 port registers over; 17.04 ps at TT, 17.46 ps at FF | run 22 sign-off, clocks |
-| Clock slew | at most 60 ps at TT | 48.0 ps (`u_input.port_data[175]`), 0 of 17,878 clock pins over | run 22 sign-off, clocks |
-| Electrical limits | within limits | 0 slew and 0 load misses; worst slew at SS 282 ps against 320 ps | run 22 sign-off, electrical |
-| Crossings | every crossing declared and of its scheme | 702 crossings; `fab_rst_n` judged as an asynchronous reset input into its synchronizer, and its path to the `hreadyout` and `hresp` registers listed as scheme `other`, printed as not verified | run 22 sign-off, crossings |
-| Repair on the routed database | no endpoint under +5 ps hold at FF | 32 endpoints under the target and setup -4.4 ps at SS before; round 1 added 216 cells (206 delay cells, 6 useful-skew buffers), moved 2 spare flip-flops and swapped 14 Vt, with the touched-net route in 42 min (one DRT-1231 retry, peak 43.9 GB); round 2 added 1 delay cell (33 min); the trim of `73d20e7` swapped 1 delay cell to SLVT; hold +7.96 ps at FF and setup +8.23 ps at SS after | run 22, `make eco` report |
-| Routing | no marker | **fails**: 2 shorts at the A pin of `hold18555` (M2 and M3 at 236.817, 53.649 um), which the router did not mark; 0 open nets, 696.4 mm of wire (`signoff/pending`) | run 22 sign-off, routing |
-| DRC | no marker beyond the stock ones | 0 judged markers; the SRAMs are black boxes, and 53,262 markers in rules that stock blocks also break are not judged | run 22 sign-off, drc |
-| LVS, RTL match, gate simulation | pass | LVS **fails** on the same short (3 nets joined); RTL match and gate simulation pass | run 22 sign-off |
-| Equivalence with the synthesized netlist | pass | **open**: 40 spare flip-flops on gated branches undecided under signoff 1.6d, a limit of the check (`signoff/pending`) | run 22 sign-off, equiv |
-| Static IR drop | at most 3% per rail | 2.77% VDD (19.4 mV), 2.22% VSS | run 22 sign-off, ir |
-| Power | reported | 173.8 mW, SRAMs 136.1 mW (estimate) | run 22 sign-off, power, workload at TT |
-| SLVT share, final | at most 25% of cells | 0.92% (952 of 103,420 cells) | run 22, `scripts/check_vt.py` on `6_final` |
-| Reserved M7 tracks, final | no block shape on them | 0 hits on 1,995 reserved tracks in the GDS; floorplan check on the final database passes | run 22, `scripts/check_m7_gds.py`, `scripts/check_floorplan.tcl` |
-| Scan shift on the final netlist | every chain shifts a pattern with no mismatch | pass: 8 chains (135 and 2,534 to 2,535 stages), 0 mismatches | run 22, `scripts/scan_shift.sh` on `6_final` |
-| Four-state simulation | no control output unknown after reset | pass, and its bad-input copy fails | run 22, `make fourstate` |
-| Bus-plan table, routed | every segment >= 0 at SS | pass: 19 buses, 65 segments, least 60 ps (`u_stats` statistics handoff to `u_search`); `doc/bus_plan.rst` | run 22, `scripts/bus_table.py` with the sign-off SS parasitics |
-| Held-wire encoding, final | every clock wire kept exactly; a changed held wire named | pass | run 22, `make eco-hold-test` |
-| Ready inputs | reach only registers beside the port, the count from registers | valid flags, gate enables and load enables within 26 um of the ports; the release flags 245 to 255 um away (`sf_ready` +151.6 ps, `ec_ready` +65.6 ps of setup, flow constraints); least hold `ec_ready` +19.4 ps at FF | run 22, `make ready-paths` |
-| Spare cells | every group complete, tied, open, dont_touch; every register within 30 um; each spare flop in a chain on its clock | every structural item passes (17,770 registers, worst 25.52 um); **the arrival item fails**: 98 of 108 spare flip-flops within their branch's span (run 21: 94) | run 22, `make spares` |
-| Hand-off views | LEF abstract and Liberty models checked | LEF: 548 pins as placed, equal to 1.1's, supplies on M8 and M9 only, 1,995 reserved M7 tracks free; Liberty within 0.00 ps of the flat layout with the sign-off derates at SS, TT and FF against 5 ps; with a BUFx2 at every input 7.45 ps optimistic (`smp_valid` input setup, `smp_ready` output hold), a listed miss | run 22, `make handoff` |
+| Testbench | every run passes | 12 of 12 (bench 16 of 16 items, 3.0 s of simulation); `make sim` 13 of 13 at `d93fa17` | run 23 sign-off, bench |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | run 23 sign-off, mutants |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches | run 23 sign-off, coverage |
+| Standard cells | about 50,000 (ceiling 100,000) | 92,742 after synthesis (87,925 logic), 103,420 placed | run 23 sign-off, size and placement |
+| Die | 2:1, at most 73,291 um2 | 382.86 x 191.43 um (73,291 um2), utilization 50.5% | run 23 sign-off, placement |
+| Setup at SS, routed | slack >= 0; the release's own margin +5 ps | +8.7 ps (func, `u_search.eval_rate_step[0]` to `u_search.g_eval[11].u_evaluator.increment[26]`); +325 ps (shift) | run 23 sign-off, slack |
+| Hold, routed, every corner and mode | slack >= 0; own margin +5 ps at FF | +7.6 ps at FF (`scan_in[2]` to `u_window.g_column[0].column[505]`), +10.8 ps at TT, +6.7 ps at SS (`scan_in[6]` to `u_regs.resp_rdata[16]`) | run 23 sign-off, slack |
+| Port skew | at most 47.05 ps from the mean arrival | 17.08 ps at SS (`u_input.port_data[122]`), 0 of 391 port registers over; 17.11 ps at TT, 17.51 ps at FF | run 23 sign-off, clocks |
+| Clock slew | at most 60 ps at TT | 48.0 ps (`u_input.port_data[175]`), 0 of 17,878 clock pins over | run 23 sign-off, clocks |
+| Electrical limits | within limits | 0 slew and 0 load misses; worst slew at SS 281 ps against 320 ps | run 23 sign-off, electrical |
+| Crossings | every crossing declared and of its scheme | 702 crossings; `fab_rst_n` judged as an asynchronous reset input into its synchronizer, and its path to the `hreadyout` and `hresp` registers listed as scheme `other`, printed as not verified | run 23 sign-off, crossings |
+| Repair on the routed database | no endpoint under +5 ps hold at FF | on run 22's routed database: 32 endpoints under the target and setup -4.4 ps at SS before; round 1 added 216 cells (206 delay cells, 6 useful-skew buffers), moved 2 spare flip-flops and swapped 14 Vt, and released 514 neighbours' and 642 crossing nets (62 clock nets) besides the 441 touched ones; its route took 32 min after one DRT-1231 retry (peak 43.4 GB), and its trim swapped `hold18507` to SLVT; round 2 added 1 delay cell (28 min, peak 43.8 GB); hold +7.60 ps at FF and setup +8.67 ps at SS after | run 23, `make eco` report |
+| Routing | no marker | 0 shorts, 0 violations, 0 open nets; 696.4 mm of wire | run 23 sign-off, routing |
+| DRC | no marker beyond the stock ones | 0 judged markers; the SRAMs are black boxes, and 53,313 markers in rules that stock blocks also break are not judged | run 23 sign-off, drc |
+| LVS, RTL match, gate simulation | pass | pass (0 shorts, 0 of 102,870 nets open), pass, pass | run 23 sign-off |
+| Equivalence with the synthesized netlist | pass | **open**: 40 spare flip-flops on gated branches undecided under signoff 1.6d, a limit of the check (`signoff/pending`) | run 23 sign-off, equiv |
+| Static IR drop | at most 3% per rail | 2.77% VDD (19.4 mV), 2.22% VSS | run 23 sign-off, ir |
+| Power | reported | 173.8 mW, SRAMs 136.1 mW (estimate) | run 23 sign-off, power, workload at TT |
+| SLVT share, final | at most 25% of cells | 0.92% (952 of 103,420 cells) | run 23, `scripts/check_vt.py` on `6_final` |
+| Reserved M7 tracks, final | no block shape on them | 0 hits on 1,995 reserved tracks in the GDS; floorplan check on the final database passes | run 23, `scripts/check_m7_gds.py`, `scripts/check_floorplan.tcl` |
+| Scan shift on the final netlist | every chain shifts a pattern with no mismatch | pass: 8 chains (135 and 2,534 to 2,535 stages), 0 mismatches | run 23, `scripts/scan_shift.sh` on `6_final` |
+| Four-state simulation | no control output unknown after reset | pass, and its bad-input copy fails | run 23, `make fourstate` |
+| Bus-plan table, routed | every segment >= 0 at SS | pass: 19 buses, 65 segments, least 59 ps (`u_stats` statistics handoff to `u_search`); `doc/bus_plan.rst` | run 23, `scripts/bus_table.py` with the sign-off SS parasitics |
+| Held-wire encoding, final | every clock wire kept exactly; a changed held wire named | pass | run 23, `make eco-hold-test` |
+| Crossing wires in the repair | a new cell's crossing wires released; no short after the route | pass: the two wires over a delay cell's A pin released, 0 held wires changed, 0 shorts and 0 markers within 2 um; the stage before `cd263ab` fails it | run 23, `make eco-crossing-test` on `5_3_fillcell` |
+| Ready inputs | reach only registers beside the port, the count from registers | valid flags, gate enables and load enables within 26 um of the ports; the release flags 245 to 255 um away (`sf_ready` +151.9 ps, `ec_ready` +64.9 ps of setup, flow constraints); least hold `ec_ready` +19.4 ps at FF | run 23, `make ready-paths` |
+| Spare cells | every group complete, tied, open, dont_touch; every register within 30 um; each spare flop in a chain on its clock | every structural item passes (17,770 registers, worst 25.52 um); **the arrival item fails**: 98 of 108 spare flip-flops within their branch's span (run 22: 98, run 21: 94) | run 23, `make spares` |
+| Hand-off views | LEF abstract and Liberty models checked | LEF: 548 pins as placed, equal to 1.1's, supplies on M8 and M9 only, 1,995 reserved M7 tracks free; Liberty within 0.00 ps of the flat layout with the sign-off derates at SS, TT and FF against 5 ps; with a BUFx2 at every input 7.44 ps optimistic (`smp_valid` input setup, `smp_ready` output hold), a listed miss | run 23, `make handoff` |
 
 The cell count is well
 above the plan's estimate of 50,000; the specification (section 6) gives
@@ -155,43 +160,41 @@ the count by unit and why the lane count stays at 8. The die of
 
 These were found by probes, runs or reasoning and are not yet fixed.
 
-- Release 1.2 is not signed off. Run 22's sign-off met every timing,
-  clock, electrical, power and DRC limit but failed on one short in the
-  routed database (routing and LVS) and on the record's count of excepted
-  endpoints, the equivalence item below stays open, and the spare check's
-  arrival item fails, so `make signoff` ends non-zero.
-- The repair on the routed database can place a new cell under a wire
-  that its route holds and then reach the cell's pin through that wire.
-  In run 22 the hold buffer `hold18555` went under an M3 wire of
-  `_006079_` and an M2 wire of `spare_15_flop_gated_qn`, and the route
-  joined both to `_005320_` at its A pin with 0 router markers; the
-  sign-off's routing and LVS checks found the short. The repair releases
-  only the wires of nets on new or moved cells and of the cells beside
-  them in their row. Releasing every held wire that crosses a new or
-  moved cell, and routing those three nets again, are still to be made.
+- Release 1.2 is not signed off. Run 23's sign-off met every timing,
+  clock, electrical, power, DRC, routing and LVS limit, but the
+  equivalence item below stays open and the spare check's arrival item
+  fails, so `make signoff` ends non-zero.
+- `make eco-crossing-test` catches the stage before `cd263ab` only by its
+  selection items. In its cut-down block the route of that stage made no
+  short at either place tried (`runs/run23_eco.rst`), so its no-short item
+  would not catch a router that lands a pin's vias on a held wire. The
+  rule was laid out once (run 23), whose routing and LVS checks found no
+  short. It releases wires on M1
+  to M3 and the vias from them, up to one site beyond the cell; a held
+  wire on M4 or above stays held over a new cell.
 - The equivalence check leaves the next state of the spare flip-flops
-  on gated branches undecided (40 in run 22, 43 in runs 20 and 21),
+  on gated branches undecided (40 in runs 22 and 23, 43 in runs 20 and 21),
   because they have no counterpart in the
   synthesized netlist and hold their own state while the branch is gated.
   The RTL check passes with those points on random runs. Tried again
-  with signoff 1.6d on runs 21 and 22, the check left them undecided
+  with signoff 1.6d on runs 21, 22 and 23, the check left them undecided
   again. The row
   in `signoff/pending` starts with 'tool:', and the spare check's
   open-output item stands in.
-- Setup at SS (+8.2 ps on run 22) rests on the repair: 6 useful-skew
+- Setup at SS (+8.7 ps on run 23) rests on the repair: 6 useful-skew
   buffers ahead of the clock pins of registers under 8 ps (16 in run 21),
-  and an SLVT delay cell on the worst path after the route
-  (`hold18507`, -1.6 ps before). Each costs
+  and an SLVT delay cell on a path that the route left under the margin
+  (`hold18507`, -0.5 ps before the trim of round 1). Each costs
   its register's input hold about 10 ps at FF, which the repair checks
   only against a room of 20 ps before the hold repair.
-- The spare check's arrival item fails on run 22's final database for 10
-  of 108 spare flip-flops (run 21: 14, run 20: 21), so `make own-checks`
+- The spare check's arrival item fails on run 23's final database for 10
+  of 108 spare flip-flops (run 22: 10, run 21: 14, run 20: 21), so `make own-checks`
   and `make signoff` fail there. Six (spare_01's two, spare_30 and
   spare_31's free flops, spare_46's two) have no register of their
   branch within 30 um and hang on leaves that carry none either. The
   repair moved two flip-flops onto a fitting leaf (`flow/eco_spares.tcl`),
   and one of them, spare_40's gated flop, still misses its bar by 0.1 ps
-  (289.8 ps against up to 289.7 ps at FF); spare_41's free flop and
+  (289.9 ps against up to 289.8 ps at FF); spare_41's free flop and
   spare_43's two found no leaf. The groups need placing nearer registers
   of their branch, which is a new placement. The bar was not loosened.
 - With both corners loaded, the port budgets count from one reference
@@ -208,12 +211,15 @@ These were found by probes, runs or reasoning and are not yet fixed.
   the target after the route fails the stage. The second round then has
   no cell to add.
 - The repair's touched-net route peaks at 44 GB of the machine's 47 GB
-  (run 21: 543 nets and 707 neighbours; run 20: 43.4 GB), and on run 19
+  (run 23: 43.8 GB; run 21: 543 nets and 707 neighbours; run 20: 43.4
+  GB), and on run 19
   it was killed by the kernel when other checks ran beside it. Nothing
   may run beside it; `make signoff` runs nothing beside it. On run 19 it
-  stopped once with DRT-1231 on an untouched `scan_en` pin, and on run 22
-  on `u_window.station2_word[253]/SE`, whose net the retry routed too
-  (peak 43.9 GB). On run 21 it
+  stopped once with DRT-1231 on an untouched `scan_en` pin, and on runs
+  22 and 23 on `u_window.station2_word[253]/SE`, whose net the retry
+  routed too (peak 43.9 GB). Releasing the crossing wires (642 more nets
+  in run 23's round 1) raised the first pass's violations from 54 to
+  4,443, and the route still took 32 minutes. On run 21 it
   kept one short between a held wire's net and the clock net of a new
   useful-skew buffer, and the stage's fallback, which routes every signal
   wire again with the clock wires held, took 66 minutes more.
@@ -307,10 +313,10 @@ These were found by probes, runs or reasoning and are not yet fixed.
   k-induction, and proves the mutant false by property-directed
   reachability (a counterexample 740 cycles from the start).
 
-Margins of run 22: setup at SS +8.2 ps (target +5), hold at FF +8.0 ps
-(+5), port skew 30.05 ps under its limit (target 1 ps under), and every
-bus-plan segment at least 60 ps (25 ps). All four meet their targets, as
-release 1.1's run 18 and run 21 did; run 20 missed setup and port skew.
+Margins of run 23: setup at SS +8.7 ps (target +5), hold at FF +7.6 ps
+(+5), port skew 29.97 ps under its limit (target 1 ps under), and every
+bus-plan segment at least 59 ps (25 ps). All four meet their targets, as
+release 1.1's run 18 and runs 21 and 22 did; run 20 missed setup and port skew.
 
 ## Use
 
@@ -332,7 +338,7 @@ generated result and is never committed.
 | `make handoff` | builds the hand-off views from the final database into `build/handoff` and checks the LEF abstract and the Liberty models |
 | `make spares`, `make spares-test` | the spare check on the final database; the same check on damaged copies, each of which must fail its item |
 | `make power-groups` | the sign-off's power per instance by cell group, with the SRAM allowance on its own line, and a table it cannot read that must fail |
-| `make eco-hold-test`, `make eco-hold-gate-test`, `make ready-paths` | the held-wire encoding on the final database, with a bad input; the repair's hold gate on kept readings; the paths from the ready inputs |
+| `make eco-hold-test`, `make eco-crossing-test`, `make eco-hold-gate-test`, `make ready-paths` | the held-wire encoding on the final database, with a bad input; a delay cell placed under held M2 and M3 wires on the routed database, whose wires the repair must release and whose cut-down route must leave no short (about 6 min, `CHECK_PLACE` tries a given place); the repair's hold gate on kept readings; the paths from the ready inputs |
 | `scripts/route_inputs.sh RESULTS` | checksums of the route's inputs and results, with the host and thread count, to compare two builds |
 | `make formal` | the strip-read proof of the window sequencer (k-induction), and the mutant `strip_pending` held at 1 proved false with a counterexample (abc pdr) |
 | `make layout-picture` | redraws `doc/layout_units.png` from the final placement |
