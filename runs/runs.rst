@@ -154,5 +154,9 @@ their sources are unchanged), and the final stage; its sign-off ran with
 the clone at ``7a5d37d`` (the stage's test). Routing and LVS found no
 short, and the three pending rows of run 22's short were removed.
 
+The landing checks passed 13 of 13 on ``23859da`` in 21 min 12 s, beside
+the second sign-off of run 23, and 13 of 13 on ``6b53f3f`` (run 23's
+records) in 18 min 37 s on an otherwise idle machine.
+
 The landing checks passed 13 of 13 on ``cc1de9b`` (run 22's figures in the
 README) in 21 min 29 s, beside the last of run 22's own checks.
