@@ -883,6 +883,31 @@ def header_chain():
     return case
 
 
+# A CTU ended early delays the next pass by its flush, and each CTU taken
+# back to back after that puts its input 4 cycles further ahead of its pass
+# (770 against 774 cycles), until the beat that completes a CTU waits for
+# that CTU's pass. A cut after 588 sample beats, in the Cb rows, gives the
+# longest delay of the cuts tried (144 cycles in the engine's schedule), and
+# after it the 13th CTU is the first whose completing beat waits. HOLD_CTUS
+# leaves eleven more after it.
+HOLD_CUT = 588
+HOLD_CTUS = 24
+
+
+def hold():
+    """A complete CTU, one cut after HOLD_CUT sample beats, then HOLD_CTUS CTUs back to back along the row."""
+    case = Case("hold")
+    truths = [(edge(0, EDGE_A), band(BAND_A), OFF), (band(BAND_A), OFF, edge(1, EDGE_A)), (OFF, OFF, OFF)]
+    case.ctu(0, 0, 60, truths[0])
+    case.ctu(1, 0, 70, truths[1], beats=HOLD_CUT)
+    for index in range(HOLD_CTUS):
+        case.ctu(2 + index, 0, 40 + 7 * (index % 13), truths[index % 3])
+    assert [d.dropped for d in case.decisions] == [False, True] + [False] * HOLD_CTUS
+    case.notes.append(f"(1,0) is cut after {HOLD_CUT} sample beats by the header of (2,0); the {HOLD_CTUS} CTUs "
+                      "from (2,0) on are sent back to back")
+    return case
+
+
 # ============================================================================
 # Main
 # ============================================================================
@@ -910,7 +935,7 @@ def write_commit(plain, variants):
 def main():
     results = {}
     for build in (workload, framing, edges, chroma_split, extremes, after_reset, bins, columns, commit_drop,
-                  commit_cut, header_chain):
+                  commit_cut, header_chain, hold):
         case = build()
         results[case.name] = (case.headers, case.write())
     plain, variants = commit()

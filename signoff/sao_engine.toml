@@ -25,7 +25,8 @@ built     = "build/handoff/sao_engine.lef"
 
 # ---------------------------------------------------------------- faults
 # Each cut bit of the header beat, dropped at its capture or inverted at the
-# merge, must fail the bench
+# merge, must fail the bench. So must drop_valid kept through a core reset,
+# and a hold group 32 groups early
 [[fault]]
 patch = "tests/faults/drop_left_cut.patch"
 fails = "bench"
@@ -40,6 +41,16 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/invert_up_cut.patch"
+fails = "bench"
+
+# A core reset must discard a dropped CTU's decision in flight, and the beat
+# that completes a CTU must wait for the hold group of its pass
+[[fault]]
+patch = "tests/faults/drop_valid_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/early_hold_group.patch"
 fails = "bench"
 
 # ---------------------------------------------------------------- macros
