@@ -7,7 +7,7 @@ The plan of ``sao_engine`` was reviewed twice, the plan of change ECO 1
 fault that the reviews showed with a failing case, rows 1 to 13 from the
 first review, rows 14 to 17 from the second, rows 31 to 37 from the review
 of ECO 1 and rows 41 to 47 from the review of release 1.2, and in rows 18
-to 30, 38 to 40, 48 and 49 the faults that later tests, probes and flow runs
+to 30, 38 to 40 and 48 to 51 the faults that later tests, probes and flow runs
 showed, each with its severity, its fix and the test or run that shows the
 fix, or what is still open. A bench run is one of
 the twelve runs of the top-level testbench (``sao_engine_tb``) that the
@@ -420,4 +420,22 @@ sign-off's bench check runs. ``make sim`` also runs the case
 |     | wire of two other nets with 0 markers, and   |          | too.                                       | it. Run 23: 642 crossing nets      |
 |     | LVS found the short.                         |          |                                            | released in round 1; 0 shorts in   |
 |     |                                              |          |                                            | routing and LVS.                   |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| 50  | A core reset that met a header-only CTU's    | Minor    | Bench run core_reset drives rst_n low in   | Bench core_reset: 29 trials pass   |
+|     | decision in flight was never simulated. With |          | each cycle from a header-only CTU's end to | on the RTL. On the fault, trial 6  |
+|     | drop_valid kept through the reset (one line  |          | the presentation of its decision, one      | presents a beat on both links with |
+|     | of sao_merge.sv), a beat that no CTU asked   |          | trial a cycle from a fresh engine, and     | the RTL's assertions cut out; with |
+|     | for was presented after the reset, and every |          | fails on any beat after the reset. The     | them, the output queue's assertion |
+|     | bench run passed.                            |          | sign-off configuration holds the fault     | stops the run.                     |
+|     |                                              |          | drop_valid_reset.                          |                                    |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| 51  | The Interface Specification and section 5.4  | Minor    | Both documents give group 191, cycle 576   | Bench stall_recovery on the RTL:   |
+|     | put the hold on the completing beat at pass  |          | and the 336-cycle bound that follows. The  | 11 completing beats held, latency  |
+|     | cycle 176; the RTL holds it to word group    |          | bench holds every CTU completed by its     | 336 of 336. On the fault: CTUs 15  |
+|     | 191, cycle 576. No bench run reached the     |          | 768th sample beat to max(t_end + 336,      | to 25 of case hold at 339 to 379   |
+|     | hold, and with the group 32 groups early     |          | t_prev + 1), and case hold in run          | cycles, none held.                 |
+|     | (one line of sao_window.sv) every run        |          | stall_recovery reaches the hold and fails  |                                    |
+|     | passed.                                      |          | if no completing beat waits. The sign-off  |                                    |
+|     |                                              |          | configuration holds the fault              |                                    |
+|     |                                              |          | early_hold_group.                          |                                    |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+

@@ -468,12 +468,18 @@ t_prev be the cycle in which the previous beat on a link was taken. The CTU's
 beat on that link is first presented (valid at 1 with that beat) no later
 than cycle max(t_end + 6,144 / ``LANES``, t_prev + 1).
 
-The engine processes each CTU in a pass over its buffered samples. To keep
-the bound after a stall, ``smp_ready`` is held at 0 on the beat that would
-complete a CTU until that CTU's pass has reached cycle 1,024 / ``LANES`` + 48
-(176). In normal flow that beat arrives long after cycle 176, so the hold
-costs no throughput, and the decision is first presented at most 336 cycles
-after it in a sustained stream at full rate. A header that ends a CTU early
+The engine processes each CTU in a pass over its buffered samples, which
+reads the CTU in 257 word groups, one every three cycles. ``smp_ready`` is
+held at 0 on the beat that would complete a CTU until that CTU's pass has
+issued word group 191, at cycle 576 of the pass, so that no more than 66
+groups are left to read after that beat. A CTU completed by its 768th sample
+beat under a good header is therefore first presented on each link no later
+than cycle max(t_end + 336, t_prev + 1), where 336 =
+3 x 66 + 1,024 / ``LANES`` + 10 at ``LANES`` = 8. At full rate the input takes a CTU
+in 770 cycles and a pass takes 774, so in a long stream the input gains 4
+cycles a CTU on the passes until the hold meets the completing beat, for 4
+cycles in each CTU, and from then on each such CTU is presented 336 cycles
+after that beat. The hold costs no throughput. A header that ends a CTU early
 cannot be told from a sample beat before it is taken, so no beat is taken
 while that CTU's pass would have to wait for an output queue entry. Once
 the pass has its entries it does not wait for the missing sample beats,
@@ -502,7 +508,7 @@ in the table, and in no other.
 | buffered one                                 |                                                    |
 +----------------------------------------------+----------------------------------------------------+
 | On the beat that would complete a CTU, until | The hold above.                                    |
-| its pass reaches cycle 176                   |                                                    |
+| its pass issues word group 191 (cycle 576)   |                                                    |
 +----------------------------------------------+----------------------------------------------------+
 
 12. Registers

@@ -118,10 +118,10 @@ typical-only fakeram views and are estimates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained CTU period | at most 800 cycles (6,144/LANES + 32), 1,085 for 8K120 | 774 cycles, also over 134 CTUs back to back | run 23 sign-off, bench; `make sustained` |
-| Decision latency | each link beat by max(t_end + 768, t_prev + 1) | every beat of every bench run within it; worst 260 cycles in the workload case, 336 over 134 CTUs back to back; header-only CTUs in a row 537 cycles inside; 25 stall scenarios of `stall_recovery` pass | run 23 sign-off, bench; `make sustained` |
+| Decision latency | each link beat by max(t_end + 768, t_prev + 1) | every beat of every bench run within it; worst 260 cycles in the workload case, 336 over 134 CTUs back to back; header-only CTUs in a row 537 cycles inside; 25 stall scenarios of `stall_recovery` pass. Every CTU completed by its 768th sample beat also by max(t_end + 336, t_prev + 1), the bound that the hold on the completing beat gives (Interface Specification, section 11): 336 in case `hold`, where 11 completing beats wait, and over 134 CTUs, where 103 wait | run 23 sign-off, bench; `make sim` and `make sustained` at `6bfc151` |
 | Window read latency | at most 6 cycles | 6 cycles | `make window` |
 | Lanes | 6 to 10, planned 8 | 8 | `sao_pkg` |
-| Testbench | every run passes | 12 of 12 (bench 16 of 16 items, 3.0 s of simulation); `make sim` 13 of 13 at `d93fa17` | run 23 sign-off, bench |
+| Testbench | every run passes; each fixed fault fails it | 12 of 12 (bench 16 of 16 items, 3.0 s of simulation); `make sim` 13 of 13 at `6bfc151`; the six faults of the sign-off configuration each fail it (faults 6 of 6) | run 23 sign-off, bench; `make sim`; `signoff --only faults` at `6bfc151` |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | run 23 sign-off, mutants |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches | run 23 sign-off, coverage |
 | Standard cells | about 50,000 (ceiling 100,000) | 92,742 after synthesis (87,925 logic), 103,420 placed | run 23 sign-off, size and placement |
@@ -305,7 +305,8 @@ These were found by probes, runs or reasoning and are not yet fixed.
 - The table of every cycle with `smp_ready` at 0 (Interface
   Specification, section 11) was written from the ready equation in
   `rtl/sao_input.sv`. No test checks that the list is complete; the bench
-  checks the deadline of every link beat and the CTU period.
+  checks the deadline of every link beat, the 336-cycle bound that the
+  hold on the completing beat gives, and the CTU period.
 - One control mutant survives the sign-off's mutants check
   (`strip_pending` held at 1 in `sao_window`), since that check simulates
   a netlist without assertions through port-level benches. `make formal`
