@@ -160,3 +160,8 @@ records) in 18 min 37 s on an otherwise idle machine.
 
 The landing checks passed 13 of 13 on ``cc1de9b`` (run 22's figures in the
 README) in 21 min 29 s, beside the last of run 22's own checks.
+
+The bench's checks of the hold on the completing beat and of a core reset
+before a header-only CTU's decision (no flow run; the RTL is unchanged)
+are recorded in bench_hold_reset.rst. The landing checks passed 13 of 13
+on ``25c0067`` in 21 min 17 s.
