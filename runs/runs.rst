@@ -164,4 +164,4 @@ README) in 21 min 29 s, beside the last of run 22's own checks.
 The bench's checks of the hold on the completing beat and of a core reset
 before a header-only CTU's decision (no flow run; the RTL is unchanged)
 are recorded in bench_hold_reset.rst. The landing checks passed 13 of 13
-on ``25c0067`` in 21 min 17 s.
+on ``25c0067`` in 21 min 17 s, and on ``fca5df9`` (that record) in 19 min 35 s.
