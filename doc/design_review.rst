@@ -111,16 +111,16 @@ sign-off's bench check runs. ``make sim`` also runs the case
 |     |                                              |          |                                            | at SS).                            |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
 | 14  | At 8 lanes a stalled link left CTUs n and    | Serious  | The beat that completes a CTU is held at   | Bench run stall_recovery holds one |
-|     | n+1 complete in the two banks. The link      |          | smp_ready until that CTU's pass has        | link at 0 in 25 scenarios (from    |
-|     | recovers and pass n starts at cycle 0, its   |          | reached 1,024 / LANES + 48 cycles, which   | before the first header, in        |
-|     | bank is released at 768, and CTU n+2 enters  |          | bounds the latency at 752 cycles. In       | mid-stream, and from 0 to 4 beats  |
-|     | from 768 to about 1,537. Pass n+1 ends at    |          | normal flow that beat comes later anyway.  | after a header-only CTU opened in  |
-|     | 1,536 and pass n+2 starts, its Cr search     |          | No beat is taken while the CTU being       | the middle of a CTU) and checks    |
-|     | ends 896 cycles later and its merge at       |          | received, or one that the beat just taken  | every link beat against max(t_end  |
-|     | 2,464, which is 927 cycles after the last    |          | could open, would find no output queue     | + 768, t_prev + 1). It passes on   |
-|     | sample of CTU n+2, against 768.              |          | entry left after the passes ahead of it,   | the RTL. Rows 0 to 2, 4 to 6 and 9 |
-|     |                                              |          | and each queue has three entries           | to 11 of its stall table fail on   |
-|     |                                              |          | (Specification, section 5.5).              | the input before the repair of the |
+|     | n+1 complete in the two banks. The link      |          | smp_ready until that CTU's pass has issued | link at 0 in 25 scenarios (from    |
+|     | recovers and pass n starts at cycle 0, its   |          | word group 191 (Specification, section     | before the first header, in        |
+|     | bank is released at 768, and CTU n+2 enters  |          | 5.4), which keeps every decision within    | mid-stream, and from 0 to 4 beats  |
+|     | from 768 to about 1,537. Pass n+1 ends at    |          | its deadline. No beat is taken while the   | after a header-only CTU opened in  |
+|     | 1,536 and pass n+2 starts, its Cr search     |          | CTU being received, or one that the beat   | the middle of a CTU) and checks    |
+|     | ends 896 cycles later and its merge at       |          | just taken could open, would find no       | every link beat against max(t_end  |
+|     | 2,464, which is 927 cycles after the last    |          | output queue entry left after the passes   | + 768, t_prev + 1). It passes on   |
+|     | sample of CTU n+2, against 768.              |          | ahead of it, and each queue has three      | the RTL. Rows 0 to 2, 4 to 6 and 9 |
+|     |                                              |          | entries (Specification, section 5.5).      | to 11 of its stall table fail on   |
+|     |                                              |          |                                            | the input before the repair of the |
 |     |                                              |          |                                            | ready logic.                       |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
 | 15  | fab_rst_n falling close to a fab_clk edge    | Serious  | fab_rst_n reaches the slave only through a | Bench run fab_reset: a write of 3  |
