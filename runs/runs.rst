@@ -165,3 +165,10 @@ The bench's checks of the hold on the completing beat and of a core reset
 before a header-only CTU's decision (no flow run; the RTL is unchanged)
 are recorded in bench_hold_reset.rst. The landing checks passed 13 of 13
 on ``25c0067`` in 21 min 17 s, and on ``fca5df9`` (that record) in 19 min 35 s.
+
+Row 14 of the design review still gave the hold on the completing beat as
+first planned (the pass at 1,024 / ``LANES`` + 48 cycles, a 752-cycle bound,
+and a completing beat that never meets the hold in normal flow). The row was
+not brought along when the RTL set the hold at word group 191, nor when the
+specifications were corrected. ``19ab4b6`` mends the row (documents only, no
+flow run). The landing checks passed 13 of 13 on ``19ab4b6`` in 22 min 17 s.
